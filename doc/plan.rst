@@ -1,0 +1,533 @@
+Honeyeater-GPD specification
+============================
+
+Honeyeater-GPD is the geometry page decoder of one GPU processing cluster.
+The L2 slice on the west edge streams geometry pages into it as 256-bit
+beats. The block cuts each page into clusters of quantized vertex positions
+and delta-coded triangle indices, expands them, and publishes whole clusters
+in request order to the culling unit on the east edge, one 256-bit beat per
+cycle. Software sees a few control registers, interrupt causes and counters
+over AHB-Lite on the north edge.
+
+The block is one flat ASAP7 level of about 48,000 standard cells and 22 SRAM
+macros. Its core clock ``clk_core`` runs at 1.0667 GHz (0.9375 ns), which is
+the LPDDR5X rate of 8,533 MT/s divided by eight, so page data arrives without
+a rate change. The source of these requirements is the Honeyeater-GPD
+statement of work and its architecture plan. The port list and register map
+are in the interface specification (``interface.rst``), the bus plan in
+``bus_plan.rst`` and the chip-level rules in the integration notes.
+
+Normal operation
+----------------
+
+The requester in the culling unit asks the L2 slice for a page and gives it
+a 4-bit tag. Tags are issued in increasing order modulo 16. The requester
+holds a credit of eight clusters, spends a page's cluster count when it
+issues the request, and gets one credit back at every beat with
+``cluster_last``. A page holds 1 to 4 clusters, so the next page is requested
+while at least four clusters are still to be published.
+
+Pages may come back from the L2 slice in any tag order. The block writes each
+segment of a page into one of two staging buffers, reads the segment's
+cluster headers as they arrive, and gives each cluster a slot in the reorder
+buffer. Two extraction engines then read the staged beats: the vertex engine
+takes the bit-packed positions, and the index engine takes the index deltas
+of the cluster behind it. Vertices are dequantized and written into sixteen
+vertex banks, and indices are decoded, packed into triangles and written
+into four triangle banks. Once every write of a cluster has been captured,
+the reorder buffer can publish it. It publishes the clusters of the oldest
+outstanding tag in the order in which they arrived, then moves to the next
+tag.
+
+Page format
+-----------
+
+A page is one or more segments and ends with the beat that carries
+``page_last``. A segment is at most 64 beats and holds whole clusters of one
+page. Bits are numbered from the least significant bit of a beat. Where a
+field spans beats, bit ``b`` of a section lies in beat ``b / 256`` of the
+section, bit ``b mod 256``.
+
+Segment header
+~~~~~~~~~~~~~~
+
+The first beat of every segment is its header.
+
+========  ===================  ==================================================
+Bits      Field                Meaning
+========  ===================  ==================================================
+5:0       ``BEATS_MINUS_ONE``  Beats in the segment, header beat included, minus one (1 to 64 beats)
+9:8       ``CLUSTERS_MINUS_ONE``  Clusters in the segment minus one (1 to 4)
+255:10    reserved             Ignored (bits 7:6 too)
+========  ===================  ==================================================
+
+Cluster header records
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 128-bit header record of cluster ``i`` of the segment lies in beat
+``1 + i/2``, bits ``128*(i mod 2) + 127`` down to ``128*(i mod 2)``.
+
+========  ================  ========  ==========================================
+Bits      Field             Range     Meaning
+========  ================  ========  ==========================================
+8:0       ``VERTICES``      1..256    Vertex count
+16:9      ``TRIANGLES``     0..128    Triangle count
+21:17     ``WIDTH_X``       1..21     Bits of each quantized x
+26:22     ``WIDTH_Y``       1..21     Bits of each quantized y
+31:27     ``WIDTH_Z``       1..21     Bits of each quantized z
+36:32     ``INDEX_WIDTH``   1..16     Bits of each index delta
+41:37     ``EXPONENT``      0..20     Quantization exponent
+47:42     ``START_BEAT``    see below Beat of the segment at which the cluster's data starts
+68:48     ``ORIGIN_X``      any       Cluster origin, x
+89:69     ``ORIGIN_Y``      any       Cluster origin, y
+110:90    ``ORIGIN_Z``      any       Cluster origin, z
+127:111   reserved                    Ignored
+========  ================  ========  ==========================================
+
+Cluster data
+~~~~~~~~~~~~
+
+A cluster's data starts at bit 0 of beat ``START_BEAT``. Vertex ``v`` takes
+``W = WIDTH_X + WIDTH_Y + WIDTH_Z`` bits from bit ``v*W``, with ``x`` in the
+lowest ``WIDTH_X`` bits, then ``y``, then ``z``. The ``3*TRIANGLES`` index
+deltas follow the last vertex directly, ``INDEX_WIDTH`` bits each, in the
+order ``i0, i1, i2`` of triangle 0, then triangle 1 and so on. Bits between
+clusters and after the last cluster are ignored.
+
+A quantized component ``q`` becomes ``(ORIGIN + (q << EXPONENT)) mod 2^21``.
+A vertex word is ``{1'b0, z, y, x}``, with ``x`` in bits 20:0.
+
+Each delta is a two's-complement number of ``INDEX_WIDTH`` bits. Index ``k``
+of the cluster is ``index[k-1] + delta[k]``, with ``index[-1] = 0``, computed
+without wrapping. Triangle ``t`` is ``{i0, i1, i2} = {index[3t],
+index[3t+1], index[3t+2]}``, and its 32-bit field is ``{8'h00, i2, i1, i0}``.
+A triangle word holds two triangles, ``{triangle 2w+1, triangle 2w}``, and
+the second is zero when the count is odd.
+
+Malformed clusters
+~~~~~~~~~~~~~~~~~~
+
+A cluster is malformed when its header breaks any rule below. Each header
+gives its own start, so the other clusters of the segment decode normally.
+With ``n`` clusters and ``S`` beats in the segment:
+
+1. a field lies outside its range in the table above;
+2. ``W`` is under 22 bits;
+3. ``START_BEAT`` lies before the first beat after the records
+   (``1 + ceil(n/2)``);
+4. the data ends past the segment: ``256*START_BEAT + VERTICES*W +
+   3*TRIANGLES*INDEX_WIDTH > 256*S``;
+5. the data ends past the next cluster's ``START_BEAT`` (for ``i < n-1``);
+6. the record lies past the end of the segment (``S < 2 + i/2``).
+
+A cluster whose decoded index lies outside ``0`` to ``VERTICES-1`` is also
+published as malformed, and raises its own interrupt cause. Its bank writes
+happen, but nothing of them is published.
+
+A malformed cluster is published in its turn as one beat with
+``cluster_error`` and ``cluster_last`` set, ``cluster_kind`` and
+``cluster_count`` zero and zero data, so that its credit returns.
+``cluster_end`` is set on it when it is the last cluster of its page.
+
+Why the widths must sum to 22 bits: a beat then holds at most 12 vertex
+ends, so at 6 extraction lanes a forwarded beat never needs more than two
+extraction cycles, and its last vertex still meets the input bound.
+
+Largest clusters
+~~~~~~~~~~~~~~~~
+
+A 64-beat segment with one cluster has 62 data beats, 15,872 bits. A
+cluster fits when ``VERTICES*W + 3*TRIANGLES*INDEX_WIDTH`` is at most that.
+
+=========  ================  ===========  =======================
+Vertices   Component bits    Triangles    Largest index width
+=========  ================  ===========  =======================
+256        14, 14, 14        128          13
+256        21, 21, 20        0            (none, 15,872 bits)
+251        21, 21, 21        0            (none, 15,813 bits)
+128        14, 14, 14        128          27 (16 is the limit)
+=========  ================  ===========  =======================
+
+Output stream
+-------------
+
+A published cluster is a run of vertex beats (``cluster_kind`` 0) followed
+by triangle beats (``cluster_kind`` 1).
+
+* Vertex beat ``j`` holds vertices ``4j`` to ``4j+3``, vertex ``4j+k`` in
+  bits ``64k+63`` down to ``64k``. A cluster of ``V`` vertices has
+  ``ceil(V/4)`` of them.
+* Triangle beat ``j`` holds triangle words ``4j`` to ``4j+3`` (triangles
+  ``8j`` to ``8j+7``), word ``4j+k`` in bits ``64k+63`` down to ``64k``. A
+  cluster of ``T`` triangles has ``ceil(T/8)`` of them, none when ``T`` is 0.
+* ``cluster_count`` is the number of valid items in the beat minus one
+  (vertices, or triangles). Items past the count read as zero.
+* ``cluster_last`` marks the last beat of a cluster, and ``cluster_end``
+  the last beat of a page. ``cluster_tag`` is the page's tag on every beat.
+
+A 128-vertex, 128-triangle cluster is 32 vertex beats and 16 triangle beats,
+48 beats in all.
+
+Ordering and flow control
+-------------------------
+
+Tags, sequence and slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``page_tag`` is taken from the first beat of a page. Every cluster header
+gets a reorder slot, with the page's tag, its sequence number within the page
+(0 to 3, in arrival order) and a flag for the page's last cluster. The flag
+is known from the segment header of the segment that carries ``page_last``.
+After a core reset the expected tag is 0. The reorder buffer publishes the
+slot that holds the expected tag and sequence number once that slot is
+complete. After the page's last cluster it moves to the next tag modulo 16.
+
+A slot is complete when the bank has captured its last write, or at once for
+a malformed cluster. It is freed when the bank has captured its last read
+(for a malformed cluster, when its beat leaves the output buffer), and may
+be allocated again from the next cycle.
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+These break the requester's rules. Each raises an interrupt cause. The block
+keeps running, but the order of later clusters is no longer defined, and
+software is expected to reset the core.
+
+==================  ==================================================================
+Cause               What happens
+==================  ==================================================================
+``NO_SLOT``         A cluster header arrives while every slot is busy. The cluster is dropped: its data is skipped and nothing is published for it.
+``DUPLICATE_TAG``   A page starts with a tag that a busy slot holds. Every cluster of that page is dropped.
+``PAGE_OVERFLOW``   A page has more than four clusters. The fifth and later clusters are dropped.
+``FRAMING``         ``page_last`` is set on a beat that is not the last of its segment. The flag is ignored and the page continues.
+==================  ==================================================================
+
+With the credit kept, a header never meets a full reorder buffer: at most
+eight clusters are outstanding, and a slot is freed before its credit
+returns.
+
+Flow control at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both streams are valid/ready. A beat moves on an edge where valid and ready
+are both high. ``page_ready`` is low while the input skid buffer is full,
+while the staging buffer for the next segment is still in use (input may not
+start segment ``s+2`` until both engines have left segment ``s``), while
+``CTRL.ENABLE`` is 0 at a page boundary, during a core reset, and after a
+core reset until the core holds a control value. ``cluster_valid`` may rise
+without ``cluster_ready``, and the beat then holds until it is taken.
+``page_ready``, ``cluster_valid`` and ``ahb_hreadyout`` are ANDed after
+their flops with their domain's reset port, so no transfer completes at the
+first edge of a reset.
+
+Units and pipeline
+------------------
+
+==================  ================  ===============================================================
+Unit                Module            Job
+==================  ================  ===============================================================
+page input          ``gpd_page_in``   input skid buffer, staging buffer writes and reads, forwarding, window fill for both engines
+header parser       ``gpd_header``    segment and record parsing, range checks, slot allocation, per-cluster descriptors with the multiples ``k*W`` and ``j*INDEX_WIDTH``
+offset network      ``gpd_extract``   vertex engine (``VERTEX_LANES`` lanes) and index engine (16 lanes), each with its own 512-bit window and bit pointer
+dequantize lanes    ``gpd_dequant``   one lane per vertex lane, three components each, rotation onto the vertex bus
+index decoder       ``gpd_index_delta`` prefix sum of 16 deltas a cycle with the carry, range check
+reorder buffer      ``gpd_rob``       slot table, triangle packer, bank writes, publish sequencer, bank reads, output buffer
+registers           ``gpd_regs``      AHB-Lite slave, control, interrupt causes, counters, clock crossings
+bus station         ``gpd_bus_station``  a pipeline register on a long bus, placed mid-field
+==================  ================  ===============================================================
+
+The bit-pointer loop
+~~~~~~~~~~~~~~~~~~~~
+
+Each engine holds two consecutive beats of its section in a 512-bit window
+and a bit pointer into the lower beat. In one cycle it compares the pointer
+against the cluster's registered multiples (``k*W`` for ``k`` up to
+``VERTEX_LANES``, or ``j*INDEX_WIDTH`` for ``j`` up to 16), takes as many
+whole items as fit in the window and remain in the cluster, steps the
+pointer, and shifts the window by one beat when the pointer passes 256. This
+loop sets the clock, so the multiples come from registers loaded one cluster
+ahead, and nothing else in the extractor feeds back. The lanes then take the
+items at ``pointer + k*W`` through a registered offset, a coarse shift and a
+fine shift.
+
+The vertex engine runs through the clusters of the staged segments in order,
+skipping each cluster's deltas by jumping to the next ``START_BEAT``. The
+index engine starts at the beat and bit where a cluster's positions end,
+which the header parser computes. The vertex engine may run ahead of the
+index engine by any number of clusters within the two staged segments, so an
+index backlog never holds up the vertex engine.
+
+Staging buffers
+~~~~~~~~~~~~~~~
+
+Segment ``s`` is written into staging buffer ``s mod 2``, at the address of
+its beat within the segment. Each buffer is single-port, so it takes one
+read or one write a cycle, in this order of priority:
+
+1. a read for the vertex engine;
+2. the write of the beat that the vertex engine is waiting for, which is
+   forwarded from the input register into its window in the same cycle;
+3. a read for the index engine;
+4. any other write.
+
+A beat that loses waits in the skid buffer. The second rule keeps index
+reads from holding back a beat that the vertex engine needs, which would
+break the input bound when a long delta section is read.
+
+Vertex and index buses
+~~~~~~~~~~~~~~~~~~~~~~
+
+The vertex bus has eight 64-bit slots. Slot ``s`` always carries the vertex
+whose index is ``s`` modulo 8, so the lane outputs are rotated once before
+the bus and each bank takes one fixed slot. Vertex ``v`` of reorder slot
+``c`` lives in vertex bank ``v mod 16`` at address ``16c + v/16``. Banks
+``b`` and ``b+8`` share bus slot ``b``.
+
+The index bus carries up to sixteen decoded 8-bit indices a cycle with their
+count. The triangle packer at the bank side groups them three to a triangle
+and two triangles to a word. Triangle word ``w`` of slot ``c`` lives in
+triangle bank ``w mod 4`` at address ``16c + w/4``.
+
+A vertex beat reads four vertex banks in one cycle (output item ``k`` of
+beat ``j`` comes from bank ``4*(j mod 4) + k`` at address ``16c + j/4``). A
+triangle beat reads all four triangle banks in one cycle, at address
+``16c + j``. Every read of a beat reads all its banks, whether or not each
+item is valid.
+
+Latency bounds
+~~~~~~~~~~~~~~
+
+==========================  =============================================  =========
+Edge after acceptance       Stage                                          Cycle
+==========================  =============================================  =========
+E0                          input register captures the beat               0
+E1                          write and forward into the vertex window       1
+E2                          bit-pointer step, offset registers             2
+E3                          coarse shift                                   3
+E4                          fine shift and component split                 4
+E5                          dequantize                                     5
+E6                          rotate and launch onto the vertex bus          6
+E7                          mid-field station                              7
+E8                          bank-side register                             8
+E9                          bank captures the write                        9
+==========================  =============================================  =========
+
+A forwarded beat completes at most two extraction cycles of vertices, so
+its last vertex is written at E10, within the bound of 10 cycles with none
+to spare. A vertex taken at pointer step ``E`` is written at ``E + 7``.
+
+==========================  =============================================  =========
+Edge after the read         Stage                                          Cycle
+==========================  =============================================  =========
+R0                          bank captures the read                         0
+R1                          bank-side capture of the read data             1
+R2                          bank select                                    2
+R3                          spine station                                  3
+R4                          output buffer or its bypass                    4
+R5                          output register, beat valid at the port        5
+==========================  =============================================  =========
+
+A beat that waits one cycle in the output buffer reaches the port at R6,
+still within the bound of 6. A read is issued only while the output
+buffer's occupancy plus the reads in flight is below the number of stages
+from read to buffer, so after a stall reads restart just as the buffer
+drains.
+
+How the testbench measures them, from the ports and the memory models:
+
+* **Input latency.** For each vertex ``v`` that the vertex engine writes, let
+  ``A`` be the edge at which the beat holding its last bit was accepted and
+  ``W`` the edge at which its bank captured it. Let ``P`` be the capture
+  edge of the vertex written before it by the vertex engine (none after a
+  core reset). The latency is ``W - max(A, P - 7)`` and must be at most 10.
+  When the engine was waiting for the beat, ``P - 7`` lies at or before
+  ``A``, and this is ``W - A``. When the engine was behind, it is the
+  engine's own time for the vertex.
+* **Reorder latency.** For each published beat that reads banks, let ``R``
+  be the edge at which its banks captured the read and ``V`` the edge after
+  which the beat is first valid at the port. If ``cluster_ready`` was high
+  at every edge from ``R`` to ``V``, ``V - R`` must be at most 6.
+
+Throughput
+~~~~~~~~~~
+
+The block sustains one output beat a cycle with ``cluster_ready`` high. A
+cluster of 128 vertices with 14-bit components has 5,376 bits of positions
+(21 beats); its 384 indices take 24 cycles in the index engine, alongside
+the next cluster's positions. Header and section turns cost no output
+bubbles, because the header parser works one cluster ahead and the publish
+sequencer finds the next slot while the current one is still being read.
+
+The workload run measures ``output_beats_per_cycle`` over pages of four
+clusters of two shapes, offered as fast as the credit allows through an L2
+model with a fixed round trip of 64 cycles:
+
+=======  ========  =========  ==============  ==============  ============
+Shape    Vertices  Triangles  Component bits  Index width     Output beats
+=======  ========  =========  ==============  ==============  ============
+A        128       128        14, 14, 14      6               48
+B        64        126        14, 14, 14      4               32
+=======  ========  =========  ==============  ==============  ============
+
+The figure counts beats over cycles from the first beat of the second
+cluster to the last beat of the last cluster, and its limit is 1.0.
+
+Memories
+--------
+
+==================  ======================  =====  ================  ====================================
+Memory              Macro                   Count  Size (um)         Use
+==================  ======================  =====  ================  ====================================
+vertex bank         ``fakeregfile_128x64``  16     8.36 x 33.6       8 slots x 256 vertices
+triangle bank       ``fakeregfile_128x64``  4      8.36 x 33.6       8 slots x 128 triangles
+staging buffer      ``fakeram7_64x256``     2      33.25 x 46.8      current and next segment
+==================  ======================  =====  ================  ====================================
+
+The kit ships no usable model of these macros, so the project writes its
+own. Read data appears after the clock edge, and a read of a word that is
+written in the same cycle returns unknown data. Every macro sits behind
+``gpd_sram_2p_128x64`` or ``gpd_sram_1p_64x256``, whose port clocks are
+gated by their accesses. Their Liberty is typical only, so timing takes a
+10% derate on them.
+
+Clocks, resets and modes
+------------------------
+
+==========  ========  =================================================
+Clock       Period    Source
+==========  ========  =================================================
+clk_core    0.9375 ns LPDDR5X rate of 8,533 MT/s divided by eight
+clk_ahb     2.5 ns    fabric clock, asynchronous to clk_core
+shift       10 ns     both clock ports, driven by the tester
+==========  ========  =================================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
+10 ns, ``scan_en`` and ``scan_mode`` are 1, and every chain stays inside one
+clock domain, so shift has no crossing. Setup uncertainty is 28 ps and hold
+uncertainty 10 ps in both modes, with 5% on-chip variation.
+
+Each reset port is asserted asynchronously and released through a
+``gpd_reset_sync`` of two stages in its own domain. ``scan_mode`` bypasses
+the synchronizer. All other flops reset synchronously or not at all, because
+ASAP7 has no scan flop with an asynchronous reset. Every coarse clock gate is
+enabled while its domain's reset is active, so synchronously reset flops see
+edges during reset whatever state they started in.
+
+A core reset alone empties the skid buffer, the staging buffers, both
+engines and the reorder buffer, holds ``page_ready`` and ``cluster_valid``
+low, sets the expected tag to 0 and clears the core counters. The AHB side
+keeps answering and ``STATUS.CORE_RESET`` reads 1. When the core leaves
+reset, the AHB side sends it the current control values again, and
+``page_ready`` stays low until they have been applied.
+
+An AHB reset alone returns the registers to their defaults and never stops
+decoding. When it ends, the AHB side sends the default control values to
+the core, so that the core and the registers agree again. While the AHB side
+is in reset, a core leaving reset applies the defaults by itself.
+
+Interrupt events that are in flight across the crossing when either reset
+is asserted are dropped. A reset never raises an event by itself.
+
+The requester and the culling unit's input are in the ``rst_core_n``
+domain. The L2 slice must discard every request and response from before a
+core reset and confirm this before the requester issues tag 0 again. Both
+sides then start at tag 0 with eight credits.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset port must stay low for at least 10 ns with both clocks running
+(4 ``clk_ahb`` cycles, 10.7 ``clk_core`` cycles). A synchronously reset flop
+needs one edge of its clock while the internal reset is active, with its
+clock gate open, which two edges cover. The other domain must also see the
+reset through a two-stage synchronizer and one register behind it, so that
+a handshake in flight completes on the reset indication. For the core reset
+seen by the AHB side this takes three ``clk_ahb`` edges (7.5 ns), of which
+the core's own release delay covers 1.9 ns. Rounding up leaves margin for
+the phase between the clocks.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+* Control values go from ``clk_ahb`` to ``clk_core`` through a request and
+  acknowledge handshake, with the data held stable while the request is
+  out. The core applies a new ``CTRL.ENABLE`` at a page boundary.
+* Counters go the other way as a snapshot through the same kind of
+  handshake.
+* Interrupt events cross as toggles through ``gpd_sync``.
+* Each side sees the other's reset through a ``gpd_sync``. A handshake whose
+  other side is in reset completes on the reset indication. While either
+  reset indication is active, and for two cycles after it ends, a toggle
+  receiver reloads its last-seen value from the synchronizer output, so a
+  reset never reports a false event.
+
+Scan and clock gating
+---------------------
+
+There are sixteen chains: 0 to 14 on ``clk_core`` and 15 on ``clk_ahb``,
+balanced within 5%. Flops are swapped for ``SDFH`` cells after the
+floorplan and stitched by placement after the first global placement. The
+reset synchronizers are off the chains, and no chain ends on a
+synchronizer's first stage. ``scan_en`` drives every clock gate's test enable
+through a buffer tree. Each unit has a coarse ``gpd_clock_gate`` on its idle
+condition, registers with enables get gates from synthesis, and the SRAM
+port clocks are gated by their accesses.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1. The first outline is 250 x 125 um,
+fixed at RTL freeze from the measured cell area at 56% utilization (standard
+cells, taps and macros over the core), measured after the scan swap, since
+``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1``. Data flows west to east.
+
+* West, x 0 to 38 um: the staging buffers flush with the north-west and
+  south-west corners, mirrored so that their pins face east, with the page
+  ports on the west edge between them.
+* Centre, x 38 to 115 um: window, header parser, offset network, lanes,
+  dequantize and index decoder.
+* East, x 115 to 245 um: two rows of ten register files flush with the north
+  and south core edges, in face-to-face pairs with an 8 um pin channel.
+  Vertex banks ``b`` and ``b+8`` share a pair, because they share bus slot
+  ``b``. The pairs of banks ``k`` and ``k+4`` face each other across the
+  spine, because they feed output item ``k``. The two triangle pairs are the
+  easternmost.
+* Spine, the band between the rows: bus stations, the triangle packer, the
+  reorder control, bank select and, at its east end, the output buffer beside
+  the cluster ports.
+* North edge: AHB-Lite, ``irq``, scan, clocks and resets, with ``gpd_regs``
+  under them.
+
+Pins on the west and east edges are on M4 and on the north edge on M5. Long
+east-west buses are repeated on M6 with M7 for crossings. Signals route on
+M1 to M7, and M8 and M9 carry power.
+
+Power
+-----
+
+Rails are M1 and M2 followpins. M5 and M6 straps tie the rows and the
+macros' M4 power pins, and M8 and M9 carry a mesh whose M9 straps are the
+block's power pins. Static IR drop is at most 3% per rail, with each SRAM
+taken at 3 mW. Sign-off feeds each rail at points on the M9 straps that stand
+for the GPU's bumps, on a 50 um grid.
+
+Size
+----
+
+=========================================  ======================
+Unit                                       Cells (estimate, 8 lanes)
+=========================================  ======================
+page input and staging control             3,000
+header parser                              2,500
+offset network, two windows and lanes      23,500
+dequantize lanes                           5,000
+index decoder and packer                   3,500
+reorder buffer and output buffer           8,000
+registers and crossings                    2,000
+bus stations                               2,000
+total                                      49,500
+=========================================  ======================
+
+Cells are counted at the first synthesis, and ``VERTEX_LANES`` is then set
+within 6 to 8 to come nearest 48,000.
