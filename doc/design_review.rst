@@ -1,0 +1,60 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any RTL
+was written, and a second set of cases was raised against the plan later.
+Each row gives the failing case, how serious it is, what the specification
+now does about it and the test or run that covers it. Run names are the
+testbench's ``+test=`` values (``tb/README.rst``).
+
+Plan review
+-----------
+
+====  ==============================================================  ========  ==================================================================  ======================================
+Id    Failing case                                                    Severity  Fix                                                                 Covered by
+====  ==============================================================  ========  ==================================================================  ======================================
+R1    64-vertex, 126-triangle clusters need 10 cycles of positions    serious   Two engines with their own windows and pointers; the index engine   ``workload`` (shape B),
+      and 24 of indices on one pointer, so at most 0.94 beats a                 works on cluster N while the vertex engine takes N+1                ``output_beats_per_cycle``
+      cycle.
+R2    Pages of eight clusters under a credit of eight drain the       serious   A page holds at most four clusters, half the credit                 ``workload``
+      reorder buffer before the next page is requested (about 0.86).
+R3    Narrow components put up to 85 vertex ends in one beat, and     serious   Component widths must sum to at least 22 bits; the bound applies    ``limits`` (22 and 21 bits),
+      an index backlog can hold the vertex engine, so vertices miss             to vertices of a beat the vertex engine awaits; the vertex engine   input latency check on every vertex
+      the 10-cycle input bound.                                                 never waits for the index engine
+R4    A legal-looking header (256 vertices of 63 bits) does not fit   serious   Data must end within the segment and before the next cluster's      ``malformed``
+      its segment, and the extractor waits for a beat that never                start, or the cluster is published as one error beat
+      comes.
+R5    A core reset in mid-traffic leaves credits unreturned and the   serious   Requester and culling unit share ``rst_core_n``; both sides         ``reset_core``
+      tags out of step with the requester.                                      restart at tag 0 with eight credits
+R6    A coarse clock gate closed at reset leaves synchronously reset  serious   Coarse gates are enabled while their domain's reset is active       ``reset_both`` from a random start,
+      flops at random values.                                                                                                                       gate-level runs from random starts
+R7    ``page_ready`` from a synchronously reset flop lets a transfer  serious   ``page_ready``, ``cluster_valid`` and ``ahb_hreadyout`` are ANDed   ``reset_edges``
+      complete at the first edge of a reset and lose the beat.                  with the asynchronous reset port
+R8    A reset of one domain alone makes a toggle receiver report a    minor     Receivers reload their last-seen value during and two cycles after  ``reset_core``, ``reset_ahb``
+      false event.                                                              either reset indication; events in flight are dropped
+R9    After a long output stall a new read queues behind full         serious   Reads are issued only while buffer occupancy plus reads in flight   reorder latency check in ``random``
+      buffer contents and misses the 6-cycle bound.                             is below the stages from read to buffer                             runs with output stalls
+R10   The outline sized from the synthesized area ignores the scan    serious   The outline is sized from the area after the scan swap              placement check in CI
+      swap and starts near 58.7% instead of 56%.
+====  ==============================================================  ========  ==================================================================  ======================================
+
+Second review
+-------------
+
+====  ==============================================================  ========  ==================================================================  ======================================
+Id    Failing case                                                    Severity  Fix                                                                 Covered by
+====  ==============================================================  ========  ==================================================================  ======================================
+S1    An AHB write presented in the first cycle after ``rst_ahb_n``   serious   The address phase is captured while the internal reset is still     ``reset_ahb``
+      rises is accepted by the fabric while the block's internal                active; ``ahb_hreadyout`` stays low until it ends and the access
+      reset is still active, dropped, and answered OKAY.                        is then carried out. The capture register samples ``IDLE`` during
+                                                                                reset and needs no reset of its own
+S2    After a reset of one domain alone the core's control values     serious   Control values are sent again when either reset ends (defaults      ``reset_core``, ``reset_ahb``
+      and the AHB registers disagree.                                           after an AHB reset); ``page_ready`` stays low after a core reset
+                                                                                until they are applied
+S3    Pages requested before a core reset can be delivered after it,  serious   The L2 slice must discard every request and response from before    ordering model (``make model``),
+      fill the reorder buffer and block tag 0 for ever.                         the reset and confirm it before tag 0 is issued again (integration  ``reset_core``
+                                                                                notes)
+S4    Index reads win the staging buffer over the write of the beat   serious   The write of the beat that the vertex engine awaits takes priority  ``limits`` (long 16-bit delta
+      that the vertex engine awaits, and its vertices reach the banks           over index reads                                                    section before an awaited beat)
+      some 33 cycles after acceptance.
+====  ==============================================================  ========  ==================================================================  ======================================
