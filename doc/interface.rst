@@ -92,7 +92,8 @@ Offset   Name                    Access  Reset        Contents
 
 ``STATUS.CORE_RESET`` is 1 while the core is in reset, as seen through a
 synchronizer. ``STATUS.CTRL_PENDING`` is 1 from a write of ``CTRL`` until
-the core has taken the value. ``STATUS.SNAPSHOT_BUSY`` is 1 from a write of
+the core has taken the value, and also while the core is in reset and after
+either reset until the core has taken the value sent again. ``STATUS.SNAPSHOT_BUSY`` is 1 from a write of
 ``SNAPSHOT`` until the counters have been copied.
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.

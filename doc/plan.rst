@@ -184,8 +184,8 @@ complete. After the page's last cluster it moves to the next tag modulo 16.
 
 A slot is complete when the bank has captured its last write, or at once for
 a malformed cluster. It is freed when the bank has captured its last read
-(for a malformed cluster, when its beat leaves the output buffer), and may
-be allocated again from the next cycle.
+(for a malformed cluster, when its error beat enters the read pipeline), and
+may be allocated again from the next cycle.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -286,7 +286,9 @@ the bus and each bank takes one fixed slot. Vertex ``v`` of reorder slot
 
 The index bus carries up to sixteen decoded 8-bit indices a cycle with their
 count. The triangle packer at the bank side groups them three to a triangle
-and two triangles to a word. Triangle word ``w`` of slot ``c`` lives in
+and two triangles to a word. With five indices held over and sixteen new
+ones at the end of a cluster, four words complete in one cycle, each into
+its own bank. Triangle word ``w`` of slot ``c`` lives in
 triangle bank ``w mod 4`` at address ``16c + w/4``.
 
 A vertex beat reads four vertex banks in one cycle (output item ``k`` of
