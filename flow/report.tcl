@@ -1,0 +1,35 @@
+# Timing and size of the placed design at the slow corner, one mode a session
+
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $results/7_detail_place.odb
+source flow/rc.tcl
+set block [ord::get_db_block]
+
+set mode $::env(FLOW_MODE)
+read_sdc [set ${mode}_sdc]
+estimate_parasitics -placement
+
+set file $reports/7_timing_$mode.rpt
+report_wns -digits 1 > $file
+report_tns -digits 1 >> $file
+report_checks -path_delay max -format end -endpoint_count 10 >> $file
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+# Size
+if {$mode eq "func"} {
+    set logic 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        incr logic
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+    set file [open $reports/7_size.rpt w]
+    puts $file [format "cells %d, SLVT %.1f%%" $logic [expr {100.0 * $slvt / $logic}]]
+    close $file
+    report_design_area >> $reports/7_size.rpt
+}

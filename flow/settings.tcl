@@ -1,0 +1,75 @@
+# Honeyeater-GPD layout settings, by stage
+
+# Run
+set threads 8
+set top honeyeater_gpd
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results"}]
+set reports [expr {[info exists ::env(FLOW_REPORTS)] ? $::env(FLOW_REPORTS) : "build/flow/reports"}]
+set func_sdc constraints/honeyeater_gpd.func.sdc
+set shift_sdc constraints/honeyeater_gpd.shift.sdc
+
+# Libraries
+set vt_flavors {L R SL}
+set macro_masters {fakeregfile_128x64 fakeram7_64x256}
+
+# Floorplan
+# The outline is about 2:1 and is sized for 56% utilization after the scan swap.
+set die_width 250.0
+set die_height 125.0
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+# Rows come in multiples of eight so that the north core edge lies on an M4 track,
+# which keeps the north macros' pins on track while they sit flush with the edge.
+set row_multiple 8
+set target_utilization 56.0
+
+# Macros
+# Instance names are matched by these patterns, and the bank or buffer number is the
+# index in brackets that the pattern captures.
+set vertex_bank_pattern {vertex[^.]*\[(\d+)\]}
+set triangle_bank_pattern {triangle[^.]*\[(\d+)\]}
+set staging_pattern {staging[^.]*\[(\d+)\]}
+set pin_channel 8.0
+set pair_gap 1.08
+set macro_halo {4.0 2.0}
+set channel_mouth_depth 5.0
+
+# Pins
+set page_layer M4
+set cluster_layer M4
+set north_layer M5
+set north_span {40.0 112.0}
+# The 263 page pins share the 25 um between the staging buffers, which needs every M4 track.
+set pin_spacing_tracks 1
+
+# Taps and power grid
+set tap_distance 25
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m8_strap {1.6 1.6 12.5 2.0}
+set m9_strap {1.6 1.6 12.5 2.0}
+set m6_m8_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Global placement
+set place_density 0.68
+
+# Scan
+set core_chains 15
+set ahb_chain 15
+set chain_balance 0.05
+set scan_flops {SDFH*}
+
+# Repair
+set setup_margin 0.0
+set slew_margin 10
+set cap_margin 10
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC* SDFL*}
