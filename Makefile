@@ -1,0 +1,129 @@
+# Honeyeater-GPD build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+OPENROAD ?= openroad
+DESIGN ?= design.json
+BUILD := build/flow
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+export FLOW_RESULTS := $(RESULTS)
+export FLOW_REPORTS := $(REPORTS)
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/bench.mk
+
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
+TOP := $(call design_field,["top"])
+RTL := $(call design_field,["files"])
+FUNC_SDC := constraints/honeyeater_gpd.func.sdc
+SHIFT_SDC := constraints/honeyeater_gpd.shift.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl flow/rc.tcl
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# Content stamps
+# A stage's stamp holds the sums of its inputs and is rewritten only when they change,
+# so a stage runs again when an input's content changes, not its date.
+define stage_inputs
+$(STAMPS)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_inputs,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl))
+$(eval $(call stage_inputs,floorplan,$(NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl))
+$(eval $(call stage_inputs,scan_swap,$(RESULTS)/1_floorplan.odb $(LAYOUT_COMMON) flow/scan_swap.tcl))
+$(eval $(call stage_inputs,power_grid,$(RESULTS)/2_scan_swap.odb $(LAYOUT_COMMON) flow/power_grid.tcl))
+$(eval $(call stage_inputs,global_place,$(RESULTS)/3_power_grid.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/global_place.tcl))
+$(eval $(call stage_inputs,scan_stitch,$(RESULTS)/4_global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl))
+$(eval $(call stage_inputs,repair,$(RESULTS)/5_scan_stitch.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/repair.tcl))
+$(eval $(call stage_inputs,detail_place,$(RESULTS)/6_repair.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/detail_place.tcl))
+
+# Stages
+# Each stage records its wall time in the runtimes file.
+timed = start=$$(date +%s); $(1); status=$$?; echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; exit $$status
+
+$(NETLIST): $(STAMPS)/synth.md5
+	@mkdir -p $(SYNTH_DIR)
+	$(call timed,$(call synthesize,$(TOP),$(SYNTH_DIR),$(FUNC_SDC),$(RTL)),synth)
+
+$(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.md5
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	$(call timed,FLOW_NETLIST=$(NETLIST) $(call layout,floorplan),floorplan)
+
+$(RESULTS)/2_scan_swap.odb: $(STAMPS)/scan_swap.md5
+	$(call timed,$(call layout,scan_swap),scan_swap)
+
+$(RESULTS)/3_power_grid.odb: $(STAMPS)/power_grid.md5
+	$(call timed,$(call layout,power_grid),power_grid)
+
+$(RESULTS)/4_global_place.odb: $(STAMPS)/global_place.md5
+	$(call timed,$(call layout,global_place),global_place)
+
+$(RESULTS)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.md5
+	$(call timed,$(call layout,scan_stitch),scan_stitch)
+
+$(RESULTS)/6_repair.odb: $(STAMPS)/repair.md5
+	$(call timed,$(call layout,repair),repair)
+
+$(RESULTS)/7_detail_place.odb: $(STAMPS)/detail_place.md5
+	$(call timed,$(call layout,detail_place),detail_place)
+
+$(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt: $(RESULTS)/7_detail_place.odb $(SHIFT_SDC) flow/report.tcl
+	FLOW_MODE=func $(call layout_script,flow/report.tcl,$(LOGS)/report_func.log)
+	FLOW_MODE=shift $(call layout_script,flow/report.tcl,$(LOGS)/report_shift.log)
+
+# CI checks
+# Unconstrained endpoints and open timing fail in the script; names in the constraints
+# that match nothing show in its log as warnings.
+UNMATCHED := STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0138|STA-0471|not found
+$(REPORTS)/5_ci_checks.txt: $(RESULTS)/5_scan_stitch.odb $(FUNC_SDC) $(SHIFT_SDC) flow/ci_checks.tcl checks/floorplan.tcl
+	FLOW_MODE=func $(call layout_script,flow/ci_checks.tcl,$(LOGS)/ci_checks_func.log)
+	FLOW_MODE=shift $(call layout_script,flow/ci_checks.tcl,$(LOGS)/ci_checks_shift.log)
+	@if grep -E '$(UNMATCHED)' $(LOGS)/ci_checks_func.log $(LOGS)/ci_checks_shift.log; then \
+		echo "constraints name objects that do not exist"; exit 1; fi
+	CHECK_DEF=$(RESULTS)/5_scan_stitch.def $(OPENROAD) -no_splash -exit checks/floorplan.tcl > $(REPORTS)/5_floorplan_check.txt 2>&1; \
+		status=$$?; grep -E 'MISS|utilization|chains|CHECK' $(REPORTS)/5_floorplan_check.txt; exit $$status
+	@echo "CI flow checks passed" > $@
+
+# Pictures
+$(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+
+.PHONY: synth floorplan place ci-flow equiv early picture check check-case report clean FORCE
+FORCE:
+
+synth: $(NETLIST)
+floorplan: $(RESULTS)/3_power_grid.odb
+place: $(RESULTS)/7_detail_place.odb $(REPORTS)/7_timing_func.rpt
+report: $(REPORTS)/7_timing_func.rpt
+ci-flow: $(REPORTS)/5_ci_checks.txt
+picture: $(REPORTS)/7_detail_place.png
+
+check: $(RESULTS)/5_scan_stitch.odb
+	CHECK_DEF=$(RESULTS)/5_scan_stitch.def $(OPENROAD) -no_splash -exit checks/floorplan.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+# The check must fail on this floorplan, whose macros and pins are misplaced.
+check-case:
+	@mkdir -p $(BUILD)
+	CHECK_DEF=tests/cases/floorplan_misplaced.def $(OPENROAD) -no_splash -exit checks/floorplan.tcl > $(BUILD)/check_case.txt 2>&1; \
+		status=$$?; grep -E 'MISS|CHECK' $(BUILD)/check_case.txt; test $$status -ne 0
+
+equiv: $(REPORTS)/5_ci_checks.txt
+	@mkdir -p $(BUILD)/equiv
+	$(call timed,$(call equivalence,$(BUILD)/equiv,$(TOP),$(RTL),$(RESULTS)/5_scan_stitch.v,$(SYNTH_DIR)/stages),equiv)
+
+# Sign-off's early checks on the placed DEF
+early: $(RESULTS)/7_detail_place.odb
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/7_detail_place.def
+
+clean:
+	rm -rf $(BUILD)
