@@ -17,8 +17,9 @@ Neighbours and their rules
 * **L2 slice.** Pages may return in any tag order. A page's segments are
   sent in order, with ``page_last`` on the last beat of its last segment,
   and ``page_tag`` valid on the first beat. After a core reset the L2 slice
-  must discard every request and response from before the reset and confirm
-  this before the requester issues tag 0 again.
+  must discard every request and response from before the reset, offer no
+  beat of them once ``rst_core_n`` is released, and confirm this before the
+  requester issues tag 0 again.
 * **Culling unit.** Takes clusters whole, in request order. Its input and
   the requester are in the ``rst_core_n`` domain, so after a core reset both
   sides start at tag 0 with eight credits.

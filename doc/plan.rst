@@ -183,7 +183,11 @@ slot that holds the expected tag and sequence number once that slot is
 complete. After the page's last cluster it moves to the next tag modulo 16.
 
 A slot is complete when the bank has captured its last write, or at once for
-a malformed cluster. It is freed when the bank has captured its last read
+a malformed cluster. The header parser allocates from the slot table's own
+busy flags, which change at the allocation edge, so two headers in
+consecutive cycles never take one slot. The slot pipeline model
+(``model/slot_pipeline.m``) shows that allocating from a copy one cycle old
+gives two clusters the same slot. It is freed when the bank has captured its last read
 (for a malformed cluster, when its error beat enters the read pipeline), and
 may be allocated again from the next cycle.
 
@@ -433,8 +437,13 @@ is asserted are dropped. A reset never raises an event by itself.
 
 The requester and the culling unit's input are in the ``rst_core_n``
 domain. The L2 slice must discard every request and response from before a
-core reset and confirm this before the requester issues tag 0 again. Both
-sides then start at tag 0 with eight credits.
+core reset, offer no beat of them once ``rst_core_n`` is released, and
+confirm this before the requester issues tag 0 again. Both sides then start
+at tag 0 with eight credits. The ordering model (``model/ordering.m``) shows
+that the weaker rule of restarting at a page boundary fails: an old page can
+meet the new tag 0 in the reorder buffer, be published as the new tag 0, or
+hold a slot for ever. It also shows that the L2 slice learning of the reset
+late fails the same way, which is why no old beat may follow the release.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
