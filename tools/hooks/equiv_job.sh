@@ -1,0 +1,27 @@
+#!/bin/sh
+# Job file for the equivalence check; arguments: top, then the Liberty files
+top=$1
+shift
+libs=$(printf "'%s', " "$@" | sed 's/, $//')
+cat <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$libs]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_ahb']
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+reset: {rst_core_n: 0, rst_ahb_n: 0}
+reset_cycles: 4
+unset_registers: chosen_after_reset
+clock_gates: as_enables
+hints: ['in/stages']
+budget_wall_s: 3600
+threads: 8
+report_json: 'report.json'
+JOB

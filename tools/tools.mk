@@ -1,0 +1,28 @@
+# Command lines of synthesis, layout and equivalence; the Makefile calls these and names no tool.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# Synthesis: $(call synthesize,top,folder,sdc,sources)
+synthesize = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
+
+# Layout stage: $(call layout,stage) runs flow/STAGE.tcl with its log in the logs folder
+layout = $(LAYPNR) -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log -exit flow/$(1).tcl > /dev/null
+
+# A script on a layout stage: $(call layout_script,script,log)
+layout_script = $(LAYPNR) -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/null
+
+# Equivalence of a netlist with the RTL, scan held off and the scan outputs left out of both.
+# The checker refuses paths through links and inputs in its own folder, so it runs in the
+# real folder with its inputs one level down.
+# $(call equivalence,folder,top,sources,netlist,synthesis stages,liberty files)
+EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+equivalence = folder=$$(realpath $(1)) \
+	&& rm -rf $$folder/in && mkdir -p $$folder/in && cp -r $(5) $$folder/in/stages \
+	&& $(GATESYN) ref --top $(2) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) --remove-port scan_out -o $$folder/in/ref.v --findings $$folder/findings.txt $(3) > $$folder/ref.log 2>&1 \
+	&& FLOW_NETLIST=$(4) EQUIV_TOP=$(2) EQUIV_NETLIST=$$folder/in/net.v $(LAYPNR) -no_splash -exit tools/hooks/equiv_netlist.tcl > $$folder/netlist.log 2>&1 \
+	&& tools/hooks/equiv_job.sh $(2) $(foreach lib,$(EQUIV_LIBERTY),$$(realpath $(lib))) > $$folder/job.yaml \
+	&& cd $$folder && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -4 $$folder/eqcheck.log; exit $$status
