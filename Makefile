@@ -119,7 +119,7 @@ check-case:
 
 equiv: $(REPORTS)/5_ci_checks.txt
 	@mkdir -p $(BUILD)/equiv
-	$(call timed,$(call equivalence,$(BUILD)/equiv,$(TOP),$(RTL),$(RESULTS)/5_scan_stitch.v,$(SYNTH_DIR)/stages),equiv)
+	$(call timed,$(call equivalence,$(BUILD)/equiv,$(TOP),$(RTL),$(RESULTS)/5_scan_stitch.v,$(SYNTH_DIR)/hints),equiv)
 
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/7_detail_place.odb
