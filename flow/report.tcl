@@ -28,8 +28,26 @@ if {$mode eq "func"} {
         incr logic
         if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     }
+    # scan_en tree: buffers and inverters, and the largest fanout of one of its nets
+    set buffers 0
+    set widest 0
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set widest [expr {max($widest, [llength [$net getITerms]])}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                incr buffers
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+
     set file [open $reports/7_size.rpt w]
     puts $file [format "cells %d, SLVT %.1f%%" $logic [expr {100.0 * $slvt / $logic}]]
+    puts $file "scan_en tree: $buffers buffers and inverters, at most $widest pins on one net"
     close $file
     report_design_area >> $reports/7_size.rpt
 }
