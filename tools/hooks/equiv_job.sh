@@ -16,9 +16,6 @@ coarse_cells: true
 clock: ['clk_core', 'clk_ahb']
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
-reset: {rst_core_n: 0, rst_ahb_n: 0}
-reset_cycles: 4
-unset_registers: chosen_after_reset
 clock_gates: as_enables
 hints: ['in/stages']
 budget_wall_s: 3600
