@@ -81,6 +81,9 @@ $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt: $(RESULTS)/7_detail_
 	FLOW_MODE=func $(call layout_script,flow/report.tcl,$(LOGS)/report_func.log)
 	FLOW_MODE=shift $(call layout_script,flow/report.tcl,$(LOGS)/report_shift.log)
 
+$(REPORTS)/7_congestion.rpt: $(RESULTS)/7_detail_place.odb flow/congestion.tcl
+	$(call timed,$(call layout,congestion),congestion)
+
 # CI checks
 # Unconstrained endpoints and open timing fail in the script; names in the constraints
 # that match nothing show in its log as warnings.
@@ -95,18 +98,19 @@ $(REPORTS)/5_ci_checks.txt: $(RESULTS)/5_scan_stitch.odb $(FUNC_SDC) $(SHIFT_SDC
 	@echo "CI flow checks passed" > $@
 
 # Pictures
-$(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+$(REPORTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
 
-.PHONY: synth floorplan place ci-flow equiv early picture check check-case report clean FORCE
+.PHONY: synth floorplan place ci-flow equiv early picture congestion check check-case report clean FORCE
 FORCE:
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/3_power_grid.odb
 place: $(RESULTS)/7_detail_place.odb $(REPORTS)/7_timing_func.rpt
 report: $(REPORTS)/7_timing_func.rpt
+congestion: $(REPORTS)/7_congestion.rpt
 ci-flow: $(REPORTS)/5_ci_checks.txt
-picture: $(REPORTS)/7_detail_place.png
+picture: $(REPORTS)/4_global_place.png $(REPORTS)/5_scan_stitch.png $(REPORTS)/7_detail_place.png
 
 check: $(RESULTS)/5_scan_stitch.odb
 	CHECK_DEF=$(RESULTS)/5_scan_stitch.def $(OPENROAD) -no_splash -exit checks/floorplan.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}

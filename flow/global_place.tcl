@@ -14,3 +14,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 write_db $results/4_global_place.odb
+write_def $results/4_global_place.def
