@@ -19,6 +19,7 @@ module gpd_extract #(
   output logic [1:0]                 vertex_segment_done,
   output logic [1:0]                 index_segment_done,
 
+  input  logic [15:0]                vertex_entry_states,
   output logic [2:0]                 vertex_entry,
   input  logic [1:0]                 vertex_entry_state,
   input  logic [2:0]                 vertex_entry_slot,
@@ -35,6 +36,9 @@ module gpd_extract #(
   input  logic                       resolve_good,
   input  logic [2:0]                 resolve_slot,
   input  logic [5:0]                 resolve_last_beat,
+
+  input  logic                       hold_valid,
+  input  logic [2:0]                 hold_slot,
 
   output logic [2:0]                 index_entry,
   input  logic [1:0]                 index_entry_state,
@@ -178,13 +182,30 @@ module gpd_extract #(
     logic       walk_move;
     logic       walk_taken;
 
+    logic [2:0] walk_pick;
+
     assign walk_clusters = walk_buffer ? segment_clusters[5:3] : segment_clusters[2:0];
+
+    // The vertex walker looks past entries that are already bad, in the same cycle
+    if (SPECULATE) begin : g_look_ahead
+      always_comb begin
+        walk_pick = walk_clusters;
+        for (int i = 3; i >= 0; i--) begin
+          if ((3'(i) >= walk_index) & (3'(i) < walk_clusters) & (vertex_entry_states[2*{walk_buffer, 2'(i)} +: 2] != ENTRY_BAD)) begin
+            walk_pick = 3'(i);
+          end
+        end
+      end
+    end else begin : g_in_order
+      assign walk_pick = walk_index;
+    end
+
     assign walk_open = segment_valid[walk_buffer] & ~walk_finished;
-    assign walk_at_end = walk_open & (walk_index == walk_clusters);
+    assign walk_at_end = walk_open & (walk_pick == walk_clusters);
     assign walk_usable = walk_open & ~walk_at_end & ((entry_state[e] == ENTRY_GOOD) | (SPECULATE & (entry_state[e] == ENTRY_PENDING)));
     assign walk_skip = walk_open & ~walk_at_end & (entry_state[e] == ENTRY_BAD);
     assign walk_move = walk_finished & segment_valid[~walk_buffer] & ~other_done;
-    assign walk_entry[e] = {walk_buffer, walk_index[1:0]};
+    assign walk_entry[e] = {walk_buffer, walk_pick[1:0]};
 
     // Section banks; the current section sits in bank current_bank and the
     // next one in the other, so a turn flips one bit and moves no multiples
@@ -300,6 +321,7 @@ module gpd_extract #(
     logic [LANES:0]   cross_past;
     logic [LANES:0]   cross_high;
     logic [9:0]       sum [0:LANES];
+    logic             held;
     logic             active;
     logic             turn;
     logic             step;
@@ -340,7 +362,7 @@ module gpd_extract #(
         assign upper_cross = 1'b0;
       end
 
-      assign fits[k] = window_low & (window_high ? upper_fit : below) & (current_count >= 9'(k));
+      assign fits[k] = window_low & (window_high ? upper_fit : below) & (current_count >= 9'(k)) & ~(held & ends[k]);
       assign cross_low[k] = ($signed({2'b00, pointer}) >= $signed(current_limit[k]));
       assign cross_past[k] = ~below;
       assign cross_high[k] = upper_cross;
@@ -363,8 +385,10 @@ module gpd_extract #(
       end
     end
 
+    // The index engine keeps the last deltas of a cluster whose slot is not yet allocated
+    assign held = ~SPECULATE & hold_valid & (hold_slot == current_slot);
     assign active = current_valid & current_good_now;
-    assign turn = active & |(select & ends);
+    assign turn = active & |(select & ends) & ~held;
     assign step = active & (~select[0] | turn);
 
     always_comb begin
@@ -389,6 +413,46 @@ module gpd_extract #(
 
     assign current_end = turn | flush;
     assign promote = (~current_valid | current_end) & ahead_valid & ~ahead_bad;
+
+    // A beat caught for a pending section that turns out bad is kept until the
+    // next section starts; if that section starts on the same beat it is reused,
+    // else it is dropped then. Two clusters may start on one beat when the first
+    // is malformed, and a second fetch would cost the read latency.
+    logic       stale;
+    logic [5:0] stale_beat;
+    logic       stale_buffer;
+    logic       stale_now;
+    logic [5:0] stale_beat_now;
+    logic       stale_buffer_now;
+    logic       start;
+    logic [5:0] start_beat;
+    logic       start_buffer;
+    logic       reuse;
+    logic       drop;
+
+    assign stale_now = stale | (flush & ((queue_count != 3'd0) | in_flight));
+    assign stale_beat_now = stale ? stale_beat : current_first_beat;
+    assign stale_buffer_now = stale ? stale_buffer : current_entry[2];
+    assign start = promote | direct;
+    assign start_beat = promote ? ahead_first_beat : entry_first_beat[e];
+    assign start_buffer = promote ? ahead_entry[2] : walk_buffer;
+    assign reuse = start & stale_now & (start_beat == stale_beat_now) & (start_buffer == stale_buffer_now);
+    assign drop = start & stale_now & ~reuse;
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        stale <= 1'b0;
+      end else begin
+        stale <= stale_now & ~start;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (flush) begin
+        stale_beat <= current_first_beat;
+        stale_buffer <= current_entry[2];
+      end
+    end
 
     // Fill: one fetch a cycle, for the current section, the next one, or the
     // section that the walker is handing straight to an idle engine
@@ -418,8 +482,8 @@ module gpd_extract #(
     assign ahead_good_now = ahead_good | (resolve_ahead & resolve_good);
     assign ahead_last_now = resolve_ahead ? resolve_last_beat : ahead_last_beat;
     assign ahead_turn = ~current_valid | (current_good_now & ~current_more);
-    assign ahead_more = ahead_valid & ~ahead_bad & ahead_turn & (ahead_count != 9'd0) & (ahead_good_now ? (ahead_fetch <= {1'b0, ahead_last_now}) : (SPECULATE & ~current_valid & (ahead_fetch == {1'b0, ahead_first_beat})));
-    assign direct_more = direct & (entry_count[e] != 9'd0);
+    assign ahead_more = ahead_valid & ~ahead_bad & ahead_turn & ~reuse & (ahead_count != 9'd0) & (ahead_good_now ? (ahead_fetch <= {1'b0, ahead_last_now}) : (SPECULATE & ~current_valid & (ahead_fetch == {1'b0, ahead_first_beat})));
+    assign direct_more = direct & ~reuse & (entry_count[e] != 9'd0);
     assign fetch_current = current_more;
     assign fetch_ahead = ahead_more;
     assign fetch_direct = direct_more;
@@ -449,7 +513,7 @@ module gpd_extract #(
     // A beat that lands from a read already takes the queue input this cycle
     assign forward[e] = fetch_any & credit & ~fetch_staged & fetch_head & ~in_flight;
 
-    assign insert_read = in_flight & ~flush;
+    assign insert_read = in_flight & ~drop;
     assign insert_forward = forward[e] & head_write;
     assign insert = insert_read | insert_forward;
     assign insert_data = insert_forward ? head_data : read_data[e];
@@ -471,9 +535,12 @@ module gpd_extract #(
         queue_write <= 2'd0;
         in_flight <= 1'b0;
       end else begin
-        if (flush) begin
-          queue_count <= 3'd0;
+        if (drop) begin
+          queue_count <= {2'd0, insert_forward};
           queue_read <= queue_write;
+          if (insert_forward) begin
+            queue_write <= write_next;
+          end
         end else begin
           queue_count <= queue_count - {1'b0, shift} + {2'd0, insert};
           queue_read <= read_next;
@@ -552,7 +619,7 @@ module gpd_extract #(
           bank_first_bit[b] <= entry_first_bit[e];
           bank_first_beat[b] <= entry_first_beat[e];
           bank_last_beat[b] <= entry_last_beat[e];
-          bank_fetch[b] <= {1'b0, entry_first_beat[e]} + {6'd0, fetched & fetch_direct};
+          bank_fetch[b] <= {1'b0, entry_first_beat[e]} + {6'd0, reuse | (fetched & fetch_direct)};
           bank_width[b] <= entry_width[e];
           bank_payload[b] <= entry_payload[e][PAYLOAD_BITS-1:0];
         end else begin
@@ -566,7 +633,7 @@ module gpd_extract #(
             bank_item[b] <= bank_item[b] + {3'd0, taken};
             bank_first[b] <= 1'b0;
           end
-          if (fetched & (fetch_current | fetch_ahead) & (fetch_bank == 1'(b))) begin
+          if ((fetched & (fetch_current | fetch_ahead) & (fetch_bank == 1'(b))) | (reuse & promote & (ahead_bank == 1'(b)))) begin
             bank_fetch[b] <= bank_fetch[b] + 7'd1;
           end
         end
@@ -599,7 +666,7 @@ module gpd_extract #(
           walk_finished <= 1'b1;
         end
         if (walk_taken | walk_skip) begin
-          walk_index <= walk_index + 3'd1;
+          walk_index <= walk_pick + 3'd1;
         end
         other_done <= other_done & segment_valid[~walk_buffer];
       end
@@ -612,7 +679,7 @@ module gpd_extract #(
       assign segment_done[e][b] = passed & ~(current_valid & (current_entry[2] == 1'(b))) & ~(ahead_valid & (ahead_entry[2] == 1'(b)));
     end
 
-    assign engine_busy[e] = walk_usable | walk_skip | walk_at_end | walk_move | (other_done & ~segment_valid[~walk_buffer]) | current_valid | ahead_valid | (queue_count != 3'd0) | in_flight;
+    assign engine_busy[e] = stale | walk_usable | walk_skip | walk_at_end | walk_move | (other_done & ~segment_valid[~walk_buffer]) | current_valid | ahead_valid | (queue_count != 3'd0) | in_flight;
 
     // Step results
     assign step_valid[e] = step;
