@@ -117,7 +117,8 @@ With ``n`` clusters and ``S`` beats in the segment:
    (``1 + ceil(n/2)``);
 4. the data ends past the segment: ``256*START_BEAT + VERTICES*W +
    3*TRIANGLES*INDEX_WIDTH > 256*S``;
-5. the data ends past the next cluster's ``START_BEAT`` (for ``i < n-1``);
+5. the data ends past the next cluster's ``START_BEAT`` (for ``i < n-1``,
+   when record ``i+1`` lies within the segment);
 6. the record lies past the end of the segment (``S < 2 + i/2``).
 
 A cluster whose decoded index lies outside ``0`` to ``VERTICES-1`` is also
@@ -176,8 +177,12 @@ Tags, sequence and slots
 
 ``page_tag`` is taken from the first beat of a page. Every cluster header
 gets a reorder slot, with the page's tag, its sequence number within the page
-(0 to 3, in arrival order) and a flag for the page's last cluster. The flag
-is known from the segment header of the segment that carries ``page_last``.
+(0 to 3, in arrival order, dropped clusters included) and a flag for the
+page's last cluster. The flag is only known at the last beat of a segment,
+when ``page_last`` is seen or not, so the header parser reserves the slot at
+the header and allocates it at the segment's last beat. Until then the
+engines hold back the cluster's completion (the last index beat and the
+vertex completion flag), while its vertex writes go ahead.
 After a core reset the expected tag is 0. The reorder buffer publishes the
 slot that holds the expected tag and sequence number once that slot is
 complete. After the page's last cluster it moves to the next tag modulo 16.
@@ -217,9 +222,13 @@ Flow control at the ports
 Both streams are valid/ready. A beat moves on an edge where valid and ready
 are both high. ``page_ready`` is low while the input skid buffer is full,
 while the staging buffer for the next segment is still in use (input may not
-start segment ``s+2`` until both engines have left segment ``s``), while
-``CTRL.ENABLE`` is 0 at a page boundary, during a core reset, and after a
-core reset until the core holds a control value. ``cluster_valid`` may rise
+start segment ``s+2`` until both engines have left segment ``s``; up to two
+beats of it, the segment header and the first record beat, may be taken
+before ``page_ready`` falls), while ``CTRL.ENABLE`` is 0 at a page boundary,
+during a core reset, and after a core reset until the core holds a control
+value. While ``CTRL.ENABLE`` is 0 a beat of the current page is taken only
+after the one before it has landed, so the rest of the page still comes in
+at half rate, and no beat of a new page is taken. ``cluster_valid`` may rise
 without ``cluster_ready``, and the beat then holds until it is taken.
 ``page_ready``, ``cluster_valid`` and ``ahb_hreadyout`` are ANDed after
 their flops with their domain's reset port, so no transfer completes at the
@@ -272,12 +281,16 @@ read or one write a cycle, in this order of priority:
 1. a read for the vertex engine;
 2. the write of the beat that the vertex engine is waiting for, which is
    forwarded from the input register into its window in the same cycle;
-3. a read for the index engine;
-4. any other write.
+3. any other write, unless ``page_ready`` is low with the skid buffer's
+   spare entry empty;
+4. a read for the index engine, which wins over the write of rule 3 only in
+   that case.
 
 A beat that loses waits in the skid buffer. The second rule keeps index
 reads from holding back a beat that the vertex engine needs, which would
-break the input bound when a long delta section is read.
+break the input bound when a long delta section is read. The third keeps an
+index read from stalling a beat that nobody waits for, which would leave the
+next, awaited beat behind it in the skid buffer.
 
 Vertex and index buses
 ~~~~~~~~~~~~~~~~~~~~~~
