@@ -1,6 +1,6 @@
 // Honeyeater-GPD geometry page decoder, flat top level
 module honeyeater_gpd #(
-  parameter int VERTEX_LANES = 8
+  parameter int VERTEX_LANES = 6
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
