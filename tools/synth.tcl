@@ -38,6 +38,13 @@ set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 read_rtl -top $top $sources
 set_design_rules -same_polarity
 
+# A second run counts cells by unit: each unit is kept in place, so it is built as in the
+# flat netlist but keeps its own cells, and only the counts are written.
+set count_units [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)}]
+if {$count_units} {
+    set_keep_hierarchy -in_place {gpd_page_in gpd_header gpd_extract gpd_dequant gpd_index_delta gpd_rob gpd_regs gpd_bus_station}
+}
+
 # Registers keep their names and count until the outline is frozen: constant and equal
 # registers stay, so the placed size follows the RTL that sign-off checks.
 set_register_policy keep
@@ -53,34 +60,17 @@ set_dont_touch [get_cells *u_icg]
 set ::scan_held 0
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium -stages $out/stages
-report_results
-report_results > $out/results.rpt
-report_checks -path_count 20 > $out/paths.rpt
-report_cell_usage -flat > $out/cells.rpt
-write_netlist $out/$top.v
-# Clock gating needs the hints as well as the stages for the equivalence check.
-write_hints $out/hints
-write_register_record $out/registers.tsv
-
-# Cell counts by unit
-# Flat names start with the unit's instance name; what sits at the top counts as top.
-set counts {}
-set areas {}
-foreach cell [get_cells *] {
-    set name [get_full_name $cell]
-    set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
-    dict incr counts $unit
+if {$count_units} {
+    synthesize -effort medium
+    report_cell_usage > $out/units.rpt
+} else {
+    synthesize -effort high -stages $out/stages
+    report_results
+    report_results > $out/results.rpt
+    report_checks -path_count 20 > $out/paths.rpt
+    report_cell_usage -flat > $out/cells.rpt
+    write_netlist $out/$top.v
+    # Clock gating needs the hints as well as the stages for the equivalence check.
+    write_hints $out/hints
+    write_register_record $out/registers.tsv
 }
-set report [open $out/units.rpt w]
-puts $report [format "%-32s %8s" unit cells]
-set total 0
-foreach unit [lsort [dict keys $counts]] {
-    puts $report [format "%-32s %8d" $unit [dict get $counts $unit]]
-    incr total [dict get $counts $unit]
-}
-puts $report [format "%-32s %8d" total $total]
-close $report
-set report [open $out/units.rpt]
-puts [read $report]
-close $report

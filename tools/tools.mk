@@ -4,8 +4,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 
-# Synthesis: $(call synthesize,top,folder,sdc,sources)
-synthesize = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
+# Synthesis: $(call synthesize,top,folder,sdc,sources), then a run that counts cells by unit
+synthesize = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+	&& mkdir -p $(2)/units && SYNTH_UNITS=1 THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) $(2)/units $(3) $(4) > $(2)/units/synth.log 2>&1
 
 # Layout stage: $(call layout,stage) runs flow/STAGE.tcl with its log in the logs folder
 layout = $(LAYPNR) -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log -exit flow/$(1).tcl > /dev/null
@@ -23,6 +24,6 @@ equivalence = folder=$$(realpath $(1)) \
 	&& rm -rf $$folder/in && mkdir -p $$folder/in && cp -r $(5) $$folder/in/stages \
 	&& $(GATESYN) ref --top $(2) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) --remove-port scan_out -o $$folder/in/ref.v --findings $$folder/findings.txt $(3) > $$folder/ref.log 2>&1 \
 	&& FLOW_NETLIST=$(4) EQUIV_TOP=$(2) EQUIV_NETLIST=$$folder/in/net.v $(LAYPNR) -no_splash -exit tools/hooks/equiv_netlist.tcl > $$folder/netlist.log 2>&1 \
-	&& tools/hooks/equiv_job.sh $(2) $(foreach lib,$(EQUIV_LIBERTY),$$(realpath $(lib))) > $$folder/job.yaml \
+	&& tools/hooks/equiv_job.sh $(2) $$folder/findings.txt $(foreach lib,$(EQUIV_LIBERTY),$$(realpath $(lib))) > $$folder/job.yaml \
 	&& cd $$folder && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -4 $$folder/eqcheck.log; exit $$status
