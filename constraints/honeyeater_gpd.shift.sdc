@@ -50,10 +50,11 @@ set_output_delay {*}$ahb -max $outside $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # Clock crossings
-# No chain crosses between the clocks, but the functional crossings stay in the
-# netlist behind the scan muxes. They get the same bound as in functional mode
-# and no hold relation, since the two clocks come from separate tester channels.
-set_max_delay -ignore_clock_latency 937.5 -from [get_clocks clk_core] -to [get_clocks clk_ahb]
-set_max_delay -ignore_clock_latency 937.5 -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+# No chain crosses between the clocks, and behind the scan muxes the functional
+# crossings carry no data in shift. They keep a bound of one shift period, since the
+# tester's reset ports reach the other domain's synchronizers through the bypass, and
+# no hold relation, since the two clocks come from separate tester channels.
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
