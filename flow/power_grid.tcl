@@ -46,3 +46,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $results/3_power_grid.odb
+write_def $results/3_power_grid.def

@@ -11,7 +11,8 @@ read_sdc [set ${mode}_sdc]
 estimate_parasitics -placement
 
 set file $reports/7_timing_$mode.rpt
-report_wns -digits 1 > $file
+report_worst_slack -max -digits 1 > $file
+report_wns -digits 1 >> $file
 report_tns -digits 1 >> $file
 report_checks -path_delay max -format end -endpoint_count 10 >> $file
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file

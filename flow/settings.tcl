@@ -14,9 +14,11 @@ set vt_flavors {L R SL}
 set macro_masters {fakeregfile_128x64 fakeram7_64x256}
 
 # Floorplan
-# The outline is about 2:1 and is sized for 56% utilization after the scan swap.
-set die_width 250.0
-set die_height 125.0
+# The outline is about 2:1 and is sized for 56% utilization after the scan swap: with six
+# vertex lanes the cells and macros take 18,604 um2 after the swap, and with taps that
+# needs a core of 257.4 x 129.6 um.
+set die_width 261.7
+set die_height 133.94
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
