@@ -93,8 +93,7 @@ $(REPORTS)/5_ci_checks.txt: $(RESULTS)/5_scan_stitch.odb $(FUNC_SDC) $(SHIFT_SDC
 	FLOW_MODE=shift $(call layout_script,flow/ci_checks.tcl,$(LOGS)/ci_checks_shift.log)
 	@if grep -E '$(UNMATCHED)' $(LOGS)/ci_checks_func.log $(LOGS)/ci_checks_shift.log; then \
 		echo "constraints name objects that do not exist"; exit 1; fi
-	CHECK_DEF=$(RESULTS)/5_scan_stitch.def $(OPENROAD) -no_splash -exit checks/floorplan.tcl > $(REPORTS)/5_floorplan_check.txt 2>&1; \
-		status=$$?; grep -E 'MISS|utilization|chains|CHECK' $(REPORTS)/5_floorplan_check.txt; exit $$status
+	$(MAKE) --no-print-directory check
 	@echo "CI flow checks passed" > $@
 
 # Pictures
@@ -106,19 +105,29 @@ FORCE:
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/3_power_grid.odb
-place: $(RESULTS)/7_detail_place.odb $(REPORTS)/7_timing_func.rpt
+place: $(RESULTS)/7_detail_place.odb $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_floorplan_check.txt
+
+$(REPORTS)/7_floorplan_check.txt: $(RESULTS)/7_detail_place.odb checks/floorplan.tcl
+	-$(call floorplan_check,legal,$(RESULTS)/7_detail_place.def,$@)
 report: $(REPORTS)/7_timing_func.rpt
 congestion: $(REPORTS)/7_congestion.rpt
 ci-flow: $(REPORTS)/5_ci_checks.txt
 picture: $(REPORTS)/4_global_place.png $(REPORTS)/5_scan_stitch.png $(REPORTS)/7_detail_place.png
 
+# Floorplan targets on the grid stage, where utilization is as after the scan swap, and
+# the chains on the stitched stage
+floorplan_check = (CHECK_STAGE=$(1) CHECK_DEF=$(2) $(OPENROAD) -no_splash -exit checks/floorplan.tcl > $(3) 2>&1; \
+	status=$$?; grep -E 'MISS|utilization|chains|CHECK' $(3); exit $$status)
 check: $(RESULTS)/5_scan_stitch.odb
-	CHECK_DEF=$(RESULTS)/5_scan_stitch.def $(OPENROAD) -no_splash -exit checks/floorplan.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	@status=0; \
+	$(call floorplan_check,floorplan,$(RESULTS)/3_power_grid.def,$(REPORTS)/3_floorplan_check.txt) || status=1; \
+	$(call floorplan_check,placed,$(RESULTS)/5_scan_stitch.def,$(REPORTS)/5_floorplan_check.txt) || status=1; \
+	exit $$status
 
 # The check must fail on this floorplan, whose macros and pins are misplaced.
 check-case:
 	@mkdir -p $(BUILD)
-	CHECK_DEF=tests/cases/floorplan_misplaced.def $(OPENROAD) -no_splash -exit checks/floorplan.tcl > $(BUILD)/check_case.txt 2>&1; \
+	CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_misplaced.def $(OPENROAD) -no_splash -exit checks/floorplan.tcl > $(BUILD)/check_case.txt 2>&1; \
 		status=$$?; grep -E 'MISS|CHECK' $(BUILD)/check_case.txt; test $$status -ne 0
 
 equiv: $(REPORTS)/5_ci_checks.txt

@@ -1,6 +1,7 @@
-# Holds a placed DEF and the flow settings to the floorplan and scan targets.
-# Run from the project root: CHECK_DEF=FILE openroad -no_splash -exit checks/floorplan.tcl
-# The utilization target applies to the DEF after scan stitching, before any repair.
+# Holds a DEF of the flow and its settings to the floorplan and scan targets.
+# Run from the project root: CHECK_STAGE=STAGE CHECK_DEF=FILE openroad -no_splash -exit checks/floorplan.tcl
+# Stages: floorplan (after the scan swap and the taps, which sets utilization), placed
+# (chains stitched) and legal (after detailed placement, where no cell may sit in a keep-out).
 
 source flow/settings.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,6 +9,7 @@ foreach vt $vt_flavors { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.
 foreach master $macro_masters { read_lef $platform/lef/$master.lef }
 read_def $::env(CHECK_DEF)
 
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "floorplan"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set misses 0
@@ -34,8 +36,7 @@ set fitted_core [expr {$used / ($target_utilization / 100.0)}]
 set fitted_height [expr {sqrt($fitted_core / 2.0) + 2 * $core_margin}]
 puts [format "utilization %.2f%% (target %.0f%%); a 2:1 outline at the target is about %.0f x %.0f um" \
     $utilization $target_utilization [expr {2 * $fitted_height}] $fitted_height]
-set after_repair [expr {[info exists ::env(CHECK_AFTER_REPAIR)] && $::env(CHECK_AFTER_REPAIR)}]
-if {!$after_repair && abs($utilization - $target_utilization) > 1.0} {
+if {$stage eq "floorplan" && abs($utilization - $target_utilization) > 1.0} {
     miss [format "utilization %.2f%% is not within 1 point of %.0f%%" $utilization $target_utilization]
 }
 
@@ -145,7 +146,7 @@ foreach keepout $keepouts {
     }
     if {!$covered} { miss "no placement blockage covers the keep-out of $name" }
 }
-if {$after_repair} {
+if {$stage eq "legal"} {
     set intruders 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
@@ -189,69 +190,72 @@ if {[[$tech findLayer $top_layer] getRoutingLevel] > [[$tech findLayer M7] getRo
 }
 
 # Scan chains
-proc clock_root {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
+if {$stage ne "floorplan"} {
+    proc clock_root {net} {
+        while {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] { return [$bterm getName] }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { return "" }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set net [[$inst findITerm CLK] getNet]
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                return ""
+            }
         }
+        return ""
     }
-    return ""
-}
-# Next element of a chain: the SI pin or scan_out port on this net or behind its buffers
-proc scan_load {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { return $bterm }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            set next [scan_load [[$inst findITerm Y] getNet]]
-            if {$next ne ""} { return $next }
+    # Next element of a chain: the SI pin or scan_out port on this net or behind its buffers
+# and inverters, which repair may add
+    proc scan_load {net} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
         }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return $bterm }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set next [scan_load [[$inst findITerm Y] getNet]]
+                if {$next ne ""} { return $next }
+            }
+        }
+        return ""
     }
-    return ""
-}
-set flops 0
-foreach inst [$block getInsts] { if {[string match $scan_flops [[$inst getMaster] getName]]} { incr flops } }
-set lengths {}
-set chained 0
-for {set index 0} {$index <= $ahb_chain} {incr index} {
-    set want [expr {$index < $core_chains ? "clk_core" : "clk_ahb"}]
-    set port [$block findBTerm "scan_in\[$index\]"]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} { miss "scan_in\[$index\] is missing"; lappend lengths 0; continue }
-    set net [$port getNet]
-    set length 0
-    set end ""
-    while {$net ne "NULL"} {
-        set next [scan_load $net]
-        if {$next eq "" || [string match *dbBTerm* $next]} { set end $next; break }
-        incr length
-        set root [clock_root [[$next findITerm CLK] getNet]]
-        if {$root ne $want} { miss "chain $index holds [$next getName] on $root"; break }
-        set net [[$next findITerm QN] getNet]
-        if {$length > $flops} { miss "chain $index loops"; break }
+    set flops 0
+    foreach inst [$block getInsts] { if {[string match $scan_flops [[$inst getMaster] getName]]} { incr flops } }
+    set lengths {}
+    set chained 0
+    for {set index 0} {$index <= $ahb_chain} {incr index} {
+        set want [expr {$index < $core_chains ? "clk_core" : "clk_ahb"}]
+        set port [$block findBTerm "scan_in\[$index\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} { miss "scan_in\[$index\] is missing"; lappend lengths 0; continue }
+        set net [$port getNet]
+        set length 0
+        set end ""
+        while {$net ne "NULL"} {
+            set next [scan_load $net]
+            if {$next eq "" || [string match *dbBTerm* $next]} { set end $next; break }
+            incr length
+            set root [clock_root [[$next findITerm CLK] getNet]]
+            if {$root ne $want} { miss "chain $index holds [$next getName] on $root"; break }
+            set net [[$next findITerm QN] getNet]
+            if {$length > $flops} { miss "chain $index loops"; break }
+        }
+        if {$end eq "" || [$end getName] ne "scan_out\[$index\]"} { miss "chain $index does not end at scan_out\[$index\]" }
+        lappend lengths $length
+        incr chained $length
     }
-    if {$end eq "" || [$end getName] ne "scan_out\[$index\]"} { miss "chain $index does not end at scan_out\[$index\]" }
-    lappend lengths $length
-    incr chained $length
-}
-puts "scan chains: $lengths"
-if {$chained != $flops} { miss "$chained of $flops scan flops are on chains" }
-if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
-    set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths] - 1}]
-    if {$spread > $chain_balance} { miss [format "chains differ by %.1f%%, more than %.0f%%" [expr {100 * $spread}] [expr {100 * $chain_balance}]] }
+    puts "scan chains: $lengths"
+    if {$chained != $flops} { miss "$chained of $flops scan flops are on chains" }
+    if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
+        set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths] - 1}]
+        if {$spread > $chain_balance} { miss [format "chains differ by %.1f%%, more than %.0f%%" [expr {100 * $spread}] [expr {100 * $chain_balance}]] }
+    }
 }
 
 if {$misses} {
