@@ -60,11 +60,14 @@ set_dont_touch [get_cells *u_icg]
 set ::scan_held 0
 read_sdc -read_dir /opt/signoff $sdc
 
+# High effort met the core clock at placement where medium, under a clock gate's late
+# enable, left the adders as ripple chains about 110 ps short.
+set effort high
 if {$count_units} {
-    synthesize -effort medium
+    synthesize -effort $effort
     report_cell_usage > $out/units.rpt
 } else {
-    synthesize -effort high -stages $out/stages
+    synthesize -effort $effort -stages $out/stages
     report_results
     report_results > $out/results.rpt
     report_checks -path_count 20 > $out/paths.rpt
