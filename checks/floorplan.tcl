@@ -252,9 +252,12 @@ if {$stage ne "floorplan"} {
     }
     puts "scan chains: $lengths"
     if {$chained != $flops} { miss "$chained of $flops scan flops are on chains" }
-    if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
-        set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths] - 1}]
-        if {$spread > $chain_balance} { miss [format "chains differ by %.1f%%, more than %.0f%%" [expr {100 * $spread}] [expr {100 * $chain_balance}]] }
+    # Balance is held among the core chains only: chain 15 takes every clk_ahb flop,
+    # which is about a third of a core chain, and no chain may cross clocks.
+    set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
+    if {[llength $core_lengths] && [tcl::mathfunc::min {*}$core_lengths] > 0} {
+        set spread [expr {double([tcl::mathfunc::max {*}$core_lengths]) / [tcl::mathfunc::min {*}$core_lengths] - 1}]
+        if {$spread > $chain_balance} { miss [format "core chains differ by %.1f%%, more than %.0f%%" [expr {100 * $spread}] [expr {100 * $chain_balance}]] }
     }
 }
 

@@ -44,6 +44,9 @@ Second review
 ====  ==============================================================  ========  ==================================================================  ======================================
 Id    Failing case                                                    Severity  Fix                                                                 Covered by
 ====  ==============================================================  ========  ==================================================================  ======================================
+S0    The plan balances all sixteen chains within 5%, but the         minor     None in the design. Balance is held among chains 0 to 14, and       floorplan check (``make check``)
+      ``clk_ahb`` domain has 317 flops against 985 in each core                 chain 15 takes every ``clk_ahb`` flop; shift time is set by the
+      chain, and a chain may not cross clocks.                                  longest chain, so nothing is lost
 S1    An AHB write presented in the first cycle after ``rst_ahb_n``   serious   The address phase is captured while the internal reset is still     ``reset_ahb``
       rises is accepted by the fabric while the block's internal                active; ``ahb_hreadyout`` stays low until it ends and the access
       reset is still active, dropped, and answered OKAY.                        is then carried out. The capture register samples ``IDLE`` during

@@ -489,8 +489,12 @@ Clock crossings
 Scan and clock gating
 ---------------------
 
-There are sixteen chains: 0 to 14 on ``clk_core`` and 15 on ``clk_ahb``,
-balanced within 5%. Flops are swapped for ``SDFH`` cells after the
+There are sixteen chains: 0 to 14 on ``clk_core`` and 15 on ``clk_ahb``.
+Chains 0 to 14 are balanced within 5%. Chain 15 holds every ``clk_ahb``
+flop, which is only about a third of a core chain (317 against 985 at the
+first placement), and it cannot take core flops because no chain crosses
+clocks. Shift time is set by the longest chain, so the short one costs
+nothing. Flops are swapped for ``SDFH`` cells after the
 floorplan and stitched by placement after the first global placement. The
 reset synchronizers are off the chains, and no chain ends on a
 synchronizer's first stage. ``scan_en`` drives every clock gate's test enable
