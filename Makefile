@@ -19,6 +19,8 @@ export FLOW_REPORTS := $(REPORTS)
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+-include checks/checks.mk
+.DEFAULT_GOAL := place
 
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
 TOP := $(call design_field,["top"])
@@ -99,7 +101,7 @@ $(REPORTS)/5_ci_checks.txt: $(RESULTS)/5_scan_stitch.odb $(FUNC_SDC) $(SHIFT_SDC
 $(REPORTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
 
-.PHONY: synth floorplan place ci-flow equiv early picture congestion check check-case report clean FORCE
+.PHONY: synth floorplan place ci-flow equiv early picture congestion check check-case report clean ci FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -136,6 +138,12 @@ equiv: $(REPORTS)/5_ci_checks.txt
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/7_detail_place.def
+
+# Continuous integration, the README's test command: sign-off's source checks, the flow
+# through placement with its own checks, equivalence, and sign-off's early checks
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	$(MAKE) ci-flow equiv check check-case place early
 
 clean:
 	rm -rf $(BUILD)
