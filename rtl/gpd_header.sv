@@ -1,10 +1,13 @@
-// Header parser: segment headers, cluster records, range checks and slot allocation.
+// Header parser: segment headers, cluster records, the rules of the page format and
+// slot allocation.
 //
-// The parser reads the beats as they are written into the staging buffers, and
-// each record beat fills two entries of the cluster table with the fields and
-// bit products. A second stage takes the entries in order, applies the rules
-// that need the segment length or the next record, and allocates the lowest free
-// reorder slot. The last cluster of a segment keeps its slot reserved until the
+// The first stage reads each record beat as it is written into a staging buffer and
+// fills two entries of the cluster table with the fields, the beats that the engines
+// need and a verdict on every rule, so an entry is judged as soon as its record and
+// the next one are in. The second stage allocates one entry a cycle. Entries that the
+// vertex engine may use go first, in stream order, and malformed ones take the cycles
+// in between, because a malformed cluster ahead of a good one must not delay the good
+// one's slot. The last cluster of a segment keeps its slot reserved until the
 // segment's last beat shows whether the page ends there.
 module gpd_header (
   input  logic         clk,
@@ -73,6 +76,7 @@ module gpd_header (
   output logic         event_page_overflow
 );
 
+
   localparam logic [1:0] ENTRY_EMPTY = 2'd0;
   localparam logic [1:0] ENTRY_PENDING = 2'd1;
   localparam logic [1:0] ENTRY_GOOD = 2'd2;
@@ -83,18 +87,19 @@ module gpd_header (
   // Segments, one per staging buffer
   logic [2:0] segment_count [2];
   logic [6:0] segment_beats [2];
-  logic       segment_page_first [2];
   logic [3:0] segment_tag [2];
+  logic [2:0] segment_base [2];
+  logic       segment_drop [2];
   logic [1:0] segment_written;
   logic       segment_page_end [2];
-  logic [1:0] segment_checked;
+  logic       newest;
 
   assign segment_clusters = {segment_count[1], segment_count[0]};
 
   // Cluster table, entry {buffer, cluster}
   logic [1:0]  entry_state [8];
   logic        entry_present [8];
-  logic        entry_broken [8];
+  logic        entry_bad [8];
   logic [8:0]  entry_vertices [8];
   logic [7:0]  entry_triangles [8];
   logic [4:0]  entry_width_x [8];
@@ -105,13 +110,11 @@ module gpd_header (
   logic [4:0]  entry_exponent [8];
   logic [5:0]  entry_start [8];
   logic [62:0] entry_origin [8];
-  logic [15:0] entry_vertex_bits [8];
-  logic [14:0] entry_index_bits [8];
   logic [2:0]  entry_slot [8];
   logic [5:0]  entry_vertex_last [8];
   logic [5:0]  entry_index_first [8];
   logic [7:0]  entry_index_bit [8];
-  logic [5:0]  entry_index_last [8];
+  logic [9:0]  entry_index_last [8];
 
   // Segment header
   logic       header_beat;
@@ -126,10 +129,14 @@ module gpd_header (
   logic       record_beat;
   logic       record_pair;
   logic [2:0] record_count;
+  logic [6:0] record_segment_beats;
+  logic       record_next_here;
 
   assign record_count = head_buffer ? segment_count[1] : segment_count[0];
+  assign record_segment_beats = head_buffer ? segment_beats[1] : segment_beats[0];
   assign record_beat = head_write & ((head_address == 6'd1) | (head_address == 6'd2)) & ({head_address[1:0], 1'b0} <= record_count + 3'd1);
   assign record_pair = head_address[1];
+  assign record_next_here = ({1'b0, record_pair, 1'b1} < record_count);
 
   logic [8:0]  record_vertices [2];
   logic [7:0]  record_triangles [2];
@@ -142,8 +149,12 @@ module gpd_header (
   logic [62:0] record_origin [2];
   logic [6:0]  record_width [2];
   logic [15:0] record_vertex_bits [2];
-  logic [14:0] record_index_bits [2];
+  logic [16:0] record_data_less [2];
+  logic        record_past_segment [2];
   logic        record_broken [2];
+  logic [7:0]  record_first_beat [2];
+  logic [5:0]  record_vertex_last [2];
+  logic [9:0]  record_index_last [2];
   logic [2:0]  record_first_data;
 
   // Data may start only after the records (rule 3)
@@ -151,6 +162,9 @@ module gpd_header (
 
   for (genvar h = 0; h < 2; h++) begin : g_record
     logic [110:0] record;
+    logic [6:0]   index_step;
+    logic [6:0]   room;
+    logic         start_past;
 
     assign record = head_data[128*h +: 111];
     assign record_vertices[h] = record[8:0];
@@ -163,34 +177,105 @@ module gpd_header (
     assign record_start[h] = record[47:42];
     assign record_origin[h] = record[110:48];
     assign record_width[h] = {2'd0, record_width_x[h]} + {2'd0, record_width_y[h]} + {2'd0, record_width_z[h]};
-    assign record_vertex_bits[h] = {7'd0, record_vertices[h]} * {9'd0, record_width[h]};
-    assign record_index_bits[h] = ({7'd0, record_triangles[h]} * {10'd0, record_index_width[h]}) * 15'd3;
+    assign index_step = {1'b0, record_index_width[h], 1'b0} + {2'd0, record_index_width[h]};
 
-    // Rules 1 to 3
+    // Data bits less one, so that the last beat of a section is a plain shift
+    assign record_vertex_bits[h] = {7'd0, record_vertices[h]} * {9'd0, record_width[h]};
+    assign record_data_less[h] = {8'd0, record_vertices[h]} * {10'd0, record_width[h]}
+                               + {9'd0, record_triangles[h]} * {10'd0, index_step} - 17'd1;
+
+    assign record_first_beat[h] = {2'd0, record_start[h]} + record_vertex_bits[h][15:8];
+    assign record_vertex_last[h] = record_start[h] + 6'((record_vertex_bits[h] - 16'd1) >> 8);
+    assign record_index_last[h] = {4'd0, record_start[h]} + {1'b0, record_data_less[h][16:8]};
+
+    // Rule 4 against the room left in the segment
+    assign start_past = ({1'b0, record_start[h]} >= record_segment_beats);
+    assign room = record_segment_beats - {1'b0, record_start[h]};
+    assign record_past_segment[h] = start_past | ({1'b0, record_data_less[h][16:8]} >= {3'd0, room});
+
+    // Rules 1 to 4
     assign record_broken[h] = (record_vertices[h] == 9'd0) | (record_vertices[h] > 9'd256) | (record_triangles[h] > 8'd128)
                             | (record_width_x[h] == 5'd0) | (record_width_x[h] > 5'd21)
                             | (record_width_y[h] == 5'd0) | (record_width_y[h] > 5'd21)
                             | (record_width_z[h] == 5'd0) | (record_width_z[h] > 5'd21)
                             | (record_index_width[h] == 5'd0) | (record_index_width[h] > 5'd16)
                             | (record_exponent[h] > 5'd20) | (record_width[h] < 7'd22)
-                            | ({1'b0, record_start[h]} < {4'd0, record_first_data});
+                            | ({1'b0, record_start[h]} < {4'd0, record_first_data})
+                            | record_past_segment[h];
   end
 
-  // Second stage: one entry a cycle, in order
-  logic       check_buffer;
-  logic [2:0] check_index;
-  logic [2:0] check_entry;
-  logic [2:0] check_next_entry;
-  logic [2:0] check_count;
-  logic       check_open;
-  logic       check_at_end;
-  logic       check_ready;
-  logic       check_move;
-  logic       check_last;
-  logic [1:0] page_count;
-  logic       page_drop;
+  // Rule 5 within the beat, and for the second record against the first of the next beat
+  logic       pair_overlap;
+  logic       cross_overlap;
+  logic [5:0] pair_room;
+
+  assign pair_room = record_start[1] - record_start[0];
+  assign pair_overlap = record_next_here & ((record_start[0] >= record_start[1]) | ({1'b0, record_data_less[0][16:8]} >= {4'd0, pair_room}));
+  assign cross_overlap = (head_buffer ? entry_index_last[5] : entry_index_last[1]) >= {4'd0, record_start[0]};
+
+  // Second stage: choice of entry
+  logic [7:0] entry_last;
+  logic [7:0] entry_ready;
+  logic [7:0] entry_usable;
+  logic       older;
+  logic [7:0] ready_in_order;
+  logic [7:0] usable_in_order;
+  logic [7:0] candidates;
+  logic [7:0] first_candidate;
+  logic [2:0] position;
+  logic       pick;
+  logic [2:0] pick_entry;
+  logic       pick_buffer;
+  logic [1:0] pick_index;
   logic       reserve_valid;
   logic       reserve_firing;
+
+  for (genvar e = 0; e < 8; e++) begin : g_ready
+    assign entry_last[e] = ({1'b0, 2'(e % 4)} + 3'd1 == segment_count[e/4]);
+    if (e % 4 == 3) begin : g_end
+      assign entry_ready[e] = (entry_state[e] == ENTRY_PENDING);
+    end else begin : g_next
+      assign entry_ready[e] = (entry_state[e] == ENTRY_PENDING) & (entry_last[e] | (entry_state[e+1] != ENTRY_EMPTY));
+    end
+    assign entry_usable[e] = entry_ready[e] & ~entry_bad[e];
+  end
+
+  // Stream order: the older segment's entries first
+  assign older = segment_valid[~newest] ? ~newest : newest;
+  assign ready_in_order = older ? {entry_ready[3:0], entry_ready[7:4]} : entry_ready;
+  assign usable_in_order = older ? {entry_usable[3:0], entry_usable[7:4]} : entry_usable;
+  assign candidates = (usable_in_order != 8'd0) ? usable_in_order : ready_in_order;
+  assign first_candidate = candidates & (~candidates + 8'd1);
+
+  always_comb begin
+    position = 3'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (first_candidate[k]) begin
+        position = 3'(k);
+      end
+    end
+  end
+
+  // The allocation port belongs to the reserved slot in the cycle it fires
+  assign pick = (entry_ready != 8'd0) & ~reserve_firing;
+  assign pick_entry = {position[2] ^ older, position[1:0]};
+  assign pick_buffer = pick_entry[2];
+  assign pick_index = pick_entry[1:0];
+
+  // Page checks and slot choice
+  logic [2:0] pick_sequence;
+  logic       pick_last;
+  logic       overflow;
+  logic       fourth;
+  logic       malformed;
+  logic [7:0] free;
+  logic [7:0] lowest;
+  logic [2:0] chosen_slot;
+  logic       no_slot;
+  logic       dropped;
+  logic       page_end_known;
+  logic       defer;
+  logic       allocate_now;
   logic       reserve_buffer;
   logic [2:0] reserve_slot;
   logic [3:0] reserve_tag;
@@ -199,63 +284,19 @@ module gpd_header (
   logic       reserve_error;
   logic [8:0] reserve_vertices;
   logic [7:0] reserve_triangles;
-  logic       page_overflow_seen;
 
-  assign check_count = check_buffer ? segment_count[1] : segment_count[0];
-  assign check_entry = {check_buffer, check_index[1:0]};
-  assign check_next_entry = {check_buffer, check_index[1:0] + 2'd1};
-  assign check_open = segment_valid[check_buffer] & ~segment_checked[check_buffer];
-  assign check_at_end = check_open & (check_index == check_count);
-  assign check_last = (check_index + 3'd1 == check_count);
-  assign check_ready = check_open & ~check_at_end & (entry_state[check_entry] == ENTRY_PENDING) & (check_last | (entry_state[check_next_entry] != ENTRY_EMPTY)) & ~reserve_valid;
-  assign check_move = segment_checked[check_buffer] & segment_valid[~check_buffer] & ~segment_checked[~check_buffer];
-
-  // Rules 4 and 5
-  logic [16:0] data_end;
-  logic [16:0] segment_end;
-  logic [16:0] next_start;
-  logic        overlong;
-  logic        overlapping;
-  logic        malformed;
-
-  assign data_end = {3'd0, entry_start[check_entry], 8'd0} + {1'b0, entry_vertex_bits[check_entry]} + {2'd0, entry_index_bits[check_entry]};
-  assign segment_end = {2'd0, (check_buffer ? segment_beats[1] : segment_beats[0]), 8'd0};
-  assign next_start = {3'd0, entry_start[check_next_entry], 8'd0};
-  assign overlong = data_end > segment_end;
-  assign overlapping = ~check_last & entry_present[check_next_entry] & (data_end > next_start);
-  assign malformed = entry_broken[check_entry] | ~entry_present[check_entry] | overlong | overlapping;
-
-  // Page checks and slot choice
-  logic       page_start;
-  logic [1:0] cluster_sequence;
-  logic       overflow;
-  logic       duplicate;
-  logic [7:0] free;
-  logic [7:0] lowest;
-  logic [2:0] chosen_slot;
-  logic       no_slot;
-  logic       dropped;
-  logic       fourth;
-  logic       page_end_known;
-  logic       defer;
-  logic       allocate_now;
-  logic [3:0] page_tag;
-  logic [16:0] vertex_end;
-
-  assign page_start = (check_index == 3'd0) & (check_buffer ? segment_page_first[1] : segment_page_first[0]);
-  assign page_tag = check_buffer ? segment_tag[1] : segment_tag[0];
-  assign cluster_sequence = page_start ? 2'd0 : page_count;
-  assign overflow = ~page_start & page_overflow_seen;
-  assign duplicate = page_start ? (tag_busy[page_tag] | (alloc_valid & (alloc_tag == page_tag))) : page_drop;
+  assign pick_sequence = segment_base[pick_buffer] + {1'b0, pick_index};
+  assign pick_last = entry_last[pick_entry];
+  assign overflow = pick_sequence[2];
+  assign fourth = (pick_sequence == 3'd3);
+  assign malformed = entry_bad[pick_entry];
   assign free = slot_free & ~({7'd0, alloc_valid} << alloc_slot) & ~({7'd0, reserve_valid} << reserve_slot);
   assign lowest = free & (~free + 8'd1);
   assign no_slot = (free == 8'd0);
-  assign dropped = duplicate | overflow | no_slot;
-  assign fourth = (cluster_sequence == 2'd3);
-  assign page_end_known = fourth | segment_written[check_buffer];
-  assign defer = check_ready & ~dropped & check_last & ~page_end_known;
-  assign allocate_now = check_ready & ~dropped & ~defer;
-  assign vertex_end = {3'd0, entry_start[check_entry], 8'd0} + {1'b0, entry_vertex_bits[check_entry]};
+  assign dropped = segment_drop[pick_buffer] | overflow | no_slot;
+  assign page_end_known = fourth | segment_written[pick_buffer];
+  assign defer = pick & ~dropped & pick_last & ~page_end_known;
+  assign allocate_now = pick & ~dropped & ~defer;
 
   always_comb begin
     chosen_slot = 3'd0;
@@ -266,11 +307,30 @@ module gpd_header (
     end
   end
 
-  // A segment is released once both engines have left it and its last allocation is out
+  // A new page is a duplicate when a busy slot holds its tag, or the previous
+  // segment, still in the table, does
+  logic       duplicate;
+  logic [3:0] base_next;
+
+  assign duplicate = tag_busy[head_tag] | (alloc_valid & (alloc_tag == head_tag))
+                   | (segment_valid[~head_buffer] & ((head_buffer ? segment_tag[0] : segment_tag[1]) == head_tag));
+  assign base_next = {1'b0, head_buffer ? segment_base[0] : segment_base[1]} + {1'b0, head_buffer ? segment_count[0] : segment_count[1]};
+
+  // A segment is released once both engines have left it and its last allocation is
+  // out, and never ahead of the older one
+  logic [1:0] segment_resolved;
   logic [1:0] release_segment;
 
   for (genvar b = 0; b < 2; b++) begin : g_release
-    assign release_segment[b] = segment_valid[b] & segment_written[b] & segment_checked[b] & vertex_segment_done[b] & index_segment_done[b] & ~(reserve_valid & (reserve_buffer == 1'(b)));
+    logic [3:0] open;
+
+    for (genvar i = 0; i < 4; i++) begin : g_open
+      assign open[i] = (3'(i) < segment_count[b]) & ~entry_state[4*b+i][1];
+    end
+
+    assign segment_resolved[b] = (open == 4'd0);
+    assign release_segment[b] = segment_valid[b] & segment_written[b] & segment_resolved[b] & vertex_segment_done[b] & index_segment_done[b]
+                              & ~(reserve_valid & (reserve_buffer == 1'(b))) & ~(segment_valid[1-b] & (newest == 1'(b)));
   end
 
   // Segment state
@@ -278,19 +338,18 @@ module gpd_header (
     if (!rst_n) begin
       segment_valid <= 2'b00;
       segment_written <= 2'b00;
-      segment_checked <= 2'b00;
+      newest <= 1'b0;
     end else begin
+      if (header_beat) begin
+        newest <= head_buffer;
+      end
       for (int b = 0; b < 2; b++) begin
         if (header_beat & (head_buffer == 1'(b))) begin
           segment_valid[b] <= 1'b1;
           segment_written[b] <= head_segment_end;
-          segment_checked[b] <= 1'b0;
         end else begin
           if (head_write & head_segment_end & (head_buffer == 1'(b))) begin
             segment_written[b] <= 1'b1;
-          end
-          if (check_at_end & (check_buffer == 1'(b))) begin
-            segment_checked[b] <= 1'b1;
           end
           if (release_segment[b]) begin
             segment_valid[b] <= 1'b0;
@@ -305,9 +364,10 @@ module gpd_header (
       if (header_beat & (head_buffer == 1'(b))) begin
         segment_count[b] <= header_count;
         segment_beats[b] <= header_beats;
-        segment_page_first[b] <= head_page_first;
         segment_tag[b] <= head_tag;
         segment_page_end[b] <= head_page_end;
+        segment_base[b] <= head_page_first ? 3'd0 : (base_next[3:2] != 2'd0) ? 3'd4 : base_next[2:0];
+        segment_drop[b] <= head_page_first ? duplicate : (head_buffer ? segment_drop[0] : segment_drop[1]);
       end else if (head_write & head_segment_end & (head_buffer == 1'(b))) begin
         segment_page_end[b] <= head_page_end;
       end
@@ -333,7 +393,7 @@ module gpd_header (
           end
         end else if (record_beat & (head_buffer == 1'(e / 4)) & (index[1] == record_pair) & (index < record_count)) begin
           entry_state[e] <= ENTRY_PENDING;
-        end else if (check_ready & (check_entry == 3'(e))) begin
+        end else if (pick & (pick_entry == 3'(e))) begin
           entry_state[e] <= (dropped | malformed) ? ENTRY_BAD : ENTRY_GOOD;
         end else if (release_segment[e/4]) begin
           entry_state[e] <= ENTRY_EMPTY;
@@ -349,9 +409,10 @@ module gpd_header (
       index = 3'(e % 4);
       if (header_beat & (head_buffer == 1'(e / 4))) begin
         entry_present[e] <= 1'b0;
+        entry_bad[e] <= 1'b1;
       end else if (record_beat & (head_buffer == 1'(e / 4)) & (index[1] == record_pair) & (index < record_count)) begin
         entry_present[e] <= 1'b1;
-        entry_broken[e] <= record_broken[e%2];
+        entry_bad[e] <= record_broken[e%2] | ((e % 2 == 0) & pair_overlap);
         entry_vertices[e] <= record_vertices[e%2];
         entry_triangles[e] <= record_triangles[e%2];
         entry_width_x[e] <= record_width_x[e%2];
@@ -362,41 +423,17 @@ module gpd_header (
         entry_exponent[e] <= record_exponent[e%2];
         entry_start[e] <= record_start[e%2];
         entry_origin[e] <= record_origin[e%2];
-        entry_vertex_bits[e] <= record_vertex_bits[e%2];
-        entry_index_bits[e] <= record_index_bits[e%2];
-      end
-      if (check_ready & (check_entry == 3'(e))) begin
-        entry_slot[e] <= chosen_slot;
-        entry_vertex_last[e] <= 6'((vertex_end - 17'd1) >> 8);
-        entry_index_first[e] <= 6'(vertex_end >> 8);
-        entry_index_bit[e] <= vertex_end[7:0];
-        entry_index_last[e] <= 6'((data_end - 17'd1) >> 8);
-      end
-    end
-  end
-
-  // Second stage progress
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      check_buffer <= 1'b0;
-      check_index <= 3'd0;
-      page_count <= 2'd0;
-      page_drop <= 1'b0;
-      page_overflow_seen <= 1'b0;
-    end else begin
-      if (check_move) begin
-        check_buffer <= ~check_buffer;
-        check_index <= 3'd0;
-      end else if (check_ready) begin
-        check_index <= check_index + 3'd1;
-      end
-      if (check_ready) begin
-        page_count <= cluster_sequence + 2'd1;
-        page_drop <= duplicate;
-        page_overflow_seen <= page_start ? 1'b0 : (page_overflow_seen | fourth);
-        if (fourth) begin
-          page_overflow_seen <= 1'b1;
+        entry_vertex_last[e] <= record_vertex_last[e%2];
+        entry_index_first[e] <= record_first_beat[e%2][5:0];
+        entry_index_bit[e] <= record_vertex_bits[e%2][7:0];
+        entry_index_last[e] <= record_index_last[e%2];
+      end else if (record_beat & record_pair & (head_buffer == 1'(e / 4)) & (index == 3'd1)) begin
+        if (cross_overlap) begin
+          entry_bad[e] <= 1'b1;
         end
+      end
+      if (pick & (pick_entry == 3'(e))) begin
+        entry_slot[e] <= chosen_slot;
       end
     end
   end
@@ -406,16 +443,16 @@ module gpd_header (
     if (!rst_n) begin
       resolve_valid <= 1'b0;
     end else begin
-      resolve_valid <= check_ready;
+      resolve_valid <= pick;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (check_ready) begin
-      resolve_entry <= check_entry;
+    if (pick) begin
+      resolve_entry <= pick_entry;
       resolve_good <= ~dropped & ~malformed;
       resolve_slot <= chosen_slot;
-      resolve_last_beat <= 6'((vertex_end - 17'd1) >> 8);
+      resolve_last_beat <= entry_vertex_last[pick_entry];
     end
   end
 
@@ -439,14 +476,14 @@ module gpd_header (
 
   always_ff @(posedge gated_clk) begin
     if (defer) begin
-      reserve_buffer <= check_buffer;
+      reserve_buffer <= pick_buffer;
       reserve_slot <= chosen_slot;
-      reserve_tag <= page_tag;
-      reserve_sequence <= cluster_sequence;
+      reserve_tag <= segment_tag[pick_buffer];
+      reserve_sequence <= pick_sequence[1:0];
       reserve_fourth <= fourth;
       reserve_error <= malformed;
-      reserve_vertices <= entry_vertices[check_entry];
-      reserve_triangles <= entry_triangles[check_entry];
+      reserve_vertices <= entry_vertices[pick_entry];
+      reserve_triangles <= entry_triangles[pick_entry];
       hold_slot <= chosen_slot;
     end
   end
@@ -471,12 +508,12 @@ module gpd_header (
       alloc_triangles <= reserve_triangles;
     end else if (allocate_now) begin
       alloc_slot <= chosen_slot;
-      alloc_tag <= page_tag;
-      alloc_sequence <= cluster_sequence;
-      alloc_page_end <= fourth | (check_last & segment_page_end[check_buffer]);
+      alloc_tag <= segment_tag[pick_buffer];
+      alloc_sequence <= pick_sequence[1:0];
+      alloc_page_end <= fourth | (pick_last & segment_page_end[pick_buffer]);
       alloc_error <= malformed;
-      alloc_vertices <= entry_vertices[check_entry];
-      alloc_triangles <= entry_triangles[check_entry];
+      alloc_vertices <= entry_vertices[pick_entry];
+      alloc_triangles <= entry_triangles[pick_entry];
     end
   end
 
@@ -488,18 +525,23 @@ module gpd_header (
       event_duplicate_tag <= 1'b0;
       event_page_overflow <= 1'b0;
     end else begin
-      event_malformed <= check_ready & malformed;
-      event_no_slot <= check_ready & ~duplicate & ~overflow & no_slot;
-      event_duplicate_tag <= check_ready & page_start & duplicate;
-      event_page_overflow <= check_ready & ~duplicate & overflow;
+      event_malformed <= pick & malformed;
+      event_no_slot <= pick & ~segment_drop[pick_buffer] & ~overflow & no_slot;
+      event_duplicate_tag <= header_beat & head_page_first & duplicate;
+      event_page_overflow <= pick & ~segment_drop[pick_buffer] & overflow;
     end
   end
 
   // Table read ports
-  // A record that already broke a first-stage rule shows as bad to the vertex
-  // engine at once, so that it never waits or catches a beat for it
+  // An entry already judged malformed shows as bad at once, so that no engine waits
+  // for it or catches a beat for it. The vertex engine sees an entry only once its
+  // verdict is complete, which for a record whose successor is in the next beat is
+  // when that beat is in.
   for (genvar e = 0; e < 8; e++) begin : g_visible
-    assign vertex_entry_states[2*e +: 2] = ((entry_state[e] == ENTRY_PENDING) & (entry_broken[e] | ~entry_present[e])) ? ENTRY_BAD : entry_state[e];
+    logic pending;
+
+    assign pending = (entry_state[e] == ENTRY_PENDING);
+    assign vertex_entry_states[2*e +: 2] = (pending & entry_bad[e]) ? ENTRY_BAD : (pending & ~entry_ready[e]) ? ENTRY_EMPTY : entry_state[e];
   end
 
   assign vertex_entry_state = vertex_entry_states[2*vertex_entry +: 2];
@@ -512,19 +554,19 @@ module gpd_header (
   assign vertex_entry_first_beat = entry_start[vertex_entry];
   assign vertex_entry_last_beat = entry_vertex_last[vertex_entry];
 
-  assign index_entry_state = entry_state[index_entry];
+  assign index_entry_state = ((entry_state[index_entry] == ENTRY_PENDING) & entry_bad[index_entry]) ? ENTRY_BAD : entry_state[index_entry];
   assign index_entry_slot = entry_slot[index_entry];
   assign index_entry_vertices = entry_vertices[index_entry];
   assign index_entry_count = {1'b0, entry_triangles[index_entry]} + {entry_triangles[index_entry], 1'b0};
   assign index_entry_width = entry_index_width[index_entry];
   assign index_entry_first_beat = entry_index_first[index_entry];
   assign index_entry_first_bit = entry_index_bit[index_entry];
-  assign index_entry_last_beat = entry_index_last[index_entry];
+  assign index_entry_last_beat = entry_index_last[index_entry][5:0];
 
   // Unit clock gate
   logic unit_enable;
 
-  assign unit_enable = ~rst_n | head_write | check_ready | check_at_end | check_move | reserve_valid | hold_valid | (|release_segment)
+  assign unit_enable = ~rst_n | head_write | pick | reserve_valid | hold_valid | (|release_segment)
                      | alloc_valid | resolve_valid | event_malformed | event_no_slot | event_duplicate_tag | event_page_overflow;
 
   gpd_clock_gate u_clock_gate (
