@@ -16,6 +16,8 @@ module gpd_header (
 
   input  logic         head_write,
   input  logic [255:0] head_data,
+  input  logic [11:0]  head_record_widths,
+  input  logic [13:0]  head_record_steps,
   input  logic [5:0]   head_address,
   input  logic         head_buffer,
   input  logic         head_page_first,
@@ -111,10 +113,13 @@ module gpd_header (
   logic [5:0]  entry_start [8];
   logic [62:0] entry_origin [8];
   logic [2:0]  entry_slot [8];
+  logic [5:0]  entry_vertex_beats [8];
   logic [5:0]  entry_vertex_last [8];
   logic [5:0]  entry_index_first [8];
   logic [7:0]  entry_index_bit [8];
-  logic [9:0]  entry_index_last [8];
+  logic [5:0]  entry_index_last [8];
+  logic        entry_waiting [2];
+  logic [6:0]  entry_data_beats [2];
 
   // Segment header
   logic       header_beat;
@@ -148,13 +153,11 @@ module gpd_header (
   logic [5:0]  record_start [2];
   logic [62:0] record_origin [2];
   logic [6:0]  record_width [2];
-  logic [15:0] record_vertex_bits [2];
-  logic [16:0] record_data_less [2];
+  logic [13:0] record_vertex_bits [2];
+  logic [13:0] record_vertex_less [2];
+  logic [14:0] record_data_less [2];
   logic        record_past_segment [2];
   logic        record_broken [2];
-  logic [7:0]  record_first_beat [2];
-  logic [5:0]  record_vertex_last [2];
-  logic [9:0]  record_index_last [2];
   logic [2:0]  record_first_data;
 
   // Data may start only after the records (rule 3)
@@ -162,7 +165,6 @@ module gpd_header (
 
   for (genvar h = 0; h < 2; h++) begin : g_record
     logic [110:0] record;
-    logic [6:0]   index_step;
     logic [6:0]   room;
     logic         start_past;
 
@@ -176,22 +178,20 @@ module gpd_header (
     assign record_exponent[h] = record[41:37];
     assign record_start[h] = record[47:42];
     assign record_origin[h] = record[110:48];
-    assign record_width[h] = {2'd0, record_width_x[h]} + {2'd0, record_width_y[h]} + {2'd0, record_width_z[h]};
-    assign index_step = {1'b0, record_index_width[h], 1'b0} + {2'd0, record_index_width[h]};
+    assign record_width[h] = {1'b0, head_record_widths[6*h +: 6]};
 
-    // Data bits less one, so that the last beat of a section is a plain shift
-    assign record_vertex_bits[h] = {7'd0, record_vertices[h]} * {9'd0, record_width[h]};
-    assign record_data_less[h] = {8'd0, record_vertices[h]} * {10'd0, record_width[h]}
-                               + {9'd0, record_triangles[h]} * {10'd0, index_step} - 17'd1;
-
-    assign record_first_beat[h] = {2'd0, record_start[h]} + record_vertex_bits[h][15:8];
-    assign record_vertex_last[h] = record_start[h] + 6'((record_vertex_bits[h] - 16'd1) >> 8);
-    assign record_index_last[h] = {4'd0, record_start[h]} + {1'b0, record_data_less[h][16:8]};
+    // The width sums come with the beat. Products are kept to the widths of fields in
+    // range, since a record out of range is malformed whatever they give, and the
+    // counts less one give the last beat of a section as a plain shift.
+    assign record_vertex_bits[h] = 14'({5'd0, record_vertices[h]} * {8'd0, head_record_widths[6*h +: 6]});
+    assign record_vertex_less[h] = 14'({5'd0, record_vertices[h]} * {8'd0, head_record_widths[6*h +: 6]} - 14'd1);
+    assign record_data_less[h] = 15'({6'd0, record_vertices[h]} * {9'd0, head_record_widths[6*h +: 6]}
+                                   + {7'd0, record_triangles[h]} * {8'd0, head_record_steps[7*h +: 7]} - 15'd1);
 
     // Rule 4 against the room left in the segment
     assign start_past = ({1'b0, record_start[h]} >= record_segment_beats);
     assign room = record_segment_beats - {1'b0, record_start[h]};
-    assign record_past_segment[h] = start_past | ({1'b0, record_data_less[h][16:8]} >= {3'd0, room});
+    assign record_past_segment[h] = start_past | ({1'b0, record_data_less[h][14:8]} >= {1'b0, room});
 
     // Rules 1 to 4
     assign record_broken[h] = (record_vertices[h] == 9'd0) | (record_vertices[h] > 9'd256) | (record_triangles[h] > 8'd128)
@@ -208,10 +208,48 @@ module gpd_header (
   logic       pair_overlap;
   logic       cross_overlap;
   logic [5:0] pair_room;
+  logic [5:0] cross_start;
+  logic [5:0] cross_room;
 
   assign pair_room = record_start[1] - record_start[0];
-  assign pair_overlap = record_next_here & ((record_start[0] >= record_start[1]) | ({1'b0, record_data_less[0][16:8]} >= {4'd0, pair_room}));
-  assign cross_overlap = (head_buffer ? entry_index_last[5] : entry_index_last[1]) >= {4'd0, record_start[0]};
+  assign pair_overlap = record_next_here & ((record_start[0] >= record_start[1]) | ({1'b0, record_data_less[0][14:8]} >= {2'd0, pair_room}));
+  assign cross_start = head_buffer ? entry_start[5] : entry_start[1];
+  assign cross_room = record_start[0] - cross_start;
+  assign cross_overlap = (cross_start >= record_start[0]) | ((head_buffer ? entry_data_beats[1] : entry_data_beats[0]) >= {1'b0, cross_room});
+
+  // The last beats of the sections and the index engine's first beat follow a cycle
+  // after the record, since an engine takes them from the table only once the entry
+  // is allocated. A section taken before that gets its last beat with the allocation.
+  logic       later_valid;
+  logic       later_buffer;
+  logic       later_pair;
+  logic [5:0] later_start [2];
+  logic [5:0] later_vertex_less [2];
+  logic [5:0] later_vertex_beats [2];
+  logic [7:0] later_vertex_bit [2];
+  logic [6:0] later_data_beats [2];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      later_valid <= 1'b0;
+    end else begin
+      later_valid <= record_beat;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (record_beat) begin
+      later_buffer <= head_buffer;
+      later_pair <= record_pair;
+      for (int h = 0; h < 2; h++) begin
+        later_start[h] <= record_start[h];
+        later_vertex_less[h] <= record_vertex_less[h][13:8];
+        later_vertex_beats[h] <= record_vertex_bits[h][13:8];
+        later_vertex_bit[h] <= record_vertex_bits[h][7:0];
+        later_data_beats[h] <= record_data_less[h][14:8];
+      end
+    end
+  end
 
   // Second stage: choice of entry
   logic [7:0] entry_last;
@@ -230,12 +268,14 @@ module gpd_header (
   logic       reserve_valid;
   logic       reserve_firing;
 
+  // An entry is ready once the next record is in, which only the second record of
+  // the first beat waits for
   for (genvar e = 0; e < 8; e++) begin : g_ready
     assign entry_last[e] = ({1'b0, 2'(e % 4)} + 3'd1 == segment_count[e/4]);
-    if (e % 4 == 3) begin : g_end
+    if (e % 4 == 1) begin : g_second
+      assign entry_ready[e] = (entry_state[e] == ENTRY_PENDING) & ~entry_waiting[e/4];
+    end else begin : g_other
       assign entry_ready[e] = (entry_state[e] == ENTRY_PENDING);
-    end else begin : g_next
-      assign entry_ready[e] = (entry_state[e] == ENTRY_PENDING) & (entry_last[e] | (entry_state[e+1] != ENTRY_EMPTY));
     end
     assign entry_usable[e] = entry_ready[e] & ~entry_bad[e];
   end
@@ -423,17 +463,34 @@ module gpd_header (
         entry_exponent[e] <= record_exponent[e%2];
         entry_start[e] <= record_start[e%2];
         entry_origin[e] <= record_origin[e%2];
-        entry_vertex_last[e] <= record_vertex_last[e%2];
-        entry_index_first[e] <= record_first_beat[e%2][5:0];
-        entry_index_bit[e] <= record_vertex_bits[e%2][7:0];
-        entry_index_last[e] <= record_index_last[e%2];
+        entry_vertex_beats[e] <= record_vertex_less[e%2][13:8];
       end else if (record_beat & record_pair & (head_buffer == 1'(e / 4)) & (index == 3'd1)) begin
         if (cross_overlap) begin
           entry_bad[e] <= 1'b1;
         end
       end
+      if (later_valid & (later_buffer == 1'(e / 4)) & (later_pair == index[1])) begin
+        entry_vertex_last[e] <= later_start[e%2] + later_vertex_less[e%2];
+        entry_index_first[e] <= later_start[e%2] + later_vertex_beats[e%2];
+        entry_index_bit[e] <= later_vertex_bit[e%2];
+        entry_index_last[e] <= later_start[e%2] + later_data_beats[e%2][5:0];
+      end
       if (pick & (pick_entry == 3'(e))) begin
         entry_slot[e] <= chosen_slot;
+      end
+    end
+  end
+
+  // Second record of the first beat: its data end, and whether it waits for the next beat
+  always_ff @(posedge gated_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (header_beat & (head_buffer == 1'(b))) begin
+        entry_waiting[b] <= 1'b0;
+      end else if (record_beat & (head_buffer == 1'(b))) begin
+        entry_waiting[b] <= ~record_pair & (record_count > 3'd2) & (record_segment_beats > 7'd2);
+      end
+      if (record_beat & ~record_pair & (head_buffer == 1'(b))) begin
+        entry_data_beats[b] <= record_data_less[1][14:8];
       end
     end
   end
@@ -452,7 +509,7 @@ module gpd_header (
       resolve_entry <= pick_entry;
       resolve_good <= ~dropped & ~malformed;
       resolve_slot <= chosen_slot;
-      resolve_last_beat <= entry_vertex_last[pick_entry];
+      resolve_last_beat <= entry_start[pick_entry] + entry_vertex_beats[pick_entry];
     end
   end
 
@@ -561,12 +618,12 @@ module gpd_header (
   assign index_entry_width = entry_index_width[index_entry];
   assign index_entry_first_beat = entry_index_first[index_entry];
   assign index_entry_first_bit = entry_index_bit[index_entry];
-  assign index_entry_last_beat = entry_index_last[index_entry][5:0];
+  assign index_entry_last_beat = entry_index_last[index_entry];
 
   // Unit clock gate
   logic unit_enable;
 
-  assign unit_enable = ~rst_n | head_write | pick | reserve_valid | hold_valid | (|release_segment)
+  assign unit_enable = ~rst_n | head_write | later_valid | pick | reserve_valid | hold_valid | (|release_segment)
                      | alloc_valid | resolve_valid | event_malformed | event_no_slot | event_duplicate_tag | event_page_overflow;
 
   gpd_clock_gate u_clock_gate (

@@ -18,6 +18,8 @@ module gpd_page_in (
 
   output logic         head_valid,
   output logic [255:0] head_data,
+  output logic [11:0]  head_record_widths,
+  output logic [13:0]  head_record_steps,
   output logic [5:0]   head_address,
   output logic         head_buffer,
   output logic         head_page_first,
@@ -78,9 +80,13 @@ module gpd_page_in (
     end
   end
 
+  logic [255:0] head_next;
+
+  assign head_next = head_from_spare ? spare_data : page_data;
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_data <= head_from_spare ? spare_data : page_data;
+      head_data <= head_next;
       head_beat_tag <= head_from_spare ? spare_tag : page_tag;
       head_last <= head_from_spare ? spare_last : page_last;
     end
@@ -88,6 +94,17 @@ module gpd_page_in (
       spare_data <= page_data;
       spare_tag <= page_tag;
       spare_last <= page_last;
+    end
+  end
+
+  // Width sums of the two record slots of every beat, for the header parser. They
+  // are formed as the beat is loaded, which keeps them off the parser's product path.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      for (int h = 0; h < 2; h++) begin
+        head_record_widths[6*h +: 6] <= {1'b0, head_next[128*h+17 +: 5]} + {1'b0, head_next[128*h+22 +: 5]} + {1'b0, head_next[128*h+27 +: 5]};
+        head_record_steps[7*h +: 7] <= {1'b0, head_next[128*h+32 +: 5], 1'b0} + {2'd0, head_next[128*h+32 +: 5]};
+      end
     end
   end
 

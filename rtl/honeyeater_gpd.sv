@@ -54,6 +54,8 @@ module honeyeater_gpd #(
   logic event_framing;
   logic head_valid;
   logic [255:0] head_data;
+  logic [11:0] head_record_widths;
+  logic [13:0] head_record_steps;
   logic [5:0] head_address;
   logic head_buffer;
   logic head_page_first;
@@ -225,6 +227,8 @@ module honeyeater_gpd #(
     .event_framing       (event_framing),
     .head_valid          (head_valid),
     .head_data           (head_data),
+    .head_record_widths  (head_record_widths),
+    .head_record_steps   (head_record_steps),
     .head_address        (head_address),
     .head_buffer         (head_buffer),
     .head_page_first     (head_page_first),
@@ -253,6 +257,8 @@ module honeyeater_gpd #(
     .test_enable                   (scan_en),
     .head_write                    (head_write),
     .head_data                     (head_data),
+    .head_record_widths            (head_record_widths),
+    .head_record_steps             (head_record_steps),
     .head_address                  (head_address),
     .head_buffer                   (head_buffer),
     .head_page_first               (head_page_first),
