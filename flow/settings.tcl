@@ -34,7 +34,10 @@ set vertex_bank_pattern {vertex[^.]*\[(\d+)\]}
 set triangle_bank_pattern {triangle[^.]*\[(\d+)\]}
 set staging_pattern {staging[^.]*\[(\d+)\]}
 set pin_channel 8.0
-set pair_gap 1.08
+# Pairs repeat at a whole number of M5 pitches (48 nm), so every pair meets the tracks
+# alike. At 1.08 um every other pair had an M5 track over its M4 pins, where the router
+# left over a thousand spacing faults.
+set pair_gap 1.056
 set macro_halo {4.0 2.0}
 set channel_mouth_depth 5.0
 
@@ -43,8 +46,10 @@ set page_layer M4
 set cluster_layer M4
 set north_layer M5
 set north_span {40.0 112.0}
-# The 263 page pins share the 25 um between the staging buffers, which needs every M4 track.
-set pin_spacing_tracks 1
+# The 263 page pins share the 34 um between the staging buffers. At one pin a track they
+# were packed on consecutive tracks, and global routing overflowed in a row where they
+# enter; two tracks apart they take 25 um.
+set pin_spacing_tracks 2
 
 # Taps and power grid
 set tap_distance 25
