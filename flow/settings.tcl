@@ -80,3 +80,8 @@ set setup_margin 0.0
 set slew_margin 10
 set cap_margin 10
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC* SDFL*}
+
+# Hold
+# The HB delay cells fall under the bar on small cells; hold repair alone may use them.
+set hold_margin 5
+set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
