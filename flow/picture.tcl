@@ -1,4 +1,4 @@
-# DEF and picture of a placed stage, in OpenROAD since the layout tool draws none
+# Picture of a stage from its DEF, in OpenROAD since the layout tool draws none
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -12,4 +12,16 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} { $net destroySWires }
 }
 
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+# Part of the die, x0 y0 x1 y1 in um
+set options {}
+if {[info exists ::env(PICTURE_AREA)]} {
+    lappend options -area $::env(PICTURE_AREA) -resolution 0.01
+} else {
+    lappend options -resolution 0.1
+}
+# Congestion estimate over the cells
+if {[info exists ::env(PICTURE_HEATMAP)]} {
+    gui::set_heatmap $::env(PICTURE_HEATMAP) ShowLegend 1
+    lappend options -display_option [list "Heat Maps/Estimated Congestion ($::env(PICTURE_HEATMAP))" true]
+}
+save_image {*}$options $::env(PICTURE_PNG)
