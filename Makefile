@@ -28,6 +28,8 @@ RTL := $(call design_field,["files"])
 FUNC_SDC := constraints/honeyeater_gpd.func.sdc
 SHIFT_SDC := constraints/honeyeater_gpd.shift.sdc
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl flow/rc.tcl
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/modes.tcl $(SHIFT_SDC)
+FINAL := $(BUILD)/final
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # Content stamps
@@ -48,6 +50,10 @@ $(eval $(call stage_inputs,global_place,$(RESULTS)/3_power_grid.odb $(FUNC_SDC) 
 $(eval $(call stage_inputs,scan_stitch,$(RESULTS)/4_global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,repair,$(RESULTS)/5_scan_stitch.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/repair.tcl))
 $(eval $(call stage_inputs,detail_place,$(RESULTS)/6_repair.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/detail_place.tcl))
+$(eval $(call stage_inputs,cts,$(RESULTS)/7_detail_place.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/cts.tcl tools/tools.mk))
+$(eval $(call stage_inputs,global_route,$(RESULTS)/8_cts.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/global_route.tcl))
+$(eval $(call stage_inputs,detail_route,$(RESULTS)/9_global_route.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/detail_route.tcl))
+$(eval $(call stage_inputs,final,$(RESULTS)/10_detail_route.odb $(LAYOUT_COMMON) flow/final.tcl))
 
 # Stages
 # Each stage records its wall time in the runtimes file.
@@ -79,6 +85,40 @@ $(RESULTS)/6_repair.odb: $(STAMPS)/repair.md5
 $(RESULTS)/7_detail_place.odb: $(STAMPS)/detail_place.md5
 	$(call timed,$(call layout,detail_place),detail_place)
 
+$(RESULTS)/8_cts.odb: $(STAMPS)/cts.md5
+	$(call timed,$(call layout,cts),cts)
+
+$(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.md5
+	$(call timed,$(call layout,global_route),global_route)
+
+$(RESULTS)/10_detail_route.odb: $(STAMPS)/detail_route.md5
+	$(call timed,$(call layout,detail_route),detail_route)
+
+$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v &: $(STAMPS)/final.md5
+	$(call timed,$(call layout,final),final)
+
+# GDS from the final DEF and the kit's cell layouts; the kit has none for the SRAMs.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/merge_gds.py
+	$(call timed,python3 flow/merge_gds.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt --top $(TOP) --out $@ \
+		$(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) --allow-empty '^fake' > $(LOGS)/gds.log 2>&1,gds)
+
+# Timing of a stage in one mode at one corner: $(call stage_report,database,parasitics,mode,corner,report)
+stage_report = FLOW_DB=$(1) FLOW_PARASITICS=$(2) FLOW_MODE=$(3) FLOW_CORNER=$(4) FLOW_REPORT=$(5) \
+	$(call layout_script,flow/report_stage.tcl,$(LOGS)/$(notdir $(basename $(5))).log)
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+$(REPORTS)/8_timing_%.rpt: $(RESULTS)/8_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON) flow/report_stage.tcl
+	$(call stage_report,$<,placement,$(call mode_of,$*),$(call corner_of,$*),$@)
+$(REPORTS)/11_timing_%.rpt: $(FINAL)/$(TOP).odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_COMMON) flow/report_stage.tcl
+	$(call stage_report,$<,extract,$(call mode_of,$*),$(call corner_of,$*),$@)
+
+CTS_REPORTS := $(foreach corner,slow fast,$(REPORTS)/8_timing_func_$(corner).rpt)
+ROUTE_REPORTS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(REPORTS)/11_timing_$(mode)_$(corner).rpt))
+
 $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt: $(RESULTS)/7_detail_place.odb $(SHIFT_SDC) flow/report.tcl
 	FLOW_MODE=func $(call layout_script,flow/report.tcl,$(LOGS)/report_func.log)
 	FLOW_MODE=shift $(call layout_script,flow/report.tcl,$(LOGS)/report_shift.log)
@@ -100,8 +140,15 @@ $(REPORTS)/5_ci_checks.txt: $(RESULTS)/5_scan_stitch.odb $(FUNC_SDC) $(SHIFT_SDC
 # Pictures
 $(REPORTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+$(REPORTS)/11_final.png: $(FINAL)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+# The south pin channel of the second bank pair and the spine above it
+$(REPORTS)/11_final_channel.png: $(FINAL)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_AREA="155 20 185 50" PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_channel.log 2>&1
+$(REPORTS)/9_congestion.png: $(RESULTS)/9_global_route.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_global_route.def PICTURE_HEATMAP=RUDY PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_congestion.log 2>&1
 
-.PHONY: synth floorplan place ci-flow equiv early picture congestion check check-case report clean ci FORCE
+.PHONY: synth floorplan place cts route gds ci-flow equiv early picture congestion check check-case report clean ci FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -111,6 +158,9 @@ place: $(RESULTS)/7_detail_place.odb $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_f
 $(REPORTS)/7_floorplan_check.txt: $(RESULTS)/7_detail_place.odb checks/floorplan.tcl
 	-$(call floorplan_check,legal,$(RESULTS)/7_detail_place.def,$@)
 report: $(REPORTS)/7_timing_func.rpt
+cts: $(RESULTS)/8_cts.odb $(CTS_REPORTS)
+route: $(FINAL)/$(TOP).odb $(CTS_REPORTS) $(ROUTE_REPORTS) $(REPORTS)/9_congestion.png $(REPORTS)/11_final.png $(REPORTS)/11_final_channel.png
+gds: $(FINAL)/$(TOP).gds
 congestion: $(REPORTS)/7_congestion.rpt
 ci-flow: $(REPORTS)/5_ci_checks.txt
 picture: $(REPORTS)/4_global_place.png $(REPORTS)/5_scan_stitch.png $(REPORTS)/7_detail_place.png
