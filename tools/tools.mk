@@ -11,6 +11,11 @@ synthesize = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) >
 # Layout stage: $(call layout,stage) runs flow/STAGE.tcl with its log in the logs folder
 layout = $(LAYPNR) -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log -exit flow/$(1).tcl > /dev/null
 
+# Clock tree options of laypnr's own, added to the buffers that flow/cts.tcl names. Its
+# builder is timing driven by default and clocked the SRAMs up to 41 ps ahead of their
+# bank-side registers; -no_timing builds a balanced tree.
+export CTS_ARGS := -no_timing
+
 # A script on a layout stage: $(call layout_script,script,log)
 layout_script = $(LAYPNR) -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/null
 
