@@ -83,7 +83,6 @@ module gpd_extract #(
   output logic                       index_lanes_first,
   output logic                       index_lanes_done,
   output logic [2:0]                 index_lanes_slot,
-  output logic [4:0]                 index_lanes_width,
   output logic [8:0]                 index_lanes_vertices,
   output logic [255:0]               index_lanes_data
 );
@@ -912,27 +911,32 @@ module gpd_extract #(
       index_lanes_first <= index_shift_first;
       index_lanes_done <= index_shift_done;
       index_lanes_slot <= index_shift_slot;
-      index_lanes_width <= index_shift_width;
       index_lanes_vertices <= index_shift_vertices;
     end
   end
 
-  // Bit i of delta j is bit j*m + i of the shifted window, for a width m above i
+  // Bit i of delta j is bit j*m + i of the shifted window, for a width m above i.
+  // The bits from m up repeat the sign, bit j*m + m - 1, and lanes past the count
+  // are zero, so the decoder adds the deltas as they come.
   for (genvar j = 0; j < 16; j++) begin : g_index_lane
+    logic active;
+
+    assign active = (5'(j) < index_shift_count);
+
     for (genvar i = 0; i < 16; i++) begin : g_bit
       logic [15:0] terms;
 
       for (genvar m = 1; m <= 16; m++) begin : g_width
         if (m > i) begin : g_used
           assign terms[m-1] = index_width_select[m-1] & index_shift_data[j*m+i];
-        end else begin : g_unused
-          assign terms[m-1] = 1'b0;
+        end else begin : g_sign
+          assign terms[m-1] = index_width_select[m-1] & index_shift_data[j*m+m-1];
         end
       end
 
       always_ff @(posedge gated_clk) begin
         if (index_shift_valid) begin
-          index_lanes_data[16*j+i] <= |terms;
+          index_lanes_data[16*j+i] <= active & (|terms);
         end
       end
     end

@@ -1,8 +1,8 @@
 // Index decoder: turns up to sixteen deltas a cycle into indices and checks them.
-// The deltas are sign-extended and summed in a two-stage prefix network, and the
-// last stage adds the carry, the last index of the cycle before, and checks every
-// index against the cluster's vertex count; an index out of range marks the
-// cluster, which is reported with its last indices.
+// The deltas are summed in a two-stage prefix network, and the last stage adds the
+// carry, the last index of the cycle before, and checks every index against the
+// cluster's vertex count; an index out of range marks the cluster, which is
+// reported with its last indices.
 module gpd_index_delta (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,7 +13,6 @@ module gpd_index_delta (
   input  logic         index_lanes_first,
   input  logic         index_lanes_done,
   input  logic [2:0]   index_lanes_slot,
-  input  logic [4:0]   index_lanes_width,
   input  logic [8:0]   index_lanes_vertices,
   input  logic [255:0] index_lanes_data,
 
@@ -29,21 +28,17 @@ module gpd_index_delta (
 
   logic gated_clk;
 
-  // Sign extension and the first two prefix levels
-  logic [15:0] width_mask;
-  logic [19:0] delta [16];
-  logic [19:0] level1 [16];
-  logic [19:0] level2 [16];
+  // Sums are kept to 17 bits. The lanes give each delta sign-extended to 16 bits, and
+  // zero past the count. An index comes out exact as long as every index before it in
+  // the cluster was in range, and the first one out of range marks the cluster,
+  // whatever the sums give after it.
+  logic [16:0] delta [16];
+  logic [16:0] level1 [16];
+  logic [16:0] level2 [16];
 
-  assign width_mask = 16'((17'd1 << index_lanes_width) - 17'd1);
-
+  // First two prefix levels
   for (genvar j = 0; j < 16; j++) begin : g_delta
-    logic [15:0] raw;
-    logic        negative;
-
-    assign raw = index_lanes_data[16*j +: 16];
-    assign negative = |(raw & ~(width_mask >> 1)) & (5'(j) < index_lanes_count);
-    assign delta[j] = (5'(j) < index_lanes_count) ? (negative ? {4'hf, raw | ~width_mask} : {4'h0, raw}) : 20'd0;
+    assign delta[j] = {index_lanes_data[16*j+15], index_lanes_data[16*j +: 16]};
     assign level1[j] = (j % 2 == 1) ? delta[j] + delta[j-1] : delta[j];
   end
 
@@ -61,7 +56,7 @@ module gpd_index_delta (
   logic        partial_done;
   logic [2:0]  partial_slot;
   logic [8:0]  partial_vertices;
-  logic [19:0] partial [16];
+  logic [16:0] partial [16];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -85,8 +80,8 @@ module gpd_index_delta (
   end
 
   // Last two prefix levels
-  logic [19:0] level3 [16];
-  logic [19:0] level4 [16];
+  logic [16:0] level3 [16];
+  logic [16:0] level4 [16];
 
   for (genvar j = 0; j < 16; j++) begin : g_level3
     if ((j / 4) % 2 == 1) begin : g_add
@@ -107,7 +102,7 @@ module gpd_index_delta (
   logic        prefix_done;
   logic [2:0]  prefix_slot;
   logic [8:0]  prefix_vertices;
-  logic [19:0] prefix [16];
+  logic [16:0] prefix [16];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -131,19 +126,17 @@ module gpd_index_delta (
   end
 
   // Carry, range check and the index bus
-  // Once an index is out of range the cluster is marked, so the sums only need
-  // to be exact while the carry is still an index; 21 bits hold that case.
-  logic [20:0] carry;
-  logic [20:0] base;
-  logic [20:0] value [16];
+  logic [16:0] carry;
+  logic [16:0] base;
+  logic [16:0] value [16];
   logic [15:0] outside;
   logic        cluster_error;
 
-  assign base = prefix_first ? 21'd0 : carry;
+  assign base = prefix_first ? 17'd0 : carry;
 
   for (genvar j = 0; j < 16; j++) begin : g_index
-    assign value[j] = base + {prefix[j][19], prefix[j]};
-    assign outside[j] = (5'(j) < prefix_count) & (value[j][20] | (value[j] >= {12'd0, prefix_vertices}));
+    assign value[j] = base + prefix[j];
+    assign outside[j] = (5'(j) < prefix_count) & (value[j][16] | (value[j][15:0] >= {7'd0, prefix_vertices}));
   end
 
   always_ff @(posedge gated_clk) begin

@@ -134,7 +134,6 @@ module honeyeater_gpd #(
   logic index_lanes_first;
   logic index_lanes_done;
   logic [2:0] index_lanes_slot;
-  logic [4:0] index_lanes_width;
   logic [8:0] index_lanes_vertices;
   logic [255:0] index_lanes_data;
 
@@ -378,7 +377,6 @@ module honeyeater_gpd #(
     .index_lanes_first             (index_lanes_first),
     .index_lanes_done              (index_lanes_done),
     .index_lanes_slot              (index_lanes_slot),
-    .index_lanes_width             (index_lanes_width),
     .index_lanes_vertices          (index_lanes_vertices),
     .index_lanes_data              (index_lanes_data)
   );
@@ -415,7 +413,6 @@ module honeyeater_gpd #(
     .index_lanes_first    (index_lanes_first),
     .index_lanes_done     (index_lanes_done),
     .index_lanes_slot     (index_lanes_slot),
-    .index_lanes_width    (index_lanes_width),
     .index_lanes_vertices (index_lanes_vertices),
     .index_lanes_data     (index_lanes_data),
     .index_valid          (index_valid),
