@@ -302,9 +302,30 @@ module gpd_extract #(
     logic [8:0] multiple_next [1:LANES];
     logic [9:0] limit_next [1:LANES];
 
-    for (genvar k = 1; k <= LANES; k++) begin : g_multiple
-      assign multiple_next[k] = 9'(k) * {3'd0, entry_width[e]};
-      assign limit_next[k] = 10'd256 - {1'b0, multiple_next[k]};
+    if (e == 0) begin : g_vertex_multiples
+      for (genvar k = 1; k <= LANES; k++) begin : g_multiple
+        assign multiple_next[k] = 9'(k) * {3'd0, entry_width[e]};
+        assign limit_next[k] = 10'd256 - {1'b0, multiple_next[k]};
+      end
+    end else begin : g_index_multiples
+      // Index widths are 1 to 16, so each multiple and limit is looked up from the
+      // decoded width as a constant, with no adder between the walker and the bank
+      logic [16:1] width_is;
+
+      for (genvar w = 1; w <= 16; w++) begin : g_width
+        assign width_is[w] = (entry_width[e] == 6'(w));
+      end
+
+      for (genvar k = 1; k <= LANES; k++) begin : g_multiple
+        always_comb begin
+          multiple_next[k] = 9'd0;
+          limit_next[k] = 10'd0;
+          for (int w = 1; w <= 16; w++) begin
+            multiple_next[k] = multiple_next[k] | (width_is[w] ? 9'(k * w) : 9'd0);
+            limit_next[k] = limit_next[k] | (width_is[w] ? 10'(256 - k * w) : 10'd0);
+          end
+        end
+      end
     end
 
     // Bit-pointer loop
@@ -638,9 +659,24 @@ module gpd_extract #(
         end
       end
 
+      // The multiples load in every cycle that the bank holds no section, with a fill
+      // as the last such cycle, so their enable is a register of its own and not a
+      // walker decision or the loop's bank select
+      logic held;
+
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+          held <= 1'b0;
+        end else if (fill[b]) begin
+          held <= 1'b1;
+        end else if ((current_end & (current_bank == 1'(b))) | (ahead_bad & (ahead_bank == 1'(b)))) begin
+          held <= 1'b0;
+        end
+      end
+
       for (genvar k = 1; k <= LANES; k++) begin : g_multiple
         always_ff @(posedge gated_clk) begin
-          if (fill[b]) begin
+          if (!held) begin
             bank_multiple[b][k] <= multiple_next[k];
             bank_limit[b][k] <= limit_next[k];
           end
