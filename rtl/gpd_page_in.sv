@@ -98,13 +98,26 @@ module gpd_page_in (
   end
 
   // Width sums of the two record slots of every beat, for the header parser. They
-  // are formed as the beat is loaded, which keeps them off the parser's product path.
+  // are formed from the port and kept beside the spare, so that only the choice
+  // between the two lies behind the skid buffer's control, as for the data.
+  logic [11:0] page_widths;
+  logic [13:0] page_steps;
+  logic [11:0] spare_widths;
+  logic [13:0] spare_steps;
+
+  for (genvar h = 0; h < 2; h++) begin : g_record_sums
+    assign page_widths[6*h +: 6] = {1'b0, page_data[128*h+17 +: 5]} + {1'b0, page_data[128*h+22 +: 5]} + {1'b0, page_data[128*h+27 +: 5]};
+    assign page_steps[7*h +: 7] = {1'b0, page_data[128*h+32 +: 5], 1'b0} + {2'd0, page_data[128*h+32 +: 5]};
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      for (int h = 0; h < 2; h++) begin
-        head_record_widths[6*h +: 6] <= {1'b0, head_next[128*h+17 +: 5]} + {1'b0, head_next[128*h+22 +: 5]} + {1'b0, head_next[128*h+27 +: 5]};
-        head_record_steps[7*h +: 7] <= {1'b0, head_next[128*h+32 +: 5], 1'b0} + {2'd0, head_next[128*h+32 +: 5]};
-      end
+      head_record_widths <= head_from_spare ? spare_widths : page_widths;
+      head_record_steps <= head_from_spare ? spare_steps : page_steps;
+    end
+    if (spare_take) begin
+      spare_widths <= page_widths;
+      spare_steps <= page_steps;
     end
   end
 
