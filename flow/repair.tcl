@@ -10,6 +10,9 @@ set_dont_use $dont_use
 
 estimate_parasitics -placement
 
+# Sign-off wants a buffer at every port that switches; the repairs keep them.
+buffer_ports
+
 # scan_en and the resets fan out to thousands of pins and get their trees here.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
