@@ -48,6 +48,10 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
+
+# Chains of the small delay cells on long wires broke the slew limit at SS by up to
+# 28 ps, so the limits are repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair.rpt
 
