@@ -156,7 +156,7 @@ module gpd_header (
   logic [13:0] record_vertex_bits [2];
   logic [13:0] record_vertex_less [2];
   logic [14:0] record_data_less [2];
-  logic        record_past_segment [2];
+  logic        record_overrun [2];
   logic        record_broken [2];
   logic [2:0]  record_first_data;
 
@@ -165,8 +165,9 @@ module gpd_header (
 
   for (genvar h = 0; h < 2; h++) begin : g_record
     logic [110:0] record;
+    logic [6:0]   limit;
     logic [6:0]   room;
-    logic         start_past;
+    logic [15:0]  beyond;
 
     assign record = head_data[128*h +: 111];
     assign record_vertices[h] = record[8:0];
@@ -188,12 +189,20 @@ module gpd_header (
     assign record_data_less[h] = 15'({6'd0, record_vertices[h]} * {9'd0, head_record_widths[6*h +: 6]}
                                    + {7'd0, record_triangles[h]} * {8'd0, head_record_steps[7*h +: 7]} - 15'd1);
 
-    // Rule 4 against the room left in the segment
-    assign start_past = ({1'b0, record_start[h]} >= record_segment_beats);
-    assign room = record_segment_beats - {1'b0, record_start[h]};
-    assign record_past_segment[h] = start_past | ({1'b0, record_data_less[h][14:8]} >= {1'b0, room});
+    // Rules 4 and 5 in one test: the data must end by the segment's end and, for the
+    // first record of a pair, by the second one's start. The room is found beside the
+    // products, and the test is the sign of one sum.
+    if (h == 0) begin : g_pair
+      assign limit = (record_next_here & ({1'b0, record_start[1]} < record_segment_beats)) ? {1'b0, record_start[1]} : record_segment_beats;
+    end else begin : g_single
+      assign limit = record_segment_beats;
+    end
+    assign room = limit - {1'b0, record_start[h]};
+    assign beyond = 16'({5'd0, record_vertices[h]} * {10'd0, head_record_widths[6*h +: 6]}
+                      + {8'd0, record_triangles[h]} * {9'd0, head_record_steps[7*h +: 7]}) - 16'd1 - {1'b0, room, 8'd0};
+    assign record_overrun[h] = ({1'b0, record_start[h]} >= limit) | ~beyond[15];
 
-    // Rules 1 to 4
+    // Rules 1 to 5
     assign record_broken[h] = (record_vertices[h] == 9'd0) | (record_vertices[h] > 9'd256) | (record_triangles[h] > 8'd128)
                             | (record_width_x[h] == 5'd0) | (record_width_x[h] > 5'd21)
                             | (record_width_y[h] == 5'd0) | (record_width_y[h] > 5'd21)
@@ -201,18 +210,14 @@ module gpd_header (
                             | (record_index_width[h] == 5'd0) | (record_index_width[h] > 5'd16)
                             | (record_exponent[h] > 5'd20) | (record_width[h] < 7'd22)
                             | ({1'b0, record_start[h]} < {4'd0, record_first_data})
-                            | record_past_segment[h];
+                            | record_overrun[h];
   end
 
-  // Rule 5 within the beat, and for the second record against the first of the next beat
-  logic       pair_overlap;
+  // Rule 5 for the second record of the first beat, against the next beat's first
   logic       cross_overlap;
-  logic [5:0] pair_room;
   logic [5:0] cross_start;
   logic [5:0] cross_room;
 
-  assign pair_room = record_start[1] - record_start[0];
-  assign pair_overlap = record_next_here & ((record_start[0] >= record_start[1]) | ({1'b0, record_data_less[0][14:8]} >= {2'd0, pair_room}));
   assign cross_start = head_buffer ? entry_start[5] : entry_start[1];
   assign cross_room = record_start[0] - cross_start;
   assign cross_overlap = (cross_start >= record_start[0]) | ((head_buffer ? entry_data_beats[1] : entry_data_beats[0]) >= {1'b0, cross_room});
@@ -452,7 +457,7 @@ module gpd_header (
         entry_bad[e] <= 1'b1;
       end else if (record_beat & (head_buffer == 1'(e / 4)) & (index[1] == record_pair) & (index < record_count)) begin
         entry_present[e] <= 1'b1;
-        entry_bad[e] <= record_broken[e%2] | ((e % 2 == 0) & pair_overlap);
+        entry_bad[e] <= record_broken[e%2];
         entry_vertices[e] <= record_vertices[e%2];
         entry_triangles[e] <= record_triangles[e%2];
         entry_width_x[e] <= record_width_x[e%2];
