@@ -28,17 +28,18 @@ module gpd_index_delta (
 
   logic gated_clk;
 
-  // Sums are kept to 17 bits. The lanes give each delta sign-extended to 16 bits, and
-  // zero past the count. An index comes out exact as long as every index before it in
-  // the cluster was in range, and the first one out of range marks the cluster,
+  // The lanes give each delta sign-extended to 16 bits, and zero past the count.
+  // Sums wrap at 16 bits. While every index before it in the cluster is in range, a
+  // sum lies within 33,023 of zero, so one that wraps still lands outside -256..255,
+  // where the range check finds it; the first index out of range marks the cluster,
   // whatever the sums give after it.
-  logic [16:0] delta [16];
-  logic [16:0] level1 [16];
-  logic [16:0] level2 [16];
+  logic [15:0] delta [16];
+  logic [15:0] level1 [16];
+  logic [15:0] level2 [16];
 
   // First two prefix levels
   for (genvar j = 0; j < 16; j++) begin : g_delta
-    assign delta[j] = {index_lanes_data[16*j+15], index_lanes_data[16*j +: 16]};
+    assign delta[j] = index_lanes_data[16*j +: 16];
     assign level1[j] = (j % 2 == 1) ? delta[j] + delta[j-1] : delta[j];
   end
 
@@ -56,7 +57,7 @@ module gpd_index_delta (
   logic        partial_done;
   logic [2:0]  partial_slot;
   logic [8:0]  partial_vertices;
-  logic [16:0] partial [16];
+  logic [15:0] partial [16];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -80,8 +81,8 @@ module gpd_index_delta (
   end
 
   // Last two prefix levels
-  logic [16:0] level3 [16];
-  logic [16:0] level4 [16];
+  logic [15:0] level3 [16];
+  logic [15:0] level4 [16];
 
   for (genvar j = 0; j < 16; j++) begin : g_level3
     if ((j / 4) % 2 == 1) begin : g_add
@@ -102,7 +103,7 @@ module gpd_index_delta (
   logic        prefix_done;
   logic [2:0]  prefix_slot;
   logic [8:0]  prefix_vertices;
-  logic [16:0] prefix [16];
+  logic [15:0] prefix [16];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -126,17 +127,22 @@ module gpd_index_delta (
   end
 
   // Carry, range check and the index bus
-  logic [16:0] carry;
-  logic [16:0] base;
-  logic [16:0] value [16];
+  // The carry is the last index, 0 to 255 while the cluster is good, so a sum outside
+  // -256..255 is out of range without an add, and the rest takes a 10-bit add.
+  logic [7:0]  carry;
+  logic [7:0]  base;
+  logic [9:0]  value [16];
   logic [15:0] outside;
   logic        cluster_error;
 
-  assign base = prefix_first ? 17'd0 : carry;
+  assign base = prefix_first ? 8'd0 : carry;
 
   for (genvar j = 0; j < 16; j++) begin : g_index
-    assign value[j] = base + prefix[j];
-    assign outside[j] = (5'(j) < prefix_count) & (value[j][16] | (value[j][15:0] >= {7'd0, prefix_vertices}));
+    logic wide;
+
+    assign wide = (prefix[j][15:8] != 8'h00) & (prefix[j][15:8] != 8'hff);
+    assign value[j] = {2'b00, base} + {prefix[j][8], prefix[j][8:0]};
+    assign outside[j] = (5'(j) < prefix_count) & (wide | value[j][9] | (value[j][8:0] >= prefix_vertices));
   end
 
   always_ff @(posedge gated_clk) begin
@@ -155,7 +161,7 @@ module gpd_index_delta (
 
   always_ff @(posedge gated_clk) begin
     if (prefix_valid) begin
-      carry <= value[15];
+      carry <= value[15][7:0];
       index_count <= prefix_count;
       index_slot <= prefix_slot;
       index_first <= prefix_first;
