@@ -101,7 +101,9 @@ module gpd_header (
   // Cluster table, entry {buffer, cluster}
   logic [1:0]  entry_state [8];
   logic        entry_present [8];
-  logic        entry_bad [8];
+  logic        entry_broken [8];
+  logic        entry_overrun [8];
+  logic [7:0]  entry_bad;
   logic [8:0]  entry_vertices [8];
   logic [7:0]  entry_triangles [8];
   logic [4:0]  entry_width_x [8];
@@ -202,15 +204,14 @@ module gpd_header (
                       + {8'd0, record_triangles[h]} * {9'd0, head_record_steps[7*h +: 7]}) - 16'd1 - {1'b0, room, 8'd0};
     assign record_overrun[h] = ({1'b0, record_start[h]} >= limit) | ~beyond[15];
 
-    // Rules 1 to 5
+    // Rules 1 to 3
     assign record_broken[h] = (record_vertices[h] == 9'd0) | (record_vertices[h] > 9'd256) | (record_triangles[h] > 8'd128)
                             | (record_width_x[h] == 5'd0) | (record_width_x[h] > 5'd21)
                             | (record_width_y[h] == 5'd0) | (record_width_y[h] > 5'd21)
                             | (record_width_z[h] == 5'd0) | (record_width_z[h] > 5'd21)
                             | (record_index_width[h] == 5'd0) | (record_index_width[h] > 5'd16)
                             | (record_exponent[h] > 5'd20) | (record_width[h] < 7'd22)
-                            | ({1'b0, record_start[h]} < {4'd0, record_first_data})
-                            | record_overrun[h];
+                            | ({1'b0, record_start[h]} < {4'd0, record_first_data});
   end
 
   // Rule 5 for the second record of the first beat, against the next beat's first
@@ -274,8 +275,10 @@ module gpd_header (
   logic       reserve_firing;
 
   // An entry is ready once the next record is in, which only the second record of
-  // the first beat waits for
+  // the first beat waits for. Its verdict is kept in two parts, so that the data end
+  // test goes straight into a register of its own.
   for (genvar e = 0; e < 8; e++) begin : g_ready
+    assign entry_bad[e] = entry_broken[e] | entry_overrun[e];
     assign entry_last[e] = ({1'b0, 2'(e % 4)} + 3'd1 == segment_count[e/4]);
     if (e % 4 == 1) begin : g_second
       assign entry_ready[e] = (entry_state[e] == ENTRY_PENDING) & ~entry_waiting[e/4];
@@ -454,10 +457,12 @@ module gpd_header (
       index = 3'(e % 4);
       if (header_beat & (head_buffer == 1'(e / 4))) begin
         entry_present[e] <= 1'b0;
-        entry_bad[e] <= 1'b1;
+        entry_broken[e] <= 1'b1;
+        entry_overrun[e] <= 1'b0;
       end else if (record_beat & (head_buffer == 1'(e / 4)) & (index[1] == record_pair) & (index < record_count)) begin
         entry_present[e] <= 1'b1;
-        entry_bad[e] <= record_broken[e%2];
+        entry_broken[e] <= record_broken[e%2];
+        entry_overrun[e] <= record_overrun[e%2];
         entry_vertices[e] <= record_vertices[e%2];
         entry_triangles[e] <= record_triangles[e%2];
         entry_width_x[e] <= record_width_x[e%2];
@@ -471,7 +476,7 @@ module gpd_header (
         entry_vertex_beats[e] <= record_vertex_less[e%2][13:8];
       end else if (record_beat & record_pair & (head_buffer == 1'(e / 4)) & (index == 3'd1)) begin
         if (cross_overlap) begin
-          entry_bad[e] <= 1'b1;
+          entry_broken[e] <= 1'b1;
         end
       end
       if (later_valid & (later_buffer == 1'(e / 4)) & (later_pair == index[1])) begin
