@@ -18,5 +18,6 @@ route-first        ce8bb2d     routed, GDS      +26.6     0         +5.3       3
 Synthesis slacks are the synthesis tool's estimate before repair; placement
 slacks are after repair, with placement parasitics and ideal clocks. Routed
 slacks are sign-off's, with extracted parasitics and propagated clocks, hold
-at FF. Area before the route run is Liberty cell area; from the route run on
-it is the layout database's cell area.
+at FF. Area is the Liberty cell area for synthesis rows, the layout's design
+area with the 22 macros (8,730 um2 of them) for placement rows, and the
+layout database's standard-cell area from the route run on.
