@@ -58,6 +58,6 @@ S3    Pages requested before a core reset can be delivered after it,  serious   
       fill the reorder buffer and block tag 0 for ever.                         the reset and confirm it before tag 0 is issued again (integration  ``reset_core``
                                                                                 notes)
 S4    Index reads win the staging buffer over the write of the beat   serious   The write of the beat that the vertex engine awaits takes priority  ``limits`` (long 16-bit delta
-      that the vertex engine awaits, and its vertices reach the banks           over index reads                                                    section before an awaited beat)
-      some 33 cycles after acceptance.
+      that the vertex engine awaits, and its vertices reach the                 over index reads                                                    section before an awaited beat)
+      banks some 33 cycles after acceptance.
 ====  ==============================================================  ========  ==================================================================  ======================================

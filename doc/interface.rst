@@ -10,43 +10,43 @@ Ports
 
 Every input lands in a flop and every output leaves from one.
 
-==================  =====  =====  ========  ======================================================
-Port                Dir    Width  Clock     Meaning
-==================  =====  =====  ========  ======================================================
-``clk_core``        in     1               core clock, 0.9375 ns
-``rst_core_n``      in     1      async    core reset, low active, asserted asynchronously
-``clk_ahb``         in     1               AHB-Lite fabric clock, 2.5 ns
-``rst_ahb_n``       in     1      async    AHB reset, low active, asserted asynchronously
-``page_valid``      in     1      core     a page beat is offered
-``page_ready``      out    1      core     the block takes the beat at this edge
-``page_data``       in     256    core     page beat
-``page_tag``        in     4      core     request tag, read on the first beat of a page
-``page_last``       in     1      core     last beat of the page
-``cluster_valid``   out    1      core     an output beat is offered
-``cluster_ready``   in     1      core     the culling unit takes the beat at this edge
-``cluster_data``    out    256    core     four vertex words or four triangle words
-``cluster_tag``     out    4      core     tag of the page the beat belongs to
-``cluster_kind``    out    1      core     0 vertices, 1 triangles
-``cluster_count``   out    3      core     valid items in the beat minus one
-``cluster_last``    out    1      core     last beat of a cluster
-``cluster_end``     out    1      core     last beat of a page
-``cluster_error``   out    1      core     the cluster is malformed (one beat, no data)
-``ahb_hsel``        in     1      ahb      AHB-Lite slave select
-``ahb_haddr``       in     12     ahb      byte address
-``ahb_htrans``      in     2      ahb      transfer type
-``ahb_hwrite``      in     1      ahb      write
-``ahb_hsize``       in     3      ahb      transfer size, only 3'b010 is served
-``ahb_hwdata``      in     32     ahb      write data
-``ahb_hready``      in     1      ahb      bus ready, from the fabric
-``ahb_hreadyout``   out    1      ahb      this slave is ready
-``ahb_hrdata``      out    32     ahb      read data
-``ahb_hresp``       out    1      ahb      0 OKAY, 1 ERROR
-``irq``             out    1      ahb      level interrupt, from a ``clk_ahb`` flop
-``scan_en``         in     1      shift    scan shift enable, also the clock gates' test enable
-``scan_mode``       in     1      shift    test mode, bypasses the reset synchronizers
-``scan_in``         in     16     shift    chain inputs
-``scan_out``        out    16     shift    chain outputs
-==================  =====  =====  ========  ======================================================
+=================  ===  =====  =====  ====================================================
+Port               Dir  Width  Clock  Meaning
+=================  ===  =====  =====  ====================================================
+``clk_core``       in   1      -      core clock, 0.9375 ns
+``rst_core_n``     in   1      async  core reset, low active, asserted asynchronously
+``clk_ahb``        in   1      -      AHB-Lite fabric clock, 2.5 ns
+``rst_ahb_n``      in   1      async  AHB reset, low active, asserted asynchronously
+``page_valid``     in   1      core   a page beat is offered
+``page_ready``     out  1      core   the block takes the beat at this edge
+``page_data``      in   256    core   page beat
+``page_tag``       in   4      core   request tag, read on the first beat of a page
+``page_last``      in   1      core   last beat of the page
+``cluster_valid``  out  1      core   an output beat is offered
+``cluster_ready``  in   1      core   the culling unit takes the beat at this edge
+``cluster_data``   out  256    core   four vertex words or four triangle words
+``cluster_tag``    out  4      core   tag of the page the beat belongs to
+``cluster_kind``   out  1      core   0 vertices, 1 triangles
+``cluster_count``  out  3      core   valid items in the beat minus one
+``cluster_last``   out  1      core   last beat of a cluster
+``cluster_end``    out  1      core   last beat of a page
+``cluster_error``  out  1      core   the cluster is malformed (one beat, no data)
+``ahb_hsel``       in   1      ahb    AHB-Lite slave select
+``ahb_haddr``      in   12     ahb    byte address
+``ahb_htrans``     in   2      ahb    transfer type
+``ahb_hwrite``     in   1      ahb    write
+``ahb_hsize``      in   3      ahb    transfer size, only 3'b010 is served
+``ahb_hwdata``     in   32     ahb    write data
+``ahb_hready``     in   1      ahb    bus ready, from the fabric
+``ahb_hreadyout``  out  1      ahb    this slave is ready
+``ahb_hrdata``     out  32     ahb    read data
+``ahb_hresp``      out  1      ahb    0 OKAY, 1 ERROR
+``irq``            out  1      ahb    level interrupt, from a ``clk_ahb`` flop
+``scan_en``        in   1      shift  scan shift enable, also the clock gates' test enable
+``scan_mode``      in   1      shift  test mode, bypasses the reset synchronizers
+``scan_in``        in   16     shift  chain inputs
+``scan_out``       out  16     shift  chain outputs
+=================  ===  =====  =====  ====================================================
 
 In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 

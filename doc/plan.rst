@@ -53,13 +53,13 @@ Segment header
 
 The first beat of every segment is its header.
 
-========  ===================  ==================================================
-Bits      Field                Meaning
-========  ===================  ==================================================
-5:0       ``BEATS_MINUS_ONE``  Beats in the segment, header beat included, minus one (1 to 64 beats)
-9:8       ``CLUSTERS_MINUS_ONE``  Clusters in the segment minus one (1 to 4)
-255:10    reserved             Ignored (bits 7:6 too)
-========  ===================  ==================================================
+======  ======================  =====================================================================
+Bits    Field                   Meaning
+======  ======================  =====================================================================
+5:0     ``BEATS_MINUS_ONE``     Beats in the segment, header beat included, minus one (1 to 64 beats)
+9:8     ``CLUSTERS_MINUS_ONE``  Clusters in the segment minus one (1 to 4)
+255:10  reserved                Ignored (bits 7:6 too)
+======  ======================  =====================================================================
 
 Cluster header records
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -77,7 +77,7 @@ Bits      Field             Range     Meaning
 31:27     ``WIDTH_Z``       1..21     Bits of each quantized z
 36:32     ``INDEX_WIDTH``   1..16     Bits of each index delta
 41:37     ``EXPONENT``      0..20     Quantization exponent
-47:42     ``START_BEAT``    see below Beat of the segment at which the cluster's data starts
+47:42     ``START_BEAT``    rule 3    Beat of the segment at which the cluster's data starts
 68:48     ``ORIGIN_X``      any       Cluster origin, x
 89:69     ``ORIGIN_Y``      any       Cluster origin, y
 110:90    ``ORIGIN_Z``      any       Cluster origin, z
@@ -237,18 +237,18 @@ first edge of a reset.
 Units and pipeline
 ------------------
 
-==================  ================  ===============================================================
-Unit                Module            Job
-==================  ================  ===============================================================
-page input          ``gpd_page_in``   input skid buffer, staging buffer writes and reads, forwarding, window fill for both engines
-header parser       ``gpd_header``    segment and record parsing, range checks, slot allocation, per-cluster descriptors with the multiples ``k*W`` and ``j*INDEX_WIDTH``
-offset network      ``gpd_extract``   vertex engine (``VERTEX_LANES`` lanes) and index engine (16 lanes), each with its own 512-bit window and bit pointer
-dequantize lanes    ``gpd_dequant``   one lane per vertex lane, three components each, rotation onto the vertex bus
-index decoder       ``gpd_index_delta`` prefix sum of 16 deltas a cycle with the carry, range check
-reorder buffer      ``gpd_rob``       slot table, triangle packer, bank writes, publish sequencer, bank reads, output buffer
-registers           ``gpd_regs``      AHB-Lite slave, control, interrupt causes, counters, clock crossings
-bus station         ``gpd_bus_station``  a pipeline register on a long bus, placed mid-field
-==================  ================  ===============================================================
+================  ===================  ===================================================================================================================================
+Unit              Module               Job
+================  ===================  ===================================================================================================================================
+page input        ``gpd_page_in``      input skid buffer, staging buffer writes and reads, forwarding, window fill for both engines
+header parser     ``gpd_header``       segment and record parsing, range checks, slot allocation, per-cluster descriptors with the multiples ``k*W`` and ``j*INDEX_WIDTH``
+offset network    ``gpd_extract``      vertex engine (``VERTEX_LANES`` lanes) and index engine (16 lanes), each with its own 512-bit window and bit pointer
+dequantize lanes  ``gpd_dequant``      one lane per vertex lane, three components each, rotation onto the vertex bus
+index decoder     ``gpd_index_delta``  prefix sum of 16 deltas a cycle with the carry, range check
+reorder buffer    ``gpd_rob``          slot table, triangle packer, bank writes, publish sequencer, bank reads, output buffer
+registers         ``gpd_regs``         AHB-Lite slave, control, interrupt causes, counters, clock crossings
+bus station       ``gpd_bus_station``  a pipeline register on a long bus, placed mid-field
+================  ===================  ===================================================================================================================================
 
 The bit-pointer loop
 ~~~~~~~~~~~~~~~~~~~~
@@ -413,13 +413,13 @@ gated by their accesses. Their Liberty is typical only, so timing takes a
 Clocks, resets and modes
 ------------------------
 
-==========  ========  =================================================
-Clock       Period    Source
-==========  ========  =================================================
-clk_core    0.9375 ns LPDDR5X rate of 8,533 MT/s divided by eight
-clk_ahb     2.5 ns    fabric clock, asynchronous to clk_core
-shift       10 ns     both clock ports, driven by the tester
-==========  ========  =================================================
+========  =========  ===========================================
+Clock     Period     Source
+========  =========  ===========================================
+clk_core  0.9375 ns  LPDDR5X rate of 8,533 MT/s divided by eight
+clk_ahb   2.5 ns     fabric clock, asynchronous to clk_core
+shift     10 ns      both clock ports, driven by the tester
+========  =========  ===========================================
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
 10 ns, ``scan_en`` and ``scan_mode`` are 1, and every chain stays inside one

@@ -7,12 +7,12 @@ constraints and the slow-corner libraries, to set ``VERTEX_LANES`` nearest
 the planned 48,000 cells. The parameter was overridden on the command line
 for the 6-lane run only.
 
-===============  ========  =========  ==============  ================  ===========
-Lanes            Cells     Registers  Cell area (um2)  Worst slack (ps)  SLVT share
-===============  ========  =========  ==============  ================  ===========
-8                57,101    15,743     17,929          -590              6.1%
-6                53,206    15,101     17,312          -739              5.1%
-===============  ========  =========  ==============  ================  ===========
+=====  ======  =========  ===============  ================  ==========
+Lanes  Cells   Registers  Cell area (um2)  Worst slack (ps)  SLVT share
+=====  ======  =========  ===============  ================  ==========
+8      57,101  15,743     17,929           -590              6.1%
+6      53,206  15,101     17,312           -739              5.1%
+=====  ======  =========  ===============  ================  ==========
 
 Six lanes come nearest 48,000, so ``VERTEX_LANES`` is 6 from here on. Seven
 lanes were not run, since they lie between the two. Both counts are well
