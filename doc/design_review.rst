@@ -60,4 +60,8 @@ S3    Pages requested before a core reset can be delivered after it,  serious   
 S4    Index reads win the staging buffer over the write of the beat   serious   The write of the beat that the vertex engine awaits takes priority  ``limits`` (long 16-bit delta
       that the vertex engine awaits, and its vertices reach the                 over index reads                                                    section before an awaited beat)
       banks some 33 cycles after acceptance.
+S5    After a core reset, an interrupt toggle could reach the AHB     minor     Still open. The receiver's reload window covers two cycles after    not testable in simulation; to be
+      side one cycle before the core's reset indication if the                  the indication, but not an event that arrives ahead of it. To be    judged by a crossing review
+      indication's first synchronizer stage resolves late, and                  settled with a crossing review of ``gpd_regs``
+      raise a false cause.
 ====  ==============================================================  ========  ==================================================================  ======================================

@@ -207,7 +207,7 @@ software is expected to reset the core.
 Cause               What happens
 ==================  ==================================================================
 ``NO_SLOT``         A cluster header arrives while every slot is busy. The cluster is dropped: its data is skipped and nothing is published for it.
-``DUPLICATE_TAG``   A page starts with a tag that a busy slot holds. Every cluster of that page is dropped.
+``DUPLICATE_TAG``   A page starts with a tag that a busy slot, or a segment still in the header parser's table, holds. Every cluster of that page is dropped.
 ``PAGE_OVERFLOW``   A page has more than four clusters. The fifth and later clusters are dropped.
 ``FRAMING``         ``page_last`` is set on a beat that is not the last of its segment. The flag is ignored and the page continues.
 ==================  ==================================================================
