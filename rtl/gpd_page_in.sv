@@ -140,8 +140,10 @@ module gpd_page_in (
   assign head_segment_end = (head_address == head_segment_last);
   assign head_page_end = head_segment_end & head_last;
 
-  // A new segment waits for its staging buffer, and a new page also for CTRL.ENABLE
-  assign head_writable = segment_open | (~segment_valid[next_buffer] & (page_open | ctrl_enable));
+  // A new segment waits for its staging buffer. CTRL.ENABLE is applied at the port
+  // (page_ready below): a beat once taken belongs to a page that has started, and
+  // is written whatever CTRL.ENABLE has become since.
+  assign head_writable = segment_open | ~segment_valid[next_buffer];
   assign head_valid = head_full & head_writable;
 
   // Staging arbitration, per buffer: vertex read, the write that the vertex

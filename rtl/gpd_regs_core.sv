@@ -65,14 +65,31 @@ module gpd_regs_core (
 
   assign ahb_reset_seen = !ahb_running;
 
+  // The input strobes are registered one edge after the port edge they count, the output
+  // strobes two (gpd_rob_output). The input strobes wait one more edge here, so that every
+  // counter holds the events of the same port edges and a snapshot is one edge's state.
+  logic input_beat_late;
+  logic input_stall_late;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      input_beat_late <= 1'b0;
+      input_stall_late <= 1'b0;
+    end else begin
+      input_beat_late <= input_beat;
+      input_stall_late <= input_stall;
+    end
+  end
+
   // Same order as the counter registers, PAGES first
-  assign count_event = {input_stall, input_beat, output_stall, output_beat, output_error, output_cluster, output_page};
+  assign count_event = {input_stall_late, input_beat_late, output_stall, output_beat, output_error, output_cluster,
+                        output_page};
   assign irq_event = {event_framing, event_page_overflow, event_duplicate_tag, event_no_slot, event_index_range,
                       event_malformed};
 
   // Unit clock gate
   // Open for any event and while a handshake still has a step to take.
-  assign active = |count_event || |irq_event || ctrl_request_seen != ctrl_ack || snapshot_request_seen != snapshot_ack
+  assign active = |count_event || input_beat || input_stall || |irq_event || ctrl_request_seen != ctrl_ack || snapshot_request_seen != snapshot_ack
                || (ahb_reset_seen && (ctrl_ack || snapshot_ack || !ctrl_configured));
 
   gpd_clock_gate u_gate (
