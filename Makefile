@@ -123,6 +123,10 @@ $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt: $(RESULTS)/7_detail_
 	FLOW_MODE=func $(call layout_script,flow/report.tcl,$(LOGS)/report_func.log)
 	FLOW_MODE=shift $(call layout_script,flow/report.tcl,$(LOGS)/report_shift.log)
 
+# Sign-off's supply feed points, from the grid stage; the result is committed.
+power-sources: $(RESULTS)/3_power_grid.odb flow/power_sources.py
+	python3 flow/power_sources.py --grid-def $(RESULTS)/3_power_grid.def --out signoff/$(TOP).power.toml
+
 $(REPORTS)/7_congestion.rpt: $(RESULTS)/7_detail_place.odb flow/congestion.tcl
 	$(call timed,$(call layout,congestion),congestion)
 
@@ -148,7 +152,7 @@ $(REPORTS)/11_final_channel.png: $(FINAL)/$(TOP).def flow/picture.tcl
 $(REPORTS)/9_congestion.png: $(RESULTS)/9_global_route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_global_route.def PICTURE_HEATMAP=RUDY PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_congestion.log 2>&1
 
-.PHONY: synth floorplan place cts route gds ci-flow equiv early picture congestion check check-case report clean ci FORCE
+.PHONY: synth floorplan place cts route gds power-sources ci-flow equiv early picture congestion check check-case report clean ci FORCE
 FORCE:
 
 synth: $(NETLIST)

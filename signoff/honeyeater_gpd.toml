@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block
-include = "signoff/honeyeater_gpd.limits.toml"
+include = ["signoff/honeyeater_gpd.limits.toml", "signoff/honeyeater_gpd.power.toml"]
 design = "design.json"
 patience = 3
 
