@@ -115,7 +115,9 @@ Counters
 The counters run in the core domain, wrap at 2^32 and are cleared by a core
 reset. Software reads a snapshot. A write of ``SNAPSHOT`` asks the core to
 copy all seven counters at one edge, and the AHB side then updates every
-counter register in the same cycle and clears ``SNAPSHOT_BUSY``. A snapshot
+counter register in the same cycle and clears ``SNAPSHOT_BUSY``. Every counter
+takes its port events two core cycles after the edge they happen at, input and
+output alike, so a snapshot holds the totals of one and the same port edge. A snapshot
 taken while the core is in reset completes with zeros. The counter
 registers return to zero on an AHB reset.
 
