@@ -152,7 +152,7 @@ $(REPORTS)/11_final_channel.png: $(FINAL)/$(TOP).def flow/picture.tcl
 $(REPORTS)/9_congestion.png: $(RESULTS)/9_global_route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_global_route.def PICTURE_HEATMAP=RUDY PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_congestion.log 2>&1
 
-.PHONY: synth floorplan place cts route gds power-sources ci-flow equiv early picture congestion check check-case report clean ci FORCE
+.PHONY: synth floorplan place cts route gds signoff power-sources ci-flow equiv early picture congestion check check-case report clean ci FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -198,6 +198,19 @@ early: $(RESULTS)/7_detail_place.odb
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 8
 	$(MAKE) ci-flow equiv check check-case place early
+
+# Sign-off: the layout to GDS, the installed sign-off, then the project's own checks on
+# the final layout and their failing cases. Every step runs, and any miss fails the target.
+SIGNOFF_JOBS ?= 6
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory scan-shift xprop CHECK_NETLIST=$(FINAL)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory scan-shift-case xprop-case CHECK_NETLIST=$(FINAL)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory signoff-checks signoff-checks-cases || status=1; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
