@@ -30,3 +30,54 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
+         "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+         "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+         "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+         "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable register field is six bits (IRQ_ENABLE), and NONSEQ and SEQ transfers are served alike, so HTRANS[0] is not needed"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "the core reset port, asynchronous, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ahb_n"]
+to = ["u_ahb_reset_sync.stage1", "u_ahb_reset_sync.stage2"]
+reason = "the AHB reset port, asynchronous, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ahb_n"]
+reason = "asserted asynchronously through the synchronizers' clear to flops that reset synchronously; a capture that the assertion disturbs is reset again at the next edge, since the reset lasts at least ten core and four AHB edges, and the release comes from the synchronizer's second stage alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2", "u_ahb_reset_sync.stage2"]
+reason = "each domain's internal reset seen by the other domain through a gpd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.ctrl_request", "u_regs.u_ahb.snapshot_request", "u_regs.u_core.ctrl_ack",
+        "u_regs.u_core.snapshot_ack", "u_regs.u_core.event_toggles"]
+reason = "the control and snapshot handshakes' request and acknowledge levels, and the interrupt event toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.ctrl_value"]
+to = ["u_regs.u_core.ctrl_enable"]
+reason = "held stable while the control request is out; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.snapshot_counters"]
+to = ["u_regs.u_ahb.counter"]
+reason = "held from the core's copy until the next request; the AHB side takes it on the synchronized acknowledge"
