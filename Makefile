@@ -20,6 +20,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include checks/checks.mk
+-include checks/signoff.mk
 .DEFAULT_GOAL := place
 
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
