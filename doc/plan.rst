@@ -426,6 +426,11 @@ The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
 clock domain, so shift has no crossing. Setup uncertainty is 28 ps and hold
 uncertainty 10 ps in both modes, with 5% on-chip variation.
 
+Port delays are counted from the mean clock arrival of each clock's
+registers, so every register on a port path must be clocked within 30 ps of
+that mean, at every corner and in both modes. The limit is the smaller of
+30 ps and 5% of the core period (46.9 ps).
+
 Each reset port is asserted asynchronously and released through a
 ``gpd_reset_sync`` of two stages in its own domain. ``scan_mode`` bypasses
 the synchronizer. All other flops reset synchronously or not at all, because
