@@ -75,7 +75,7 @@ signoff-checks:
 	test -z "$$failed"
 
 # Failing cases
-# Each broken input must fail its check with the one miss that it was made for.
+# Each broken input must fail its check on the fault it was made for and on nothing else.
 # The generated databases are removed once checked, since each is as large as the layout.
 case_generate = $(1) CHECK_THREADS=$(SIGNOFF_THREADS) $(call layout_script,$(2),$(3)) || { echo "$(4): the generator $(2) failed, see $(3)"; exit 1; }
 one_miss = test "$$(grep -c '^MISS' $(1))" -eq 1 && grep -qF -- '$(2)' $(1)
