@@ -207,9 +207,11 @@ signoff: gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
-	$(MAKE) --no-print-directory scan-shift xprop CHECK_NETLIST=$(FINAL)/$(TOP).v || status=1; \
-	$(MAKE) --no-print-directory scan-shift-case xprop-case CHECK_NETLIST=$(FINAL)/$(TOP).v || status=1; \
-	$(MAKE) --no-print-directory signoff-checks signoff-checks-cases || status=1; \
+	for target in scan-shift xprop scan-shift-case xprop-case; do \
+		$(MAKE) --no-print-directory $$target CHECK_NETLIST=$(FINAL)/$(TOP).v || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-cases || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
