@@ -100,11 +100,22 @@ module gpd_rob_output (
 
   always_ff @(posedge clk) begin
     if (port_accept && skid_valid)
-      port <= skid;
+      port[255:0] <= skid[255:0];
     else if (port_accept && pop)
-      port <= head;
+      port[255:0] <= head[255:0];
     if (!port_accept && pop)
       skid <= head;
+  end
+
+  // The port's side-band bits are reset, so that no control output is unknown after reset
+  // while cluster_valid is low. The data bits are not.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port[WIDTH-1:256] <= '0;
+    else if (port_accept && skid_valid)
+      port[WIDTH-1:256] <= skid[WIDTH-1:256];
+    else if (port_accept && pop)
+      port[WIDTH-1:256] <= head[WIDTH-1:256];
   end
 
   assign cluster_data = port[255:0];
