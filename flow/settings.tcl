@@ -83,5 +83,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC* SDFL*}
 
 # Hold
 # The HB delay cells fall under the bar on small cells; hold repair alone may use them.
-set hold_margin 5
+# A 12 ps margin leaves about 10 ps at FF after routing (5 ps left 6), for the top level's
+# flat timing, which reads hold inside a block a few picoseconds worse.
+set hold_margin 12
 set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
