@@ -81,3 +81,14 @@ scheme = "qualified"
 from = ["u_regs.u_core.snapshot_counters"]
 to = ["u_regs.u_ahb.counter"]
 reason = "held from the core's copy until the next request; the AHB side takes it on the synchronized acknowledge"
+
+# Coverage
+[[coverage.exclude]]
+module = "gpd_reset_sync"
+text = ["scan_mode ? rst_in_n : stage2"]
+reason = "scan_mode is 1 only in the shift mode, where the tester drives the reset ports; functional simulation holds it at 0, as the interface requires"
+
+[[coverage.exclude]]
+module = "gpd_regs_ahb"
+text = ["end else if (!pending) begin"]
+reason = "the else arm needs HREADY low at the edge after an access, but a served transfer has ahb_hreadyout high, and in its data phase HREADY is this slave's own HREADYOUT"
