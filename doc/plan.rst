@@ -484,7 +484,13 @@ Clock crossings
   out. The core applies a new ``CTRL.ENABLE`` at a page boundary.
 * Counters go the other way as a snapshot through the same kind of
   handshake.
-* Interrupt events cross as toggles through ``gpd_sync``.
+* Interrupt events cross as toggles through ``gpd_sync``, one toggle for
+  each cause. The AHB side sends back each toggle as it sampled it, through
+  another ``gpd_sync``, and the core flips a toggle again only once it has
+  come back, about four ``clk_ahb`` cycles later. Two flips can then never
+  fall between two samples and cancel. Events of one cause in the meantime
+  are merged into the next flip, which loses nothing, since ``IRQ_STATUS``
+  records only that a cause occurred.
 * Each side sees the other's reset through a ``gpd_sync``. A handshake whose
   other side is in reset completes on the reset indication. While either
   reset indication is active, and for two cycles after it ends, a toggle

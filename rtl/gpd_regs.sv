@@ -44,6 +44,7 @@ module gpd_regs (
   logic         snapshot_ack;
   logic [223:0] snapshot_counters;
   logic [5:0]   event_toggles;
+  logic [5:0]   event_returns;
 
   gpd_regs_ahb u_ahb (
     .clk              (clk_ahb),
@@ -66,7 +67,8 @@ module gpd_regs (
     .snapshot_request (snapshot_request),
     .snapshot_ack     (snapshot_ack),
     .snapshot_counters(snapshot_counters),
-    .event_toggles    (event_toggles)
+    .event_toggles    (event_toggles),
+    .event_returns    (event_returns)
   );
 
   gpd_regs_core u_core (
@@ -95,7 +97,8 @@ module gpd_regs (
     .snapshot_request   (snapshot_request),
     .snapshot_ack       (snapshot_ack),
     .snapshot_counters  (snapshot_counters),
-    .event_toggles      (event_toggles)
+    .event_toggles      (event_toggles),
+    .event_returns      (event_returns)
   );
 
 endmodule

@@ -1,7 +1,8 @@
 // AHB side of the registers: the AHB-Lite slave, the register file and the clk_ahb ends of the
 // crossings. Every transfer takes one wait state, in which a write is carried out or the read data
 // is registered. CTRL is sent to the core by a level request and acknowledge, again after either
-// reset, and counters come back by the same kind of handshake. Interrupt events arrive as toggles.
+// reset, and counters come back by the same kind of handshake. Interrupt events arrive as toggles,
+// and the toggles seen go back so that the core never flips one twice between two samples.
 module gpd_regs_ahb (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,7 +29,8 @@ module gpd_regs_ahb (
   output logic         snapshot_request,
   input  logic         snapshot_ack,
   input  logic [223:0] snapshot_counters,
-  input  logic [5:0]   event_toggles
+  input  logic [5:0]   event_toggles,
+  output logic [5:0]   event_returns
 );
 
   localparam logic [31:0] IDENTIFIER = 32'h47504401;
@@ -248,6 +250,9 @@ module gpd_regs_ahb (
   end
 
   assign event_new = (!rst_n || core_reset_seen || quiet != 2'd0) ? 6'd0 : event_seen ^ event_last;
+
+  // The last-seen toggles go back to the core, which flips a toggle again only once they match
+  assign event_returns = event_last;
   assign irq_status_next = (irq_status & ~(write_irq_status ? ahb_hwdata[5:0] : 6'd0)) | event_new;
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Core side of the registers: the seven counters, the control values and the clk_core ends of the
 // crossings. A control value is taken when its request is seen and acknowledged until the request
 // falls; a snapshot request copies all counters at one edge into a register held until the next
-// request. Interrupt events leave as toggles.
+// request. Interrupt events leave as toggles, one flip for each round trip of the toggle.
 module gpd_regs_core (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,7 +31,8 @@ module gpd_regs_core (
   input  logic         snapshot_request,
   output logic         snapshot_ack,
   output logic [223:0] snapshot_counters,
-  output logic [5:0]   event_toggles
+  output logic [5:0]   event_toggles,
+  input  logic [5:0]   event_returns
 );
 
   logic             gated_clk;
@@ -43,6 +44,9 @@ module gpd_regs_core (
   logic [6:0]       count_event;
   logic [5:0]       irq_event;
   logic [6:0][31:0] counter;
+  logic [5:0]       event_returned;
+  logic [5:0]       event_pending;
+  logic [5:0]       event_flip;
 
   // Crossings into clk_core, on the free-running clock
   gpd_sync u_ahb_reset_sync (
@@ -56,6 +60,14 @@ module gpd_regs_core (
     .async_in(ctrl_request),
     .sync_out(ctrl_request_seen)
   );
+
+  for (genvar e = 0; e < 6; e++) begin : g_event_return_sync
+    gpd_sync u_sync (
+      .clk     (clk),
+      .async_in(event_returns[e]),
+      .sync_out(event_returned[e])
+    );
+  end
 
   gpd_sync u_snapshot_request_sync (
     .clk     (clk),
@@ -89,7 +101,7 @@ module gpd_regs_core (
 
   // Unit clock gate
   // Open for any event and while a handshake still has a step to take.
-  assign active = |count_event || input_beat || input_stall || |irq_event || ctrl_request_seen != ctrl_ack || snapshot_request_seen != snapshot_ack
+  assign active = |count_event || input_beat || input_stall || |irq_event || |event_pending || ctrl_request_seen != ctrl_ack || snapshot_request_seen != snapshot_ack
                || (ahb_reset_seen && (ctrl_ack || snapshot_ack || !ctrl_configured));
 
   gpd_clock_gate u_gate (
@@ -103,13 +115,27 @@ module gpd_regs_core (
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       counter <= '0;
-      event_toggles <= 6'd0;
     end else begin
       for (int c = 0; c < 7; c++) begin
         if (count_event[c])
           counter[c] <= counter[c] + 32'd1;
       end
-      event_toggles <= event_toggles ^ irq_event;
+    end
+  end
+
+  // Interrupt events
+  // A toggle flips again only once the AHB side's copy of it has come back, so that no two
+  // flips fall between two of its samples and cancel. Events in the meantime are merged,
+  // since IRQ_STATUS only records that a cause occurred.
+  assign event_flip = event_pending & ~(event_toggles ^ event_returned);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      event_toggles <= 6'd0;
+      event_pending <= 6'd0;
+    end else begin
+      event_toggles <= event_toggles ^ event_flip;
+      event_pending <= (event_pending & ~event_flip) | irq_event;
     end
   end
 

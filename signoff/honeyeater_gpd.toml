@@ -67,8 +67,8 @@ reason = "each domain's internal reset seen by the other domain through a gpd_sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_ahb.ctrl_request", "u_regs.u_ahb.snapshot_request", "u_regs.u_core.ctrl_ack",
-        "u_regs.u_core.snapshot_ack", "u_regs.u_core.event_toggles"]
-reason = "the control and snapshot handshakes' request and acknowledge levels, and the interrupt event toggles"
+        "u_regs.u_core.snapshot_ack", "u_regs.u_core.event_toggles", "u_regs.u_ahb.event_last"]
+reason = "the control and snapshot handshakes' request and acknowledge levels, the interrupt event toggles and their returns"
 
 [[crossing]]
 scheme = "qualified"
