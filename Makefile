@@ -194,10 +194,10 @@ equiv: $(REPORTS)/5_ci_checks.txt
 early: $(RESULTS)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/7_detail_place.def
 
-# Continuous integration, the README's test command: sign-off's source checks and mutants, the flow
+# Continuous integration, the README's test command: sign-off's source checks, coverage and mutants, the flow
 # through placement with its own checks, equivalence, and sign-off's early checks
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow equiv check check-case place early
 
 # Sign-off: the layout to GDS, the installed sign-off, then the project's own checks on
