@@ -56,9 +56,21 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m8_strap {1.6 1.6 12.5 2.0}
-set m9_strap {1.6 1.6 12.5 2.0}
-set m6_m8_cut_pitch {0.34 0.08}
+# M6 and M8 both run east-west, so the mesh reaches the rows through vertical M7 straps.
+# At 0.544 um they stay under M7's 640 nm limit on width across the layer's direction,
+# and one pair every 12.5 um takes about a tenth of the M7 tracks.
+set m7_strap {0.544 0.544 12.5 8.25}
+# The M8 and M9 mesh carries the block's current sideways from the bumps, and at
+# 12.5 um it dropped 4% between bumps: a pair every 6.4 um halves that.
+set m8_strap {1.6 1.6 6.4 2.0}
+set m9_strap {1.6 1.6 6.4 2.0}
+# Over the SRAMs, which draw about 4 mW each through 0.1 um M4 bars, their own straps:
+# M5 at 1.08 um, clear of the pin edges by 1 um, M6 at 2.16 um and two M7 pairs each.
+set macro_m5_strap {0.12 0.072 1.08 1.5}
+set macro_m6_strap {0.288 0.096 2.16 0.5}
+set macro_m7_strap {0.544 0.544 4.18 1.5}
+set m6_m7_cut_pitch {0.34 0.08}
+set m7_m8_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch {0.114 0.114}
 
 # Routing layers
