@@ -51,53 +51,52 @@ registers, clock gates, macros or ports it matched. A hop's figure is the
 worst setup slack at SS over all paths between its two stages, in the
 functional mode with the constraints' 5% derates and extracted wires.
 
-Run ``route-first`` is the final database of the first route (RTL
-``10458a5``, flow ``ce8bb2d``, ``runs/route_first.rst``), copied to
-``build/checks_dev/route_first_final.odb`` and measured with the check of
-commit ``168aba2``. The layout tool's extraction gives that database +18.9 ps
-overall, against +26.6 ps in sign-off, so these figures are the stricter
-ones. The RTL has changed since, and the hops must be measured again on the
-new route.
+Run ``final-1`` is the final database of RTL ``f47c543`` with the grid of
+``c144264`` (``runs/signoff_final.rst``), measured with
+``make signoff-checks``. The layout tool's extraction read +24.0 ps overall on
+that database.
 
 ============================  ===================================  =====================================================  ====================================================  ===========  ===========
 Bus                           Hop                                  From                                                   To                                                    Worst slack  Run
 ============================  ===================================  =====================================================  ====================================================  ===========  ===========
-page input                    pins to input register (E0)          ``page_data``, ``page_tag``, ``page_last``,            ``u_page_in.head_*``, ``u_page_in.spare_*`` (576)     +36.9 ps     route-first
+page input                    pins to input register (E0)          ``page_data``, ``page_tag``, ``page_last``,            ``u_page_in.head_*``, ``u_page_in.spare_*`` (576)     +61.8 ps     final-1
                                                                    ``page_valid`` pins (262)
-staging write and read data   input register to buffers            ``u_page_in.head_data`` (256)                          staging buffers and their port gates (4)              +360.4 ps    route-first
-staging write and read data   buffers to engine queues             staging buffers (2)                                    ``u_extract.g_engine[*].queue`` (1,792)               +489.9 ps    route-first
-head beat                     head register to engine queues       ``u_page_in.head_data`` (256)                          ``u_extract.g_engine[*].queue`` (1,792)               +313.4 ps    route-first
-vertex lanes                  offset (E2) to coarse shift (E3)     ``u_extract.vertex_offset_*`` (612)                    ``u_extract.vertex_coarse_*`` (1,031)                 +115.1 ps    route-first
-vertex lanes                  coarse (E3) to fine shift (E4)       ``u_extract.vertex_coarse_*`` (1,031)                  ``u_extract.vertex_lanes_*`` (458)                    +106.1 ps    route-first
-vertex lanes                  fine shift (E4) to dequantize (E5)   ``u_extract.vertex_lanes_*`` (458)                     ``u_dequant.sum_*`` (395)                             +24.6 ps     route-first
-index lanes                   shift to lanes                       ``u_extract.index_shift_*`` (281)                      ``u_extract.index_lanes_*`` (276)                     +142.2 ps    route-first
-index lanes                   lanes to first prefix stage          ``u_extract.index_lanes_*`` (276)                      ``u_index_delta.partial*`` (276)                      +26.2 ps     route-first
-index lanes                   first to second prefix stage         ``u_index_delta.partial*`` (276)                       ``u_index_delta.prefix*`` (276)                       +21.1 ps     route-first
-index lanes                   second prefix stage to launch        ``u_index_delta.prefix*`` (276)                        ``u_index_delta.index_*``, ``carry``,                 +57.2 ps     route-first
+staging write and read data   input register to buffers            ``u_page_in.head_data`` (256)                          staging buffers and their port gates (4)              +277.0 ps    final-1
+staging write and read data   buffers to engine queues             staging buffers (2)                                    ``u_extract.g_engine[*].queue`` (1,792)               +456.4 ps    final-1
+head beat                     head register to engine queues       ``u_page_in.head_data`` (256)                          ``u_extract.g_engine[*].queue`` (1,792)               +195.0 ps    final-1
+vertex lanes                  offset (E2) to coarse shift (E3)     ``u_extract.vertex_offset_*`` (612)                    ``u_extract.vertex_coarse_*`` (1,031)                 +92.5 ps     final-1
+vertex lanes                  coarse (E3) to fine shift (E4)       ``u_extract.vertex_coarse_*`` (1,031)                  ``u_extract.vertex_lanes_*`` (458)                    +79.0 ps     final-1
+vertex lanes                  fine shift (E4) to dequantize (E5)   ``u_extract.vertex_lanes_*`` (458)                     ``u_dequant.sum_*`` (395)                             +35.5 ps     final-1
+index lanes                   shift to lanes                       ``u_extract.index_shift_*`` (281)                      ``u_extract.index_lanes_*`` (276)                     +32.3 ps     final-1
+index lanes                   lanes to first prefix stage          ``u_extract.index_lanes_*`` (276)                      ``u_index_delta.partial*`` (276)                      +35.7 ps     final-1
+index lanes                   first to second prefix stage         ``u_index_delta.partial*`` (276)                       ``u_index_delta.prefix*`` (276)                       +41.8 ps     final-1
+index lanes                   second prefix stage to launch        ``u_index_delta.prefix*`` (276)                        ``u_index_delta.index_*``, ``carry``,                 +60.0 ps     final-1
                                                                                                                           ``cluster_error`` (149)
-vertex bus                    launch (E6) to station (E7)          ``u_dequant.vertex_*`` (588)                           ``u_vertex_station`` (588)                            +648.2 ps    route-first
-vertex bus                    station (E7) to bank side (E8)       ``u_vertex_station`` (588)                             ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``   +560.8 ps    route-first
+vertex bus                    launch (E6) to station (E7)          ``u_dequant.vertex_*`` (588)                           ``u_vertex_station`` (588)                            +627.7 ps    final-1
+vertex bus                    station (E7) to bank side (E8)       ``u_vertex_station`` (588)                             ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``   +570.7 ps    final-1
                                                                                                                           (588)
-vertex bus                    bank side (E8) to banks (E9)         ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``    vertex banks and their port gates (48)                +486.9 ps    route-first
+vertex bus                    bank side (E8) to banks (E9)         ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``    vertex banks and their port gates (48)                +447.1 ps    final-1
                                                                    (588)
-index bus                     launch to station                    ``u_index_delta.index_*``, ``carry``,                  ``u_index_station`` (140)                             +552.0 ps    route-first
+index bus                     launch to station                    ``u_index_delta.index_*``, ``carry``,                  ``u_index_station`` (140)                             +553.0 ps    final-1
                                                                    ``cluster_error`` (149)
-index bus                     station to packer                    ``u_index_station`` (140)                              ``u_rob.u_packer`` (278)                              +126.6 ps    route-first
-index bus                     packer to banks                      ``u_rob.u_packer`` (278)                               triangle banks and their port gates (12)              +510.1 ps    route-first
-bank read data                banks to bank-side capture (R1)      vertex and triangle banks (20)                         ``u_rob.r1_*`` (268)                                  +405.7 ps    route-first
-bank read data                capture (R1) to select (R2)          ``u_rob.r1_*`` (268)                                   ``u_rob.r2_*`` (268)                                  +670.2 ps    route-first
-output beat                   select (R2) to spine station (R3)    ``u_rob.r2_*`` (268)                                   ``u_rob.r3_*`` (268)                                  +637.4 ps    route-first
-output beat                   spine station (R3) to buffer (R4)    ``u_rob.r3_*`` (268)                                   ``u_rob.u_output.entry`` (1,335)                      +544.7 ps    route-first
-output beat                   buffer (R4) to output register (R5)  ``u_rob.u_output.entry`` (1,335)                       ``u_rob.u_output.port``, ``u_rob.u_output.skid``      +509.3 ps    route-first
+index bus                     station to packer                    ``u_index_station`` (140)                              ``u_rob.u_packer`` (278)                              +144.0 ps    final-1
+index bus                     packer to banks                      ``u_rob.u_packer`` (278)                               triangle banks and their port gates (12)              +499.3 ps    final-1
+bank read data                banks to bank-side capture (R1)      vertex and triangle banks (20)                         ``u_rob.r1_*`` (268)                                  +368.3 ps    final-1
+bank read data                capture (R1) to select (R2)          ``u_rob.r1_*`` (268)                                   ``u_rob.r2_*`` (268)                                  +643.7 ps    final-1
+output beat                   select (R2) to spine station (R3)    ``u_rob.r2_*`` (268)                                   ``u_rob.r3_*`` (268)                                  +648.9 ps    final-1
+output beat                   spine station (R3) to buffer (R4)    ``u_rob.r3_*`` (268)                                   ``u_rob.u_output.entry`` (1,335)                      +615.7 ps    final-1
+output beat                   buffer (R4) to output register (R5)  ``u_rob.u_output.entry`` (1,335)                       ``u_rob.u_output.port``, ``u_rob.u_output.skid``      +500.6 ps    final-1
                                                                                                                           (534)
-output beat                   output register (R5) to east pins    ``u_rob.u_output.port``, ``u_rob.u_output.skid``       ``cluster_*`` output pins (268)                       +106.9 ps    route-first
+output beat                   output register (R5) to east pins    ``u_rob.u_output.port``, ``u_rob.u_output.skid``       ``cluster_*`` output pins (268)                       +119.5 ps    final-1
                                                                    (534)
 ============================  ===================================  =====================================================  ====================================================  ===========  ===========
 
 The long hops across the field, from launch to a station and from a station
-to the bank side, have 480 to 670 ps to spare, even though the placer put the
+to the bank side, have 450 to 650 ps to spare, even though the placer put the
 stations wherever timing took them. The tightest hops lie inside the units:
-the dequantize adders (+24.6 ps) and the index decoder's prefix network
-(+21.1 ps). A hop from or to pins has less of the period than the others,
-because the port delays take 420 ps of it at the page pins and 515 ps at the
-cluster pins.
+the index decoder's lane shift and first prefix stage (+32 to +36 ps) and the
+dequantize adders (+35.5 ps). A hop from or to pins has less of the period
+than the others, because the port delays take 420 ps of it at the page pins
+and 515 ps at the cluster pins. Hold on the hops, and the hops at the fast
+corner or in shift mode, are not measured here; sign-off's slack check
+covers every path at both corners.
