@@ -516,10 +516,13 @@ port clocks are gated by their accesses.
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1. The first outline is 250 x 125 um,
-fixed at RTL freeze from the measured cell area at 56% utilization (standard
-cells, taps and macros over the core), measured after the scan swap, since
-``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1``. Data flows west to east.
+The die is a rectangle of about 2:1. The first outline was 250 x 125 um.
+At RTL freeze it is 261.7 x 133.94 um, with a core of 257.364 x 129.6 um
+(1.99:1) and a 2.16 um margin, from the measured cell area at 56%
+utilization (standard cells, taps and macros over the core). Utilization is
+measured after the scan swap, since ``SDFHx1`` is 0.073 um2 larger than
+``DFFHQNx1``, and reads 55.3% there on the frozen RTL. Data flows west to
+east.
 
 * West, x 0 to 38 um: the staging buffers flush with the north-west and
   south-west corners, mirrored so that their pins face east, with the page
@@ -545,11 +548,19 @@ M1 to M7, and M8 and M9 carry power.
 Power
 -----
 
-Rails are M1 and M2 followpins. M5 and M6 straps tie the rows and the
-macros' M4 power pins, and M8 and M9 carry a mesh whose M9 straps are the
-block's power pins. Static IR drop is at most 3% per rail, with each SRAM
-taken at 3 mW. Sign-off feeds each rail at points on the M9 straps that stand
-for the GPU's bumps, on a 50 um grid.
+Rails are M1 and M2 followpins. M5 and M6 straps at 5.4 um tie the rows,
+and M7 straps at 12.5 um take them up to a mesh of M8 and M9 pairs at 6.4 um,
+whose M9 straps are the block's power pins. M6 and M8 both run east-west, so
+without the M7 straps the mesh would meet the rows only where an M6 strap
+happens to lie under an M8 strap. Each SRAM has its own straps over it (M5
+at 1.08 um, M6 at 2.16 um and two M7 pairs), because its supply pins are
+0.1 um M4 bars that each M5 strap reaches with a single cut.
+
+Static IR drop is at most 3% per rail, with each SRAM taken at 3 mW beside
+what its Liberty gives. Sign-off feeds each rail at the GPU's bumps, on a
+50 um grid of each rail centred on the block, with VSS half a pitch east of
+VDD. Each bump is a 16 um pad that lands on the M9 straps of its rail under
+it. A chip whose bump map sits otherwise must run the drop again.
 
 Size
 ----
@@ -570,3 +581,14 @@ total                                      49,500
 
 Cells are counted at the first synthesis, and ``VERTEX_LANES`` is then set
 within 6 to 8 to come nearest 48,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f47c543``. The changes that led up to it came
+from failing tests and sign-off reports (the counter snapshot and
+``CTRL.ENABLE`` faults, the output side-band bits that the four-state check
+found unknown after reset, and the interrupt events lost in pairs). A later
+change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, and is recorded with it.
+
