@@ -64,7 +64,8 @@ S5    After a core reset, an interrupt toggle could reach the AHB     minor     
       side one cycle before the core's reset indication if the                  the indication, but not an event that arrives ahead of it. To be    judged by a crossing review
       indication's first synchronizer stage resolves late, and                  settled with a crossing review of ``gpd_regs``
       raise a false cause.
-S6    Two events of one cause in successive core cycles flip its      serious   The AHB side sends back each toggle as it sampled it, and the       ``protocol`` (a page that overflows
-      toggle twice between two AHB samples, so the cause is lost                core flips a toggle again only once it has come back. Events in     in a third segment, at four offsets)
-      (two ``PAGE_OVERFLOW`` events from one page).                             between are merged, which ``IRQ_STATUS`` allows
+S6    Two events of one cause in successive core cycles flip its      serious   The AHB side sends back each toggle as it sampled it, and the       ``protocol`` (bursts of MALFORMED,
+      toggle twice between two AHB samples, so the cause is lost                core flips a toggle again only once it has come back. Events in     NO_SLOT, FRAMING and PAGE_OVERFLOW
+      (two ``PAGE_OVERFLOW`` events from one page).                             between are merged, which ``IRQ_STATUS`` allows                     at four offsets; every cause raised
+                                                                                                                                                    three times without a reset)
 ====  ==============================================================  ========  ==================================================================  ======================================
