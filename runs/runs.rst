@@ -13,6 +13,10 @@ synth-lanes-6      b36e49b     synthesis        -739      -1208     -          -
 place-8-medium     1d308a7     detailed place   -27       -1.11     -          -         -      19,748      62,696   ``place_first.rst``
 place-6-high       609ae13     detailed place   +10.9     0         -          -         -      18,975      56,820   ``place_first.rst``
 route-first        ce8bb2d     routed, GDS      +26.6     0         +5.3       3         0      10,642      63,878   ``route_first.rst``
+signoff-first      cbc7edb     whole sign-off   +27.4     0         +6.2       -         7      10,674      64,372   ``signoff_first.rst``
+grid-m7            ec7465c     routed, IR, DRC  +17.4     0         +5.6       -         -      -           -        ``signoff_first.rst``
+grid-macro         c144264     routed, IR, DRC  +7.0      0         +10.8      -         0      -           -        ``signoff_first.rst``
+final-1            c144264     whole sign-off   +35.9     0         +6.5       9         0      10,716      64,190   ``signoff_final.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -20,4 +24,10 @@ slacks are after repair, with placement parasitics and ideal clocks. Routed
 slacks are sign-off's, with extracted parasitics and propagated clocks, hold
 at FF. Area is the Liberty cell area for synthesis rows, the layout's design
 area with the 22 macros (8,730 um2 of them) for placement rows, and the
-layout database's standard-cell area from the route run on.
+layout database's standard-cell area from the route run on. The grid-m7 and
+grid-macro rows are trials of the power grid on the RTL of ``f181aab``, whose
+slacks are the flow's own reading after extraction (sign-off ran only power,
+IR drop, DRC and routing on them); grid-m7 is the first half of ``ec7465c``.
+The final-1 row has the RTL of ``f47c543``. Overflow is the number of gcell
+edges over the 20% reserve at the end of global routing, not read for the
+runs with a dash.
