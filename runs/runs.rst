@@ -17,6 +17,7 @@ signoff-first      cbc7edb     whole sign-off   +27.4     0         +6.2       -
 grid-m7            ec7465c     routed, IR, DRC  +17.4     0         +5.6       -         -      -           -        ``signoff_first.rst``
 grid-macro         c144264     routed, IR, DRC  +7.0      0         +10.8      -         0      -           -        ``signoff_first.rst``
 final-1            c144264     whole sign-off   +35.9     0         +6.5       9         0      10,716      64,190   ``signoff_final.rst``
+make-signoff-1     8a7778e     make signoff     +35.9     0         +6.5       9         0      10,716      64,190   ``signoff_final.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement

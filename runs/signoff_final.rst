@@ -75,3 +75,36 @@ views and the 3 mW estimate, so the paths through them and the IR drop are
 estimates. The bump map is taken as centred on the block. The mutant run in
 this sign-off used the bench of ``c144264``; the bench of ``6313f0e`` catches
 27 of 30 (run ``so_tb_final``). The picture is ``pictures/routed.png``.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff`` was then run in a fresh clone of commit ``8a7778e``, with an
+empty build folder (run ``make-signoff-1``, 36.6 minutes on 15 cores that CI
+shared for part of the time). It rebuilt the block to GDS, ran the whole
+sign-off, which passed with the lock and the record compared too (29 checks
+passed, SIGNOFF PASS), and then the project's own checks. The figures equal
+those of ``final-1``, since the RTL, flow and thread count are the same.
+
+=====================================  ==========================================
+Own check                              Result
+=====================================  ==========================================
+floorplan and scan targets             pass (55.3% after the scan swap)
+scan shift, routed netlist             pass, 16 chains; three broken cases fail
+unknowns after reset, routed netlist   pass, 12 outputs; the open-input case fails
+SLVT share                             10.0%; the 40% case fails
+utilization after the scan swap        55.3%; the case without the swap fails
+port registers' clock                  8.9 ps at SS; the delayed-register case
+                                       fails in every mode and corner
+bus-plan hops                          all 23 positive; the renamed and the slow
+                                       station cases fail
+=====================================  ==========================================
+
+The log ends::
+
+    SIGNOFF PASS honeyeater_gpd: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    signoff-checks: all passed
+    signoff-checks-cases: every case failed its check as it must
+    make signoff: passed
+
