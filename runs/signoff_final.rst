@@ -69,8 +69,10 @@ What is still open or unchecked. Global routing ends 9 gcell edges over its
 20% track reserve, by one or two tracks, at the mouth of a north pair channel
 near x 202 um and at the north pins; detailed routing closes clean. Hold at
 FF is only 6.5 ps, on port inputs, and the top level's flat timing may read
-a few picoseconds less. DRC ran on a fifth of the die's windows, as the
-command does by default. The SRAMs' timing and power rest on their typical
+a few picoseconds less. DRC runs on 76 of the die's 378 windows a draw. Three
+more draws on the same layout (``--only drc --seed`` 2, 3 and 4) found no
+marker outside the kit's stock rules either, so at most 304 windows have been
+checked, fewer where the draws overlap. The SRAMs' timing and power rest on their typical
 views and the 3 mW estimate, so the paths through them and the IR drop are
 estimates. The bump map is taken as centred on the block. The mutant run in
 this sign-off used the bench of ``c144264``; the bench of ``6313f0e`` catches
