@@ -49,17 +49,22 @@ resets may be applied alone or together and in either order.
 Power
 -----
 
-Sign-off feeds each supply at points on the block's M9 straps on a 50 um
-grid, standing for the GPU's bumps. A chip whose bumps lie farther apart
-must recompute the drop, which is at most 3% per rail in the block's own
-budget. In a hierarchy the limit is shared between the levels, since their
-drops add.
+Sign-off feeds each supply at the GPU's bumps: a 50 um grid of each rail,
+centred on the block, with VSS half a pitch east of VDD, and each bump a
+16 um pad landing on the M9 straps of its rail under it
+(``signoff/honeyeater_gpd.power.toml``, written by ``make power-sources``).
+On that map the block drops 0.77% on VDD and 1.26% on VSS at 122.5 mW
+(run ``final-1``), against 3% in its own budget. A chip whose bump map sits
+otherwise must recompute the drop. In a hierarchy the limit is shared
+between the levels, since their drops add.
 
 Hand-off views
 --------------
 
-The views below are written from the routed database once it exists.
-Figures that rest on the abstract SRAM model are estimates.
+``make gds`` writes the merged GDS, the final DEF and the final netlist
+under ``build/flow/final/``, and the constraints are in ``constraints/``.
+The LEF abstract, the timing views and the SPEF are not written by the flow
+yet. Figures that rest on the abstract SRAM model are estimates.
 
 ==============  ===============================================
 View            Contents
