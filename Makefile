@@ -124,6 +124,14 @@ $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt: $(RESULTS)/7_detail_
 	FLOW_MODE=func $(call layout_script,flow/report.tcl,$(LOGS)/report_func.log)
 	FLOW_MODE=shift $(call layout_script,flow/report.tcl,$(LOGS)/report_shift.log)
 
+# Hand-off views: abstract, netlist, and a timing model and parasitics for each corner,
+# each corner in a session of its own
+VIEWS := $(BUILD)/views
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(call layout_script,flow/views.tcl,$(LOGS)/views_$*.log)
+views: $(foreach corner,slow typical fast,$(VIEWS)/$(TOP)_$(corner).lib)
+
 # Sign-off's supply feed points, from the grid stage; the result is committed.
 power-sources: $(RESULTS)/3_power_grid.odb flow/power_sources.py
 	python3 flow/power_sources.py --grid-def $(RESULTS)/3_power_grid.def --out signoff/$(TOP).power.toml
@@ -153,7 +161,7 @@ $(REPORTS)/11_final_channel.png: $(FINAL)/$(TOP).def flow/picture.tcl
 $(REPORTS)/9_congestion.png: $(RESULTS)/9_global_route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_global_route.def PICTURE_HEATMAP=RUDY PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_congestion.log 2>&1
 
-.PHONY: synth floorplan place cts route gds signoff power-sources ci-flow equiv early picture congestion check check-case report clean ci FORCE
+.PHONY: synth floorplan place cts route gds signoff views power-sources ci-flow equiv early picture congestion check check-case report clean ci FORCE
 FORCE:
 
 synth: $(NETLIST)

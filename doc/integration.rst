@@ -62,16 +62,22 @@ Hand-off views
 --------------
 
 ``make gds`` writes the merged GDS, the final DEF and the final netlist
-under ``build/flow/final/``, and the constraints are in ``constraints/``.
-The LEF abstract, the timing views and the SPEF are not written by the flow
-yet. Figures that rest on the abstract SRAM model are estimates.
+under ``build/flow/final/``, and ``make views`` writes the rest under
+``build/flow/views/``. The constraints are in ``constraints/``. Each timing
+view is written in a session with that corner alone, since with several
+corners loaded the fast view takes the slow clock-to-output and hides hold
+misses at the top. The views are written without the constraints' port
+drivers, because the top puts its own drivers in front of the block. On run
+``final-1`` the clock-to-output of ``page_ready`` reads 327 ps at SS and
+177 ps at FF at the smallest load. Figures that rest on the abstract SRAM
+model are estimates.
 
 ==============  ===============================================
 View            Contents
 ==============  ===============================================
 GDS             merged layout with the SRAM abstracts
 LEF             block abstract with pins on M4 (west and east) and M5 (north), power on M9
-Liberty         one timing view per corner, each written in a session of its own
+Liberty         one timing view per corner (SS, TT, FF), each in a session of its own
 netlist         final Verilog netlist
 SPEF            parasitics per corner
 SDC             the functional and shift constraints

@@ -1,0 +1,32 @@
+# Hand-off views of the routed block at one corner: timing model, parasitics, and at the
+# slow corner the abstract. One corner a session, since with several loaded the fast
+# view takes the slow corner's clock-to-output and hides hold at the top.
+
+source flow/settings.tcl
+set corner $::env(VIEW_CORNER)
+set corners [list $corner]
+source flow/corners.tcl
+read_db [file dirname $results]/final/$top.odb
+source flow/rc.tcl
+set views [file dirname $results]/views
+file mkdir $views
+
+# Parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${top}_$corner.spef
+
+# Constraints without port drivers
+# The model would otherwise count the driving buffer into every arc from an input, and
+# the top puts its own drivers in front of the block.
+set ::clock_tree_built 1
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc $func_sdc
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+    write_verilog $views/$top.v
+}
