@@ -62,20 +62,22 @@ def main():
         "# flow/power_sources.py from the power grid stage's DEF (make power-sources); do not edit.",
         "[power]",
     ]
+    # Feed points along a strap under one pad, as offsets from the pad's centre
+    half_pad = (PAD_SIZE - m9_width) / 2
+    steps = int(round(2 * half_pad / POINT_STEP))
+    offsets = [n * POINT_STEP - half_pad for n in range(steps + 1)]
+
     for rail, start in (("VDD", first_x), ("VSS", first_x - BUMP_PITCH / 2)):
         points = []
         bump_x = start
         while bump_x < die_width:
             if bump_x > 0:
-                under = [x for x in sorted(straps[rail]) if abs(x - bump_x) <= (PAD_SIZE - m9_width) / 2]
+                under = [x for x in sorted(straps[rail]) if abs(x - bump_x) <= half_pad]
                 if not under:
                     raise SystemExit(f"power_sources: no {rail} strap under the bump at x {bump_x:.2f}")
                 for strap in under:
                     for y in rows:
-                        steps = int(round((PAD_SIZE - m9_width) / POINT_STEP))
-                        for n in range(steps + 1):
-                            point_y = round(y - (PAD_SIZE - m9_width) / 2 + n * POINT_STEP, 3)
-                            points.append(f'["M9", {strap}, {point_y}]')
+                        points.extend(f'["M9", {strap}, {round(y + offset, 3)}]' for offset in offsets)
             bump_x += BUMP_PITCH
         lines.append(f"sources.{rail} = [{', '.join(points)}]")
     with open(args.out, "w") as out:
