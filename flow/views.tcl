@@ -16,8 +16,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${top}_$corner.spef
 
 # Constraints without port drivers
-# The model would otherwise count the driving buffer into every arc from an input, and
-# the top puts its own drivers in front of the block.
+# The top puts its own drivers in front of the block, so the views must not carry ours.
+# The models written here came out the same with and without them, but the session's
+# own timing changes (the clock port's driver alone moves every arrival by 13 ps at FF).
 set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
