@@ -32,3 +32,6 @@ equivalence = folder=$$(realpath $(1)) \
 	&& tools/hooks/equiv_job.sh $(2) $$folder/findings.txt $(foreach lib,$(EQUIV_LIBERTY),$$(realpath $(lib))) > $$folder/job.yaml \
 	&& cd $$folder && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -4 $$folder/eqcheck.log; exit $$status
+
+# Routed repair for the ECO stage, with the layout tool's own command
+export ECO_REPAIR := tools/hooks/eco_repair.tcl
