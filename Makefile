@@ -21,6 +21,8 @@ include tools/tools.mk
 -include tb/bench.mk
 -include checks/checks.mk
 -include checks/signoff.mk
+-include checks/bus_plan.mk
+-include flow/views.mk
 .DEFAULT_GOAL := place
 
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
@@ -47,14 +49,15 @@ $(eval $(call stage_inputs,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl))
 $(eval $(call stage_inputs,floorplan,$(NETLIST) $(FUNC_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl))
 $(eval $(call stage_inputs,scan_swap,$(RESULTS)/1_floorplan.odb $(LAYOUT_COMMON) flow/scan_swap.tcl))
 $(eval $(call stage_inputs,power_grid,$(RESULTS)/2_scan_swap.odb $(LAYOUT_COMMON) flow/power_grid.tcl))
-$(eval $(call stage_inputs,global_place,$(RESULTS)/3_power_grid.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/global_place.tcl))
+$(eval $(call stage_inputs,global_place,$(RESULTS)/3_power_grid.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/global_place.tcl flow/bus_plan.tcl))
 $(eval $(call stage_inputs,scan_stitch,$(RESULTS)/4_global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,repair,$(RESULTS)/5_scan_stitch.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/repair.tcl))
 $(eval $(call stage_inputs,detail_place,$(RESULTS)/6_repair.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/detail_place.tcl))
 $(eval $(call stage_inputs,cts,$(RESULTS)/7_detail_place.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/cts.tcl tools/tools.mk))
-$(eval $(call stage_inputs,global_route,$(RESULTS)/8_cts.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/global_route.tcl))
+$(eval $(call stage_inputs,global_route,$(RESULTS)/8_cts.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/global_route.tcl flow/bus_layers.tcl))
 $(eval $(call stage_inputs,detail_route,$(RESULTS)/9_global_route.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/detail_route.tcl))
-$(eval $(call stage_inputs,final,$(RESULTS)/10_detail_route.odb $(LAYOUT_COMMON) flow/final.tcl))
+$(eval $(call stage_inputs,eco,$(RESULTS)/10_detail_route.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/eco.tcl $(ECO_REPAIR)))
+$(eval $(call stage_inputs,final,$(RESULTS)/11_eco.odb $(LAYOUT_COMMON) flow/final.tcl))
 
 # Stages
 # Each stage records its wall time in the runtimes file.
@@ -95,6 +98,9 @@ $(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.md5
 $(RESULTS)/10_detail_route.odb: $(STAMPS)/detail_route.md5
 	$(call timed,$(call layout,detail_route),detail_route)
 
+$(RESULTS)/11_eco.odb: $(STAMPS)/eco.md5
+	$(call timed,$(call layout,eco),eco)
+
 $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v &: $(STAMPS)/final.md5
 	$(call timed,$(call layout,final),final)
 
@@ -123,14 +129,6 @@ ROUTE_REPORTS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(
 $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt: $(RESULTS)/7_detail_place.odb $(SHIFT_SDC) flow/report.tcl
 	FLOW_MODE=func $(call layout_script,flow/report.tcl,$(LOGS)/report_func.log)
 	FLOW_MODE=shift $(call layout_script,flow/report.tcl,$(LOGS)/report_shift.log)
-
-# Hand-off views: abstract, netlist, and a timing model and parasitics for each corner,
-# each corner in a session of its own
-VIEWS := $(BUILD)/views
-$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/views.tcl
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=$* $(call layout_script,flow/views.tcl,$(LOGS)/views_$*.log)
-views: $(foreach corner,slow typical fast,$(VIEWS)/$(TOP)_$(corner).lib)
 
 # Sign-off's supply feed points, from the grid stage; the result is committed.
 power-sources: $(RESULTS)/3_power_grid.odb flow/power_sources.py

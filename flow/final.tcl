@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $results/10_detail_route.odb
+read_db $results/11_eco.odb
 
 # Fill
 # Spacers only, in each threshold flavour: decap cells placed after routing can come

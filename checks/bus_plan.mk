@@ -1,0 +1,1 @@
+# Bus plan check on the routed database, and its failing case
