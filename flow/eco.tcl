@@ -12,11 +12,11 @@ set block [ord::get_db_block]
 set report $reports/11_eco.rpt
 
 # Parasitics
-# The kit's extraction rules have one corner, which every corner reads.
+# The kit's extraction rules have one corner, which every scene of both modes reads.
 proc extract {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
-    foreach corner $::corner_names { read_spef -corner $corner $spef }
+    foreach scene [get_scenes *] { read_spef -corner [get_name $scene] $spef }
 }
 
 # Worst slack in every scene, and limit misses
