@@ -49,23 +49,22 @@ if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $limit_misse
     puts $out "ECO: nothing to fix"
     close $out
     puts "ECO: nothing to fix"
-    write_db $results/11_eco.odb
-    return
+} else {
+    close $out
+
+    # Repair
+    # The routed repair extracts, repairs, routes the changes and extracts again, round
+    # by round, and takes back a round that made things worse.
+    set before_count [llength [$block getInsts]]
+    unset_dont_use [get_lib_cells $hold_cells]
+    source $::env(ECO_REPAIR)
+    set_dont_use [get_lib_cells $hold_cells]
+
+    extract $results/11_eco_after.spef
+    lassign [misses "after"] after_text
+    set out [open $report a]
+    puts $out [format "ECO: %+d cells" [expr {[llength [$block getInsts]] - $before_count}]]
+    puts $out $after_text
+    close $out
 }
-close $out
-
-# Repair
-# The routed repair extracts, repairs, routes the changes and extracts again, round by
-# round, and takes back a round that made things worse.
-set before_count [llength [$block getInsts]]
-unset_dont_use [get_lib_cells $hold_cells]
-source $::env(ECO_REPAIR)
-set_dont_use [get_lib_cells $hold_cells]
-
-extract $results/11_eco_after.spef
-lassign [misses "after"] after_text
-set out [open $report a]
-puts $out [format "ECO: %+d cells" [expr {[llength [$block getInsts]] - $before_count}]]
-puts $out $after_text
-close $out
 write_db $results/11_eco.odb
