@@ -22,6 +22,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/signoff.mk
 -include checks/bus_plan.mk
+-include checks/clock_tree.mk
 -include flow/views.mk
 .DEFAULT_GOAL := place
 
