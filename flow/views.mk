@@ -50,4 +50,58 @@ $(VIEWS)/manifest.txt: $(VIEWS_FILES) flow/views_manifest.py FORCE
 
 views: $(VIEWS)/manifest.txt
 
-.PHONY: views
+# Views check
+# Flat timing and the tiny top at SS and FF, the netlist with each SPEF, then the
+# geometry and the verdict in checks/views.py. Every session runs, and the judge fails
+# on any table that a session left unfinished.
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_CHECK_THREADS ?= 4
+VIEWS_TIMED := slow fast
+VIEWS_OPTIMISM ?= 2
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# $(call views_check,views folder,check folder)
+check_session = CHECK_PART=$(1) CHECK_CORNER=$(2) CHECK_DB=$(VIEWS_DB) CHECK_VIEWS=$(3) CHECK_OUT=$(4) \
+	CHECK_THREADS=$(VIEWS_CHECK_THREADS) $(call layout_script,checks/views.tcl,$(4)/$(1)_$(2).log)
+views_check = rm -rf $(2); mkdir -p $(2); \
+	for corner in $(VIEWS_TIMED); do \
+		$(call check_session,flat,$$corner,$(1),$(2)) && $(call check_session,model,$$corner,$(1),$(2)); \
+	done; \
+	for corner in $(VIEWS_CORNERS); do $(call check_session,load,$$corner,$(1),$(2)); done; \
+	$(VIEWS_PYTHON) checks/views.py --views $(1) --top $(VIEWS_TOP) --def $(VIEWS_DEF) --tables $(2) \
+		--timed '$(VIEWS_TIMED)' --loaded '$(VIEWS_CORNERS)' --optimism $(VIEWS_OPTIMISM) | tee $(2)/views.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: views views-check views-check-case
+
+views-check: $(VIEWS_FILES)
+	@$(call views_check,$(VIEWS),$(VIEWS_CHECK_DIR))
+
+# Failing cases
+# Each broken views folder must fail the check on its own fault, with every other miss
+# as in the check of the unbroken views: a west page pin moved one M4 track off the
+# edge, and the SS model's setup of cluster_ready cut by 10 ps, which the model would
+# then read as slack that the block does not have.
+VIEWS_CASE_DIR ?= $(VIEWS_CHECK_DIR)_cases
+
+# $(call views_case,name,fault,view,pin,step,expected miss)
+views_case = test -f $(VIEWS_CHECK_DIR)/views.log || { echo "$(1): no $(VIEWS_CHECK_DIR)/views.log, run make views-check first"; exit 1; }; \
+	folder=$(VIEWS_CASE_DIR)/$(1); rm -rf $$folder; \
+	python3 tests/cases/views_break.py $(2) --views $(VIEWS) --file $(3) --pin '$(4)' --step $(5) --out $$folder/views || exit 1; \
+	( $(call views_check,$$folder/views,$$folder/check) ) > /dev/null && checked=pass || checked=fail; \
+	grep '^MISS' $(VIEWS_CHECK_DIR)/views.log | sort > $$folder/base.txt; \
+	grep '^MISS' $$folder/check/views.log | sort > $$folder/case.txt; \
+	added=$$(comm -13 $$folder/base.txt $$folder/case.txt); \
+	lost=$$(comm -23 $$folder/base.txt $$folder/case.txt); \
+	echo "$$added"; \
+	if [ $$checked = fail ] && [ -z "$$lost" ] && [ "$$(grep -c . <<< "$$added")" -eq 1 ] && grep -qF -- '$(6)' <<< "$$added"; then \
+		echo "views-check-case $(1): failed on its fault as it must"; \
+	else \
+		echo "views-check-case $(1): the check did not fail on its fault alone"; exit 1; \
+	fi
+
+views-check-case: $(VIEWS_FILES)
+	@status=0; \
+	( $(call views_case,pin_moved,pin-moved,$(VIEWS_TOP).lef,page_data[17],0.048,MISS LEF: pin page_data[17] shapes differ) ) || status=1; \
+	( $(call views_case,arc_changed,arc-changed,$(VIEWS_TOP)_slow.lib,cluster_ready,-10,MISS timing slow: cluster_ready setup slack) ) || status=1; \
+	exit $$status
