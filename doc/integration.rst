@@ -2,8 +2,16 @@ Integration notes
 =================
 
 These notes are for the chip team that places eight copies of Honeyeater-GPD
-in the GPU. They give the rules that the block relies on from its
-neighbours and what the hand-off views contain.
+in the GPU. The block is one flat ASAP7 macro of 261.7 x 133.94 um with its
+signal pins on three edges, its supply on M9 straps and two clocks of its
+own. The chip supplies the clocks, the resets, the drivers in front of every
+input and the bumps, and it must keep the rules below that the block relies
+on from its neighbours.
+
+The figures on this page come from a development build of the views (run
+``views_dev-1``) on a copy of the integration build's final database taken
+before the ECO stage was added, so they will be refreshed from the release
+build. Figures from the sign-off run name ``final-1``.
 
 Neighbours and their rules
 --------------------------
@@ -16,19 +24,14 @@ Neighbours and their rules
   reset.
 * **L2 slice.** Pages may return in any tag order. A page's segments are
   sent in order, with ``page_last`` on the last beat of its last segment,
-  and ``page_tag`` valid on the first beat. After a core reset the L2 slice
-  must discard every request and response from before the reset, offer no
-  beat of them once ``rst_core_n`` is released, and confirm this before the
-  requester issues tag 0 again.
+  and ``page_tag`` valid on the first beat. Its reset contract is under
+  Resets below.
 * **Culling unit.** Takes clusters whole, in request order. Its input and
   the requester are in the ``rst_core_n`` domain, so after a core reset both
   sides start at tag 0 with eight credits.
 * **Fabric.** AHB-Lite with a default slave that holds ``HREADY`` high while
   no slave is addressed. The fabric drives ``IDLE`` while ``rst_ahb_n`` is
   low.
-
-Credit loop
------------
 
 With four-cluster pages and a credit of eight, the next page is requested
 once four credits are back, which is while four clusters of the previous
@@ -38,47 +41,281 @@ cycles plus the decode of the first cluster of the new page (under 40
 cycles). A round trip of more than about 90 cycles will show as output
 bubbles with pages of small clusters.
 
+Hand-off views
+--------------
+
+``make views`` writes every view into one folder, ``build/flow/views/``
+(``$(BUILD)/views``), from the final database that ``make route`` and
+``make gds`` leave. Each corner is written in a session of its own, because
+with several corners loaded the fast model took the slow corner's
+clock-to-output and hid hold misses at the top. The views carry no port
+drivers, because the chip puts its own in front of the block.
+
+================================================  ========================================================================================
+File                                              Contents
+================================================  ========================================================================================
+``honeyeater_gpd.gds``                            merged layout, with the SRAMs as empty cells to be replaced by their layouts
+``honeyeater_gpd.lef``                            abstract with size, signal pins, M9 supply straps and every layer blocked over the die
+``honeyeater_gpd_slow.lib`` (and typical, fast)   timing model at SS, TT and FF
+``honeyeater_gpd.v``                              routed netlist
+``honeyeater_gpd_slow.spef`` (and typical, fast)  parasitics at SS, TT and FF, from the one rule set that ASAP7 has
+``honeyeater_gpd.func.sdc``                       functional constraints, stand-alone
+``honeyeater_gpd.shift.sdc``                      scan shift constraints, stand-alone
+``manifest.txt``                                  every file with its corner or mode, size and MD5, the commit, the tree state and the run
+================================================  ========================================================================================
+
+The project's constraints in ``constraints/`` source a helper of the
+sign-off tool that resolves each port budget against the mean clock arrival
+inside the block. The chip's tools lack that helper, so the SDC files in the
+views are written by the timer after the tree is built, with every port
+delay counted from one register's clock pin near the mean arrival
+(``-reference_pin``). They are read with all three corners loaded, so one
+file serves every corner. Set ``RUN`` to name the run in the manifest; it
+defaults to the commit.
+
+Pins
+----
+
+The table is printed from the routed DEF by ``flow/views_tables.py pins``.
+Positions are in um from the die's south-west corner, along the edge. Every
+signal pin is 24 nm wide and 84 nm deep from the edge.
+
+=======================  ======  =====  =====  ====================  ==========
+Pin                      Dir     Edge   Layer  Position (um)         Note
+=======================  ======  =====  =====  ====================  ==========
+``ahb_haddr[11:0]``      input   north  M5     x 98.268 to 102.300
+``ahb_hrdata[31:0]``     output  north  M5     x 104.220 to 111.996
+``ahb_hready``           input   north  M5     x 100.284
+``ahb_hreadyout``        output  north  M5     x 106.428
+``ahb_hresp``            output  north  M5     x 103.452
+``ahb_hsel``             input   north  M5     x 101.436
+``ahb_hsize[2:0]``       input   north  M5     x 102.012 to 102.396
+``ahb_htrans[1:0]``      input   north  M5     x 101.340 to 108.444
+``ahb_hwdata[31:0]``     input   north  M5     x 41.628 to 108.348
+``ahb_hwrite``           input   north  M5     x 102.492
+``clk_ahb``              input   north  M5     x 107.484             AHB clock
+``clk_core``             input   north  M5     x 130.860             core clock
+``cluster_count[2:0]``   output  east   M4     y 73.308 to 73.884
+``cluster_data[255:0]``  output  east   M4     y 42.204 to 85.884
+``cluster_end``          output  east   M4     y 76.284
+``cluster_error``        output  east   M4     y 73.500
+``cluster_kind``         output  east   M4     y 72.636
+``cluster_last``         output  east   M4     y 76.380
+``cluster_ready``        input   east   M4     y 85.980
+``cluster_tag[3:0]``     output  east   M4     y 71.388 to 72.540
+``cluster_valid``        output  east   M4     y 86.076
+``irq``                  output  north  M5     x 97.596
+``page_data[255:0]``     input   west   M4     y 55.452 to 83.484
+``page_last``            input   west   M4     y 76.284
+``page_ready``           output  west   M4     y 83.580
+``page_tag[3:0]``        input   west   M4     y 80.604 to 83.772
+``page_valid``           input   west   M4     y 83.868
+``rst_ahb_n``            input   north  M5     x 108.060             AHB reset
+``rst_core_n``           input   north  M5     x 109.404             core reset
+``scan_en``              input   north  M5     x 109.500
+``scan_in[15:0]``        input   north  M5     x 40.092 to 41.532
+``scan_mode``            input   north  M5     x 108.252
+``scan_out[15:0]``       output  north  M5     x 96.348 to 111.228
+=======================  ======  =====  =====  ====================  ==========
+
+Two AHB write data bits (``ahb_hwdata``) sit at x 41.628 and 41.724 um,
+beside ``scan_in`` and apart from the rest of the bus, which starts at
+97.788 um.
+
+Port timing
+-----------
+
+The table is printed from the three timing models by ``flow/views_tables.py
+timing``. For inputs it gives setup / hold in ps against the rising edge at
+the block's clock pin, with ideal transitions, the worst over the bits of a
+bus. For outputs it gives clock-to-output from the clock pin, early to late,
+at the 4 fF load of the constraints. Setup and hold include the block's
+clock insertion, which is why a few are negative. The reset rows give the
+recovery time; their removal is waived by the constraints.
+
+=================  ======  ================  ==========  ==========  ==========
+Port               Dir     Clock             SS          TT          FF
+=================  ======  ================  ==========  ==========  ==========
+``ahb_haddr``      input   clk_ahb           92 / 28     52 / 27     28 / 26
+``ahb_hrdata``     output  clk_ahb           218 to 266  153 to 182  116 to 135
+``ahb_hready``     input   clk_ahb           597 / 33    391 / 28    279 / 24
+``ahb_hreadyout``  output  clk_ahb           231 to 250  161 to 173  121 to 130
+``ahb_hresp``      output  clk_ahb           213 to 227  149 to 157  113 to 118
+``ahb_hsel``       input   clk_ahb           75 / 15     40 / 20     24 / 19
+``ahb_hsize``      input   clk_ahb           94 / 27     53 / 24     29 / 23
+``ahb_htrans``     input   clk_ahb           74 / 16     39 / 21     23 / 20
+``ahb_hwdata``     input   clk_ahb           202 / 9     126 / 16    86 / 19
+``ahb_hwrite``     input   clk_ahb           30 / 20     12 / 24     4 / 24
+``cluster_count``  output  clk_core          401 to 442  290 to 317  228 to 247
+``cluster_data``   output  clk_core          372 to 478  273 to 338  218 to 261
+``cluster_end``    output  clk_core          441 to 474  319 to 337  249 to 261
+``cluster_error``  output  clk_core          449 to 483  324 to 342  252 to 264
+``cluster_kind``   output  clk_core          433 to 454  310 to 324  241 to 252
+``cluster_last``   output  clk_core          433 to 467  314 to 332  246 to 258
+``cluster_ready``  input   clk_core          20 / 172    3 / 135     0 / 113
+``cluster_tag``    output  clk_core          402 to 439  291 to 315  228 to 246
+``cluster_valid``  output  clk_core          500 to 534  363 to 383  285 to 298
+``irq``            output  clk_ahb           228 to 241  158 to 167  119 to 124
+``page_data``      input   clk_core          141 / 175   83 / 142    54 / 122
+``page_last``      input   clk_core          -26 / 169   -41 / 136   -44 / 118
+``page_ready``     output  clk_core          524 to 556  373 to 388  284 to 295
+``page_tag``       input   clk_core          -41 / 158   -52 / 129   -53 / 114
+``page_valid``     input   clk_core          77 / 163    50 / 129    37 / 108
+``rst_ahb_n``      input   clk_ahb/clk_core  766 / -     506 / -     363 / -
+``rst_core_n``     input   clk_ahb/clk_core  526 / -     346 / -     249 / -
+``scan_in``        input   clk_ahb/clk_core  82 / 187    35 / 148    8 / 128
+``scan_out``       output  clk_ahb/clk_core  251 to 623  174 to 437  130 to 332
+=================  ======  ================  ==========  ==========  ==========
+
+The budgets behind these are in the constraints: page inputs and
+``page_ready`` 420 ps, cluster port 515 ps, AHB 1,000 ps, scan 30% of the
+chain's clock, all counted from the mean clock arrival.
+
+Clocks
+------
+
+Both clocks enter on the north edge on M5, ``clk_core`` at x 130.860 um and
+``clk_ahb`` at x 107.484 um, and are asynchronous to each other. The block
+has its own balanced tree behind each pin. The chip must balance its tree to
+the insertion below, which its top-level timing sees in the models' arcs.
+
+========  ====================  ====================  ================================
+Clock     Insertion, SS         Insertion, FF         Spread of register arrivals
+========  ====================  ====================  ================================
+clk_core  250.6 ps              155.9 ps              21.9 ps at SS, 20.6 ps at FF
+clk_ahb   83.7 ps               51.8 ps               2.2 ps at SS, 1.6 ps at FF
+========  ====================  ====================  ================================
+
+Insertion is the mean of early and late arrival at the register nearest the
+mean, without a port driver, from the views check (run ``views_dev-1``). The
+spread is from the stage timing report of the same database, which includes
+the constraints' port driver. Registers on port paths lie within 8.9 ps of
+the mean at SS and 8.1 ps at FF. TT was not measured.
+
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously inside
-the block. Each must stay low for at least 10 ns with both clocks running.
-The block's own release takes two cycles of the reset's clock. The two
-resets may be applied alone or together and in either order.
+Both resets are low active, asserted asynchronously and released through a
+two-stage synchronizer in their own domain, so the block's own release takes
+two cycles of the reset's clock. Each must stay low for at least 10 ns with
+both clocks running (4 ``clk_ahb`` cycles, 10.7 ``clk_core`` cycles). The
+two resets may be applied alone or together and in either order. After a
+core reset ``page_ready`` stays low until the AHB side has sent the control
+values again.
+
+The L2 slice must keep this contract around every core reset (review row
+S3, and the specification's Clocks, resets and modes section): it discards
+every request and response from before the reset, offers no beat of them
+once ``rst_core_n`` is released, and confirms this before the requester
+issues tag 0 again. The ordering model shows that restarting at a page
+boundary or learning of the reset late lets an old page meet the new tag 0
+in the reorder buffer.
+
+In ``shift`` mode ``scan_mode`` bypasses the synchronizers and the tester
+drives the resets directly.
 
 Power
 -----
 
-Sign-off feeds each supply at the GPU's bumps: a 50 um grid of each rail,
-centred on the block, with VSS half a pitch east of VDD, and each bump a
-16 um pad landing on the M9 straps of its rail under it
-(``signoff/honeyeater_gpd.power.toml``, written by ``make power-sources``).
-On that map the block drops 0.77% on VDD and 1.26% on VSS at 122.5 mW
-(run ``final-1``), against 3% in its own budget. A chip whose bump map sits
-otherwise must recompute the drop. In a hierarchy the limit is shared
-between the levels, since their drops add.
+The block's supply pins are its M9 straps, which run north to south from
+y 2.151 to 131.769 um. They come in pairs every 6.4 um, each strap 1.6 um
+wide with 1.6 um between them (``m9_strap`` in ``flow/settings.tcl``). VDD
+straps lie at x 0.16 + 6.4k um and VSS straps 3.2 um east of them, 41 of
+each. The chip's bumps land on these straps directly; M8 and M9 inside the
+block are the block's own mesh and carry no chip wiring.
 
-Hand-off views
---------------
+Sign-off took the supply at these bumps, from
+``signoff/honeyeater_gpd.power.toml`` (written by ``make power-sources``):
 
-``make gds`` writes the merged GDS, the final DEF and the final netlist
-under ``build/flow/final/``, and ``make views`` writes the rest under
-``build/flow/views/``. The constraints are in ``constraints/``. Each timing
-view is written in a session with that corner alone, since with several
-corners loaded the fast view takes the slow clock-to-output and hides hold
-misses at the top. The views are written without the constraints' port
-drivers, because the top puts its own drivers in front of the block. On run
-``final-1`` the clock-to-output of ``page_ready`` reads 327 ps at SS and
-177 ps at FF at the smallest load. Figures that rest on the abstract SRAM
-model are estimates.
+====  ================================================  ===============================
+Rail  Bump centres, x (um)                              Bump centres, y (um)
+====  ================================================  ===============================
+VDD   5.85, 55.85, 105.85, 155.85, 205.85, 255.85       16.97, 66.97, 116.97
+VSS   30.85, 80.85, 130.85, 180.85, 230.85              16.97, 66.97, 116.97
+====  ================================================  ===============================
 
-==============  ===============================================
-View            Contents
-==============  ===============================================
-GDS             merged layout with the SRAM abstracts
-LEF             block abstract with pins on M4 (west and east) and M5 (north), power on M9
-Liberty         one timing view per corner (SS, TT, FF), each in a session of its own
-netlist         final Verilog netlist
-SPEF            parasitics per corner
-SDC             the functional and shift constraints
-==============  ===============================================
+That is a 50 um grid of each rail centred on the block, VSS half a pitch east
+of VDD, each bump a 16 um pad fed along the M9 straps of its rail under it.
+
+The block draws 122.5 mW at TT in the workload (93.1 mW of it in the SRAMs),
+about 175 mA on each rail at 0.7 V. On the map above it drops 0.77% on VDD
+and 1.26% (8.8 mV) on VSS (run ``final-1``) against its own budget of 3% per
+rail. The chip's grid and package drop to the bumps comes on top of the
+block's, so the two must share the chip's supply budget. A chip whose bumps
+sit otherwise must run the block's drop again.
+
+Routing
+-------
+
+Signals inside the block use M1 to M7, and M8 and M9 carry power. The
+abstract blocks every layer over the whole die, so the chip routes nothing
+across the block and reaches the signal pins at the edges on M4 (west and
+east) and M5 (north). The abstract also lists the threshold-voltage implant
+layers as obstructions, which the chip's router ignores.
+
+Scan and test
+-------------
+
+There are sixteen chains, 0 to 14 on ``clk_core`` with 972 or 973 flops each
+and 15 on ``clk_ahb`` with 317, from ``scan_in[i]`` to ``scan_out[i]``. The
+flow records each chain's order in ``reports/5_scan_chains.txt``. The chains
+invert, since the scan flops have only QN. In functional mode ``scan_en`` and
+``scan_mode`` must be held at 0. In shift both are 1 and both clock pins run
+at 10 ns from the tester, which is the ``shift`` SDC. ``scan_en`` is also the
+test enable of every clock gate.
+
+Figures that rest on the SRAMs' views
+-------------------------------------
+
+The SRAMs have a typical Liberty view only, which stands for every corner
+under a 10% derate, and an abstract LEF with no layout. So the SS and FF
+models' arcs through SRAM paths, the SRAM share of the power and the IR drop
+(each SRAM taken at 3 mW beside its Liberty) are estimates, and the GDS holds
+no SRAM layout.
+
+Views check
+-----------
+
+``make views-check`` times the block's model alone and compares it with flat
+timing of the routed database, port by port, at SS and FF. The model is
+placed in a tiny top whose ports are wired straight to the block's pins,
+with the written SDC's port delays moved from the reference pin to the clock
+pin: the reference pin's late arrival is added to the input delays for setup
+and its early arrival for hold, and the reverse is taken off the output
+delays. Inputs without an input delay (the resets) are timed only under
+exceptions that ignore clock latency, so their paths to outputs keep the
+output budgets as written. Flat timing reads the project's constraints
+without the port drivers, as the models were written.
+
+The tolerance follows from what the model can hold:
+
+* For inputs, the model's check arcs already carry the derated setup and
+  hold of the capturing register less its derated clock insertion, and the
+  tiny top adds the same reference arrival that flat timing uses. Both are
+  read at ideal transitions, so the two should agree to rounding.
+* For outputs, flat timing credits the clock reconvergence pessimism between
+  the reference pin's clock path and the launching register's. The model has
+  no reference pin, so it reads less slack by that credit, which is at most
+  the early-to-late spread at the reference pin (42.3 ps at SS and 24.8 ps
+  at FF on this build).
+
+So the model may read less slack than flat timing by up to that spread,
+which the check measures each run, and never more than 2 ps more, which
+covers the rounding of arrivals and slacks and the interpolation at 4 fF.
+The check also requires the LEF's size and every pin's layer and shapes to
+equal the routed DEF's, the GDS's top cell to span exactly the LEF's size,
+and the netlist with each SPEF to load in a fresh session with every loaded
+net annotated. It prints a MISS line for each fault and fails on any, or on
+a table that a session did not finish. ``make views-check-case`` breaks one
+view at a time, a page pin moved one M4 track off the west edge and the SS
+model's setup of ``cluster_ready`` cut by 10 ps, and requires the check to
+fail on that fault and nothing else.
+
+On run ``views_dev-1`` every input and output matched within the tolerance
+except page data bits 18 to 30 and 146 to 159, whose setup the model reads
+up to 32.6 ps optimistic at SS and 12.6 ps at FF (``page_data[20]``: 133.2
+ps in the model, 100.5 ps flat). Their paths run through the header's adder
+chains, and the cause in the model is not yet known. Until it is, the chip
+should take the page data's setup from flat timing or allow 33 ps on it at
+SS; flat slack on those bits is at least 78.6 ps at SS. ``runs/views.rst``
+has the run.
