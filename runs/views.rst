@@ -36,8 +36,8 @@ The tiny top
 
 Two faults of the check's own were found and mended before the results
 below. The model's delay arcs are at nominal while its check arcs carry the
-derates, so with the derates left out of the tiny top every output read 8 to
-20 ps optimistic at SS. The resets have no input delay and reach the ready
+derates, so with the derates left out of the tiny top every output read 3 to
+24 ps optimistic at SS. The resets have no input delay and reach the ready
 and valid outputs under ``set_max_delay -ignore_clock_latency``, so output
 budgets moved to the clock pin made them read the reference arrival
 (229.2 ps at SS) optimistic. The tiny top now keeps the global derates and
@@ -60,7 +60,7 @@ From ``build/views_dev/views_check/views.log``::
     VIEWS CHECK FAIL: 33 misses
 
 The netlist loaded with the SPEF of every corner with no loaded net left
-unannotated (24 full-adder carry outputs drive nothing), the LEF matched the
+unannotated (24 adder carry outputs drive nothing), the LEF matched the
 routed DEF's size and all 659 pins, and the GDS spans exactly the die.
 
 The check fails on 33 setup slacks of page data bits 18 to 30 and 146 to
