@@ -16,9 +16,9 @@ estimate_parasitics -placement
 
 # Tree
 # Every clock buffer is SLVT, which takes about 16% off each stage at SS, and the list
-# reaches BUFx24, which took one level out. The builder gets no rule of its own for the upper nets, since the
-# double-width rule below replaces it. The SRAM clock pins stay behind their own gates
-# on the register tree, balanced with the bank-side flops.
+# reaches BUFx24, which took one level out. The builder gets no rule of its own for
+# the upper nets, since the double-width rule below replaces it. The SRAM clock pins
+# stay behind their own gates on the register tree, balanced with the bank-side flops.
 set clock_buffers [lmap size {4 6f 8 12 16f 24} { format BUFx%s_ASAP7_75t_SL $size }]
 set cts_args [list -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -apply_ndr none]
 if {[info exists ::env(CTS_ARGS)]} { lappend cts_args {*}$::env(CTS_ARGS) }
