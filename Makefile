@@ -209,10 +209,12 @@ ci:
 
 # Sign-off: the layout to GDS, the installed sign-off, then the project's own checks on
 # the final layout and their failing cases. Every step runs, and any miss fails the target.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	for target in scan-shift xprop scan-shift-case xprop-case; do \
 		$(MAKE) --no-print-directory $$target CHECK_NETLIST=$(FINAL)/$(TOP).v || status=1; \
