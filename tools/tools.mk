@@ -35,3 +35,6 @@ equivalence = folder=$$(realpath $(1)) \
 
 # Routed repair for the ECO stage, with the layout tool's own command
 export ECO_REPAIR := tools/hooks/eco_repair.tcl
+
+# Layer pairs of the bus plan for the global route stage, with the layout tool's own command
+export BUS_LAYERS := tools/hooks/bus_layers.tcl
