@@ -81,7 +81,8 @@ views-check: $(VIEWS_FILES)
 # Each broken views folder must fail the check on its own fault, with every other miss
 # as in the check of the unbroken views: a west page pin moved one M4 track off the
 # edge, and the SS model's setup of cluster_ready cut by 10 ps, which the model would
-# then read as slack that the block does not have.
+# then read as slack that the block does not have. The same cut on page_data[20], whose
+# path runs through the adders, must fail on top of its carry-to-sum allowance.
 VIEWS_CASE_DIR ?= $(VIEWS_CHECK_DIR)_cases
 
 # $(call views_case,name,fault,view,pin,step,expected miss)
@@ -104,4 +105,5 @@ views-check-case: $(VIEWS_FILES)
 	@status=0; \
 	( $(call views_case,pin_moved,pin-moved,$(VIEWS_TOP).lef,page_data[17],0.048,MISS LEF: pin page_data[17] shapes differ) ) || status=1; \
 	( $(call views_case,arc_changed,arc-changed,$(VIEWS_TOP)_slow.lib,cluster_ready,-10,MISS timing slow: cluster_ready setup slack) ) || status=1; \
+	( $(call views_case,carry_arc_changed,arc-changed,$(VIEWS_TOP)_slow.lib,page_data[20],-10,MISS timing slow: page_data[20] setup slack) ) || status=1; \
 	exit $$status
