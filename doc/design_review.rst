@@ -60,10 +60,11 @@ S3    Pages requested before a core reset can be delivered after it,  serious   
 S4    Index reads win the staging buffer over the write of the beat   serious   The write of the beat that the vertex engine awaits takes priority  ``limits`` (long 16-bit delta
       that the vertex engine awaits, and its vertices reach the                 over index reads                                                    section before an awaited beat)
       banks some 33 cycles after acceptance.
-S5    After a core reset, an interrupt toggle could reach the AHB     minor     Still open. The receiver's reload window covers two cycles after    not testable in simulation; to be
-      side one cycle before the core's reset indication if the                  the indication, but not an event that arrives ahead of it. To be    judged by a crossing review
-      indication's first synchronizer stage resolves late, and                  settled with a crossing review of ``gpd_regs``
-      raise a false cause.
+S5    After a core reset, an interrupt toggle could reach the AHB     minor     Open, reproduced in simulation. The receiver's reload window        ``reset_core`` and ``protocol`` on the
+      side one cycle before the core's reset indication if the                  covers two cycles after the indication, but not a toggle that       late-synchronizer build, seeds 1 to 4:
+      indication's first synchronizer stage resolves late, and                  arrives one edge ahead of it. A false cause was raised in all four  ``reset_core`` 1 to 4 and ``protocol``
+      raise a false cause.                                                      ``reset_core`` runs and three of four ``protocol`` runs, and the    2 to 4 fail, listed as misses
+                                                                                RTL is to be fixed with these runs as the reason
 S6    Two events of one cause in successive core cycles flip its      serious   The AHB side sends back each toggle as it sampled it, and the       ``protocol`` (bursts of MALFORMED,
       toggle twice between two AHB samples, so the cause is lost                core flips a toggle again only once it has come back. Events in     NO_SLOT, FRAMING and PAGE_OVERFLOW
       (two ``PAGE_OVERFLOW`` events from one page).                             between are merged, which ``IRQ_STATUS`` allows                     at four offsets; every cause raised
