@@ -73,6 +73,8 @@ module gpd_regs_ahb (
   logic [5:0]  event_seen;
   logic [5:0]  event_last;
   logic [5:0]  event_new;
+  logic [5:0]  event_waiting;
+  logic [5:0]  event_raised;
   logic [1:0]  quiet;
 
   // Crossings into clk_ahb
@@ -240,7 +242,10 @@ module gpd_regs_ahb (
 
   // Interrupt events
   // Differences seen during either reset, and for two cycles after, are taken as the new
-  // last-seen value and not as events, so a reset never raises a cause.
+  // last-seen value and not as events, so a reset never raises a cause. A new event waits one
+  // edge before it is raised: the toggles that a core reset clears can leave their synchronizers
+  // one edge ahead of the reset indication, whose first stage may resolve late, and the wait lets
+  // the indication cancel them.
   always_ff @(posedge clk) begin
     event_last <= event_seen;
     if (!rst_n || core_reset_seen)
@@ -251,9 +256,18 @@ module gpd_regs_ahb (
 
   assign event_new = (!rst_n || core_reset_seen || quiet != 2'd0) ? 6'd0 : event_seen ^ event_last;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      event_waiting <= 6'd0;
+    else
+      event_waiting <= event_new;
+  end
+
+  assign event_raised = core_reset_seen ? 6'd0 : event_waiting;
+
   // The last-seen toggles go back to the core, which flips a toggle again only once they match
   assign event_returns = event_last;
-  assign irq_status_next = (irq_status & ~(write_irq_status ? ahb_hwdata[5:0] : 6'd0)) | event_new;
+  assign irq_status_next = (irq_status & ~(write_irq_status ? ahb_hwdata[5:0] : 6'd0)) | event_raised;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
