@@ -96,8 +96,9 @@ the core has taken the value, and also while the core is in reset and after
 either reset until the core has taken the value sent again. ``STATUS.SNAPSHOT_BUSY`` is 1 from a write of
 ``SNAPSHOT`` until the counters have been copied.
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A cause's bit is set within about
-six ``clk_ahb`` cycles of its event, and events of one cause that follow each other closely set it once.
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A cause's bit is set within six
+``clk_ahb`` cycles of its event (seven when a synchronizer resolves late), and events of one cause that
+follow each other closely set it once.
 
 =====  ===================  ==========================================================
 Bit    Cause                Set when

@@ -368,6 +368,19 @@ How the testbench measures them, from the ports and the memory models:
   which the beat is first valid at the port. If ``cluster_ready`` was high
   at every edge from ``R`` to ``V``, ``V - R`` must be at most 6.
 
+The input bound also limits the vertex engine once it is behind the input.
+Its next vertex is then written at most ``10 - 7 = 3`` edges after the one
+before it, which is all the time a section turn, a late fetch of a
+cluster's last beat or a late move to the next staging buffer may take. No
+tighter bound is specified: the output needs 48 cycles for a shape-A cluster
+against 22 vertex steps, so turns of up to three edges cost no output beat.
+The testbench prints the longest such wait as ``vertex_gap_cycles``, which
+is 3 on the frozen RTL (``random`` seed 1, ``limits`` and the reset runs of
+``make bench`` on commit ``1c7044b``). A step itself never takes more than
+``VERTEX_LANES`` vertices, nor more than fit whole in the two beats of the
+window from the pointer, nor more than the cluster has left, and at its peak
+it takes ``VERTEX_LANES``.
+
 Throughput
 ~~~~~~~~~~
 
@@ -391,6 +404,16 @@ B        64        126        14, 14, 14      4               32
 
 The figure counts beats over cycles from the first beat of the second
 cluster to the last beat of the last cluster, and its limit is 1.0.
+
+A shape-A cluster must decode in about 48 cycles. The figure for this is
+``shape_a_cycles``: after the mixed pages, the workload run offers eight
+pages of four shape-A clusters (two segments of two), and the figure is the
+largest number of cycles between the ``cluster_last`` beats of two successive
+clusters, from the second and third clusters on. Its limit is 48 cycles, the
+cluster's 48 output beats at one beat a cycle. The engines need less: the
+vertex engine takes six 42-bit vertices in every step (22 steps), and the
+index engine takes 24 cycles, so the output port sets the figure. The frozen
+RTL gives 48 on every gap of the stream.
 
 Memories
 --------
@@ -491,6 +514,12 @@ Clock crossings
   fall between two samples and cancel. Events of one cause in the meantime
   are merged into the next flip, which loses nothing, since ``IRQ_STATUS``
   records only that a cause occurred.
+* A toggle that a core reset clears can leave its synchronizer one
+  ``clk_ahb`` edge ahead of the reset indication, when the indication's
+  first stage resolves late. A new event therefore waits one edge before it
+  sets its ``IRQ_STATUS`` bit, and the indication cancels it there. This
+  wait makes a cause's bit set five or six ``clk_ahb`` edges after its event,
+  and seven when a synchronizer resolves late.
 * Each side sees the other's reset through a ``gpd_sync``. A handshake whose
   other side is in reset completes on the reset indication. While either
   reset indication is active, and for two cycles after it ends, a toggle
@@ -512,6 +541,82 @@ synchronizer's first stage. ``scan_en`` drives every clock gate's test enable
 through a buffer tree. Each unit has a coarse ``gpd_clock_gate`` on its idle
 condition, registers with enables get gates from synthesis, and the SRAM
 port clocks are gated by their accesses.
+
+Clock tree
+----------
+
+``clk_core`` enters on M5 at the middle of the north edge (x 130.8 um) and
+``clk_ahb`` beside it at x 107.5 um, above ``gpd_regs``. The root buffer of
+each tree sits at its pin. From there the core tree reaches five parts of
+the floorplan, which we call its branches: west (x below 38 um, the staging
+buffers), centre (38 to 115 um, the header, extraction and dequantize
+logic), and east of 115 um the north bank row (y above 98 um), the south
+bank row (y below 36 um) and the spine between them. The AHB tree is a
+branch of its own of 319 registers.
+
+The core clock is gated twice. Each unit's coarse gate sits near the middle
+of its registers, and behind it synthesis puts one gate per register enable,
+about six registers each (2,282 gates in all). The largest coarse branch,
+extraction, reaches 1,009 sinks spread over 107 x 114 um, so it needs three
+buffer levels after its gate. That branch sets the depth of the whole tree,
+and every other branch is padded to the same delay. The tree builder
+balances the gated branches against the free ones, so we leave the levels
+to it and give it only the cells and the wire rules. Each SRAM clock pin
+sits behind its own gate on the register tree, like any other gated
+register, and so it arrives with the flops around it.
+
+========================  ===========================================================
+Part                      Choice
+========================  ===========================================================
+Buffers                   ``BUFx4`` to ``BUFx24``, SLVT only, ``BUFx24`` at the root
+Layers                    M4 to M7
+Nets above the leaves     double width and double spacing on M4 to M7 (rule ``clock_double``)
+Leaf nets                 default rule
+========================  ===========================================================
+
+SLVT clock buffers are about 16% faster than LVT at SS. From the Liberty at
+20 ps input slew and 23 fF, ``BUFx16f`` takes 25.3 ps against 30.0 ps and
+``BUFx12`` 31.4 ps against 37.2 ps. The tree has about 430 buffers, which
+add under one point to the SLVT share of the cells. The upper nets carry the
+longest runs, up to about 100 um from the pin to the west branch. On M5 (19.3 ohm/um and
+0.17 fF/um) such a run has 1.9 kohm and 17 fF, so its own delay is about
+0.5RC = 16 ps. Double width halves the resistance and takes 8 ps off. Leaf
+nets are short and end in dense rows, so they keep the default rule.
+
+Insertion at SS follows from the deepest path, which has eight cells from
+the pin to the register, two of them clock gates.
+
+==========================================  =========
+Stage                                       SS delay
+==========================================  =========
+port driver and wire into the root          11 ps
+root ``BUFx24``                             27 ps
+two trunk buffers, about 30 ps each         63 ps
+coarse clock gate                           22 ps
+three buffers after it, about 30 ps each    93 ps
+fine clock gate                             20 ps
+total                                       236 ps
+==========================================  =========
+
+Skew comes from the padding between the branches. The builder's own
+estimate is 19 ps, and routing has added 4 to 8 ps to its estimates on this
+block. Sign-off's 5% derate acts on the part of a path's clock that launch
+and capture do not share. The first branch point is the root's output at
+about 40 ps, so a path between two branches pays 10% of about 190 ps, or
+19 ps, against 22 ps with a tree of 275 ps.
+
+The clock tree check (``make signoff-clock-tree``) measures each branch on
+the routed database with extracted parasitics, at SS and at FF, and fails
+on any of these limits:
+
+====================================================  ==========
+Figure                                                Limit
+====================================================  ==========
+mean insertion of the core registers, SS              250 ps
+skew of the registers of each clock                   25 ps
+SRAM clock pin from the mean of its branch's flops    15 ps
+clock slew at a register pin                          60 ps
+====================================================  ==========
 
 Floorplan
 ---------
@@ -607,4 +712,14 @@ from failing tests and sign-off reports (the counter snapshot and
 found unknown after reset, and the interrupt events lost in pairs). A later
 change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, and is recorded with it.
+
+===========  ==========================================================  =============================================
+Change       What and why                                                Reason
+===========  ==========================================================  =============================================
+S5 fix       ``gpd_regs_ahb`` holds each new interrupt event one         the ``reset_core`` run on the bench build whose
+             ``clk_ahb`` edge and drops it if the core reset indication  synchronizers may resolve one edge late failed
+             arrives in that edge                                        at seeds 1 to 4 (``IRQ_STATUS 0x23 after a
+                                                                         reset alone``), and ``protocol`` at seeds 2
+                                                                         to 4 (review row S5)
+===========  ==========================================================  =============================================
 
