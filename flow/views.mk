@@ -36,9 +36,14 @@ $(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VIEWS_TOP).v &: $(VIEWS_LAYOUT) $(VIEWS_COM
 	$(call view_session,,flow/views_abstract.tcl,abstract.log)
 
 # One corner a session: with several loaded, the fast model took the slow corner's
-# clock-to-output and hid hold misses at the top.
-$(VIEWS)/$(VIEWS_TOP)_%.lib $(VIEWS)/$(VIEWS_TOP)_%.spef: $(VIEWS_LAYOUT) $(VIEWS_COMMON) constraints/$(VIEWS_TOP).func.sdc flow/views.tcl
-	$(call view_session,VIEW_CORNER=$*,flow/views.tcl,$*.log)
+# clock-to-output and hid hold misses at the top. The session leaves the model as
+# written and a table of slacks with and without the adders' carry-to-sum arcs in the
+# logs, and the model in the views is the written one with its setup raised by that.
+$(VIEWS)/$(VIEWS_TOP)_%.lib $(VIEWS)/$(VIEWS_TOP)_%.spef: $(VIEWS_LAYOUT) $(VIEWS_COMMON) constraints/$(VIEWS_TOP).func.sdc \
+		flow/views.tcl flow/views_adder_arcs.py
+	$(call view_session,VIEW_CORNER=$* VIEW_WORK=$(VIEWS_LOGS),flow/views.tcl,$*.log)
+	python3 flow/views_adder_arcs.py --model $(VIEWS_LOGS)/views_$*_model.lib --table $(VIEWS_LOGS)/views_$*_adder_arcs.txt \
+		--out $(VIEWS)/$(VIEWS_TOP)_$*.lib
 
 $(VIEWS)/$(VIEWS_TOP).%.sdc: $(VIEWS_LAYOUT) $(VIEWS_COMMON) constraints/$(VIEWS_TOP).%.sdc flow/views_sdc.tcl \
 		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_TOP)_$(corner).spef)
