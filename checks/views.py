@@ -29,10 +29,10 @@ def read_table(folder, part, corner):
     return [line.split() for line in lines[1:-1]]
 
 
-def port_slacks(rows, label, kind="port"):
+def port_slacks(rows, label):
     ports = {}
     for row in rows:
-        if row[0] != kind:
+        if row[0] != "port":
             continue
         if len(row) != 5:
             miss(f"{label}: unreadable line '{' '.join(row)}'")
@@ -59,17 +59,13 @@ def compare_timing(folder, corner, high):
     print(f"timing {corner}: model minus flat slack allowed from {low:+.1f} to {high:+g} ps")
     flat = port_slacks(flat_rows, f"flat {corner}")
     model = port_slacks(model_rows, f"model {corner}")
-    carry = port_slacks(flat_rows, f"flat {corner}", "carry")
     if not flat:
         miss(f"timing {corner}: the flat table lists no port")
         return
-    for name in sorted(set(flat) - set(carry)):
-        miss(f"timing {corner}: port {name} has no slack without the carry-to-sum arcs")
     for name in sorted(set(flat) ^ set(model)):
         miss(f"timing {corner}: port {name} only in the {'flat' if name in flat else 'model'} timing")
     compared = 0
     worst = {}
-    allowed = {}
     for name in sorted(set(flat) & set(model)):
         for side, index in (("setup", 1), ("hold", 2)):
             flat_slack, model_slack = flat[name][index], model[name][index]
@@ -80,24 +76,12 @@ def compare_timing(folder, corner, high):
                 continue
             compared += 1
             difference = model_slack - flat_slack
-
-            # The model writer leaves out the adders' carry-to-sum arcs on its late paths, so
-            # its setup may read more slack by what flat timing gains without them. Its
-            # hold slacks match flat timing with the arcs, and get no allowance.
-            carry_slack = carry[name][index] if name in carry else None
-            allowance = 0.0
-            if side == "setup" and carry_slack is not None:
-                allowance = max(carry_slack - flat_slack, 0.0)
-            if allowance >= 0.05:
-                allowed[(side, name)] = (allowance, difference - allowance)
             for bound, pick in (("low", min), ("high", max)):
                 key = (side, bound)
                 if key not in worst or pick(difference, worst[key][0]) == difference:
                     worst[key] = (difference, name)
-            if not low <= difference <= high + allowance:
-                extra = f", {allowance:.1f} ps allowed for the carry-to-sum arcs" if allowance >= 0.05 else ""
-                miss(f"timing {corner}: {name} {side} slack model {model_slack:.1f} ps, flat {flat_slack:.1f} ps "
-                     f"({difference:+.1f}{extra})")
+            if not low <= difference <= high:
+                miss(f"timing {corner}: {name} {side} slack model {model_slack:.1f} ps, flat {flat_slack:.1f} ps ({difference:+.1f})")
     if not compared:
         miss(f"timing {corner}: no port has a slack to compare")
         return
@@ -105,12 +89,6 @@ def compare_timing(folder, corner, high):
         if (side, "low") in worst:
             (low_value, low_name), (high_value, high_name) = worst[(side, "low")], worst[(side, "high")]
             print(f"timing {corner}: {side} model minus flat {low_value:+.1f} ({low_name}) to {high_value:+.1f} ps ({high_name})")
-        ports = [(value, rest, name) for (kind, name), (value, rest) in allowed.items() if kind == side]
-        if ports:
-            value, _, name = max(ports)
-            rest, rest_name = max((round(rest, 1) + 0.0, name) for _, rest, name in ports)
-            print(f"timing {corner}: {side} allowed for the carry-to-sum arcs on {len(ports)} ports, "
-                  f"up to {value:.1f} ps ({name}), model minus flat beyond it at most {rest:+.1f} ps ({rest_name})")
     print(f"timing {corner}: {compared} port slacks compared, {len(flat)} ports")
 
 

@@ -4,7 +4,6 @@
 #
 # flat timing of the routed database and the tiny top built on the timing model each write
 # every port's worst setup and hold slack, and load reads the netlist and a SPEF afresh.
-# flat also writes each port's slacks with the adders' carry-to-sum arcs disabled.
 # Each part ends its table with a line "done", so a session that stops short is seen.
 
 source flow/settings.tcl
@@ -72,17 +71,6 @@ if {$part eq "flat"} {
         set pin [dict get [at_mean_arrival $clock] -reference_pin]
         puts $table "reference $clock [get_full_name $pin] [join [arrival $pin]]"
     }
-
-    # Slacks without the adders' carry-to-sum arcs
-    # On this block's adder chains the model writer leaves out the paths through an
-    # adder's CON to SN arc, which runs from one output of the cell to the other, and it
-    # ignores set_disable_timing. Timing the block with those arcs disabled gives what the
-    # model can hold, port by port, and the judge allows the model that difference alone.
-    set carry_cells [get_lib_cells -quiet {*/FAx1_ASAP7_75t_* */HAxp5_ASAP7_75t_*}]
-    if {![llength $carry_cells]} { error "no adder cells with a carry-to-sum arc in the libraries" }
-    set_disable_timing -from CON -to SN $carry_cells
-    foreach row [port_slacks] { puts $table [join [lreplace $row 0 0 carry]] }
-    unset_disable_timing -from CON -to SN $carry_cells
 
     # Tiny top: one port for each of the block's signal ports, wired straight through
     set buses {}

@@ -87,7 +87,7 @@ views-check: $(VIEWS_FILES)
 # as in the check of the unbroken views: a west page pin moved one M4 track off the
 # edge, and the SS model's setup of cluster_ready cut by 10 ps, which the model would
 # then read as slack that the block does not have. The same cut on page_data[20], whose
-# path runs through the adders, must fail on top of its carry-to-sum allowance.
+# setup the flow raised for the adders' carry-to-sum arcs, must fail as well.
 VIEWS_CASE_DIR ?= $(VIEWS_CHECK_DIR)_cases
 
 # $(call views_case,name,fault,view,pin,step,expected miss)
