@@ -125,8 +125,8 @@ The writer ignores ``set_disable_timing``, since its tables for
 disabled, and it has no option that touches these arcs. In a one-adder test
 design it did keep the carry-to-sum path (81.37 ps against 81.49 ps flat
 and 74.29 ps without the arc), so we do not know what makes it drop the arc
-on this block's chains. The flow therefore cannot fix the model, and the
-hand-off model stays optimistic on these bits.
+on this block's chains. The writer therefore cannot be made to keep the
+arc, and its model stays optimistic on these bits.
 
 The check now keeps the model to flat timing as before, and allows each
 port's setup what flat timing gains with the carry-to-sum arcs disabled. The
@@ -162,12 +162,89 @@ The views were written anew by the same scripts, and the SS model is the
 same (``page_data[20]`` at 84.55 ps). Two ports at SS and twelve at FF carry
 an allowance below the old 2 ps tolerance as well.
 
+Model corrected after writing
+-----------------------------
+
+Run ``views_corr-1`` is a copy of the same final database (``BUILD=build/views_corr
+VIEWS_LAYOUT=``), on which the views were written with ``RUN=views_corr-1``
+and checked at 4 threads by the scripts of commits ``472ae2a`` and
+``cbc65ea``. The SS model was written first on its own (11 s), then the
+rest of ``make views`` took 36 s, the check 22 s and the three cases 55 s.
+The views were written before those commits from the same scripts, so the
+manifest names commit ``7193702`` with ``flow/views.tcl`` and
+``flow/views.mk`` among the dirty files. ``flow/views_adder_arcs.py`` was
+not yet tracked and is not listed.
+
+Since the writer cannot be fixed, the flow now corrects its output. Right
+after ``write_timing_model``, each corner's session times every input with
+and without the adders' ``CON`` to ``SN`` arcs, per capturing clock and per
+data edge, and writes the slacks to ``logs/views_<corner>_adder_arcs.txt``.
+``flow/views_adder_arcs.py`` then adds each difference to the rise or fall
+table of the matching setup arc and writes the corrected model into the
+views, with a comment under the writer's first line::
+
+    /* Setup raised by flow/views_adder_arcs.py from views_slow_adder_arcs.txt on 24 inputs, by what the full adders' carry-to-sum arcs (CON to SN) cost in flat timing, since the model writer leaves them out. */
+    /*   page_data[145] against clk_core: rise +2.67 ps */
+    ...
+    /*   page_data[20] against clk_core: rise +6.09 ps, fall +33.20 ps */
+
+The same 24 inputs are raised at every corner, by up to 33.2 ps at SS,
+20.8 ps at TT and 13.3 ps at FF, on the falling edge of ``page_data[20]``.
+That edge goes up by 33.2 ps while the port's worst slack moved 32.7 ps in
+run ``views_fix-1``, because the worst slack without the arcs is on the
+rising edge. The session also compares every output's setup and hold slack
+with and without the arcs, and none moved by 0.05 ps at any corner. The step
+would stop on such an output, and it was seen to fail on a table with one
+output's setup moved by 5 ps and on a table cut before its last line.
+
+The check has no per-port allowance any more and holds every port to the
+derived tolerance. From ``build/views_corr/views_check/views.log``::
+
+    timing slow: model minus flat slack allowed from -42.3 to +2 ps
+    timing slow: setup model minus flat -16.6 (scan_out[4]) to +0.0 ps (ahb_hsize[1])
+    timing slow: hold model minus flat -16.2 (scan_out[4]) to +0.0 ps (scan_in[9])
+    timing fast: model minus flat slack allowed from -24.8 to +2 ps
+    timing fast: setup model minus flat -13.1 (scan_out[2]) to +0.0 ps (scan_in[9])
+    timing fast: hold model minus flat -12.9 (scan_out[4]) to +0.0 ps (scan_in[0])
+    VIEWS CHECK PASS
+
+On the 24 raised inputs the model reads 0.02 to 0.58 ps less setup slack than
+flat timing at SS and 0.04 to 0.41 ps less at FF, and hold within 0.01 ps.
+The same strict check on the writer's own models fails as it must. These
+are the session's uncorrected models, put in place of the corrected ones in
+``build/views_corr/views_raw``, and they are byte for byte those of run
+``views_fix-1``::
+
+    timing slow: setup model minus flat -16.6 (scan_out[4]) to +32.6 ps (page_data[20])
+    timing fast: setup model minus flat -13.1 (scan_out[2]) to +12.6 ps (page_data[20])
+    VIEWS CHECK FAIL: 33 misses
+
+The three failing cases failed on their own faults alone. The cut on
+``page_data[20]`` now fails on the bare tolerance::
+
+    MISS timing slow: page_data[20] setup slack model 110.5 ps, flat 100.5 ps (+9.9)
+    views-check-case carry_arc_changed: failed on its fault as it must
+
+===========================================  ===============  ===============
+Result                                       views_fix-1      views_corr-1
+===========================================  ===============  ===============
+``page_data[20]`` setup slack at SS, model   133.15 ps        100.49 ps
+``page_data[20]`` setup slack at SS, flat    100.55 ps        100.55 ps
+Worst model minus flat, setup at SS          +32.6 ps         +0.0 ps
+Worst model minus flat, setup at FF          +12.6 ps         +0.0 ps
+Per-port allowance in the check              up to 32.7 ps    none
+Setup misses without allowance, SS / FF      21 / 12          0 / 0
+Failing cases that failed as they must       3 of 3           3 of 3
+===========================================  ===============  ===============
+
 Not checked
 -----------
 
-TT is written but not timed against flat timing, and neither is shift mode.
-The allowance was derived on this block's FAx1 chains, and HAxp5 shares the
-arc but is not used, so it is untested. The model itself was not corrected.
-The written SDCs were read only by the layout tool. The GDS is compared by
-its extent, not its content, and holds no SRAM layout. The views were not
-yet built from the release database, nor run from ``make signoff``.
+TT is written and corrected but not timed against flat timing, and neither
+is shift mode. The raise is measured at ideal transitions and added to the
+whole table, so the model's setup at slower input or clock transitions is
+not checked. The correction covers FAx1 and HAxp5, but HAxp5 is not used, so
+it is untested. The written SDCs were read only by the layout tool. The GDS
+is compared by its extent, not its content, and holds no SRAM layout. The
+views were not yet built from the release database, nor run from
+``make signoff``.
