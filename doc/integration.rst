@@ -131,7 +131,8 @@ the block's clock pin, with ideal transitions, the worst over the bits of a
 bus. For outputs it gives clock-to-output from the clock pin, early to late,
 at the 4 fF load of the constraints. Setup and hold include the block's
 clock insertion, which is why a few are negative. The reset rows give the
-recovery time; their removal is waived by the constraints.
+recovery time; their removal is waived by the constraints. The table was
+printed from the models of run ``views_corr-1``.
 
 =================  ======  ================  ==========  ==========  ==========
 Port               Dir     Clock             SS          TT          FF
@@ -156,7 +157,7 @@ Port               Dir     Clock             SS          TT          FF
 ``cluster_tag``    output  clk_core          402 to 439  291 to 315  228 to 246
 ``cluster_valid``  output  clk_core          500 to 534  363 to 383  285 to 298
 ``irq``            output  clk_ahb           228 to 241  158 to 167  119 to 124
-``page_data``      input   clk_core          141 / 175   83 / 142    54 / 122
+``page_data``      input   clk_core          141 / 175   88 / 142    58 / 122
 ``page_last``      input   clk_core          -26 / 169   -41 / 136   -44 / 118
 ``page_ready``     output  clk_core          524 to 556  373 to 388  284 to 295
 ``page_tag``       input   clk_core          -41 / 158   -52 / 129   -53 / 114
@@ -170,6 +171,29 @@ Port               Dir     Clock             SS          TT          FF
 The budgets behind these are in the constraints: page inputs and
 ``page_ready`` 420 ps, cluster port 515 ps, AHB 1,000 ps, scan 30% of the
 chain's clock, all counted from the mean clock arrival.
+
+The setup of 24 page data inputs (bits 18 to 20, 23 to 25, 28 to 30 and 145
+to 159) is raised in every model after the layout tool writes it. Their flat
+paths run through chains of full adders into the page header's record
+widths, and the model writer leaves out the adders' carry-to-sum arc
+(``CON`` to ``SN`` of ``FAx1``), so it would give these inputs up to 33.2 ps
+too little setup at SS. ``make views`` times each input in the writer's own
+session with and without that arc, per capturing clock and per data edge,
+and ``flow/views_adder_arcs.py`` adds the difference to the matching setup
+table. The raises run up to 33.2 ps at SS, 20.8 ps at TT and 13.3 ps at FF,
+the largest on the falling edge of ``page_data[20]``. Each .lib names its
+raised ports and amounts in a comment under its first line. The amount is
+measured at ideal transitions and added to the whole table, so it is exact
+at the first index and an estimate at slower transitions. Hold needs no
+change, because the written model's hold already matches flat timing with
+the arc. Outputs are not moved by the arc, and the step stops if they ever
+are.
+
+For example, ``page_data[20]`` at SS reads 100.55 ps of setup slack in flat
+timing through the first adder of its chain (``B`` to ``CON`` 74.75 ps, then
+``CON`` to ``SN`` 54.06 ps). Without the arc the same port reads 133.75 ps
+on its falling edge, and the written model gave it within 0.1 ps of that.
+The corrected model reads 100.49 ps.
 
 Clocks
 ------
@@ -299,32 +323,25 @@ The tolerance follows from what the model can hold:
   the early-to-late spread at the reference pin (42.3 ps at SS and 24.8 ps
   at FF on this build).
 
-* For inputs whose paths run through the header's adder chains, the model
-  writer leaves out the full adders' carry-to-sum arc (``CON`` to ``SN``)
-  and reads setup as flat timing does with that arc disabled. The check
-  therefore times every port a second time with the arc disabled, and the
-  setup slack gained there is allowed to that port.
-
 So the model may read less slack than flat timing by up to that spread,
 which the check measures each run, and never more than 2 ps more, which
 covers the rounding of arrivals and slacks and the interpolation at 4 fF.
-Setup may read more by the port's carry-to-sum allowance in addition.
+The inputs whose setup was raised for the adders' arc are held to the same
+bounds, so the check compares the corrected model with flat timing that
+includes the arc.
 The check also requires the LEF's size and every pin's layer and shapes to
 equal the routed DEF's, the GDS's top cell to span exactly the LEF's size,
 and the netlist with each SPEF to load in a fresh session with every loaded
 net annotated. It prints a MISS line for each fault and fails on any, or on
 a table that a session did not finish. ``make views-check-case`` breaks one
-view at a time, a page pin moved one M4 track off the west edge and the SS
-model's setup of ``cluster_ready`` cut by 10 ps, and requires the check to
-fail on that fault and nothing else.
+view at a time and requires the check to fail on that fault and nothing
+else. The faults are a page pin moved one M4 track off the west edge, and
+the SS model's setup cut by 10 ps on ``cluster_ready`` and on the raised
+``page_data[20]``.
 
-On run ``views_fix-1`` every port matched within the tolerance. The
-allowance applies to 23 page data ports at SS and 24 at FF, all among bits
-18 to 30 and 145 to 159, up to 32.7 ps at SS and 12.7 ps at FF on
-``page_data[20]``, and beyond it the model read at most 0.0 ps more than
-flat timing. The hand-off model is still optimistic on those bits by that
-amount, because the writer cannot be made to keep the arc. The chip should
-take their setup from flat timing, or subtract the allowance that the check
-writes for each port (``carry`` against ``port`` rows in
-``views_check/flat_slow.txt``). Flat setup slack on those bits is at least
-78.6 ps at SS. ``runs/views.rst`` has the run.
+On run ``views_corr-1`` every port matched within the tolerance. Setup in
+the model read at most 0.0 ps more than flat timing at SS and FF, and on
+the 24 raised inputs it read 0.02 to 0.58 ps less. Hold matched within
+0.01 ps on every input. The models as the writer left them fail the same
+check on 33 page data ports, by up to 32.6 ps at SS and 12.6 ps at FF.
+``runs/views.rst`` has the run.
