@@ -208,7 +208,8 @@ ci:
 	$(MAKE) ci-flow equiv check check-case place early
 
 # Sign-off: the layout to GDS, the installed sign-off, then the project's own checks on
-# the final layout and their failing cases. Every step runs, and any miss fails the target.
+# the final layout and their failing cases, and the hand-off views with their check.
+# Every step runs, and any miss fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
@@ -221,6 +222,9 @@ signoff: gds
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-cases || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory views-check-case || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
