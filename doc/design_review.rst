@@ -60,11 +60,13 @@ S3    Pages requested before a core reset can be delivered after it,  serious   
 S4    Index reads win the staging buffer over the write of the beat   serious   The write of the beat that the vertex engine awaits takes priority  ``limits`` (long 16-bit delta
       that the vertex engine awaits, and its vertices reach the                 over index reads                                                    section before an awaited beat)
       banks some 33 cycles after acceptance.
-S5    After a core reset, an interrupt toggle could reach the AHB     minor     Open, reproduced in simulation. The receiver's reload window        ``reset_core`` and ``protocol`` on the
-      side one cycle before the core's reset indication if the                  covers two cycles after the indication, but not a toggle that       late-synchronizer build, seeds 1 to 4:
-      indication's first synchronizer stage resolves late, and                  arrives one edge ahead of it. A false cause was raised in all four  ``reset_core`` 1 to 4 and ``protocol``
-      raise a false cause.                                                      ``reset_core`` runs and three of four ``protocol`` runs, and the    2 to 4 fail, listed as misses
-                                                                                RTL is to be fixed with these runs as the reason
+S5    After a core reset, an interrupt toggle could reach the AHB     minor     Fixed in ``ea041bb``. ``gpd_regs_ahb`` holds each new event one     ``reset_core`` and ``protocol`` on the
+      side one cycle before the core's reset indication if the                  ``clk_ahb`` edge and drops it if the reset indication arrives in    late-synchronizer build pass at seeds
+      indication's first synchronizer stage resolves late, and                  that edge. The reason was the late-synchronizer build, on which     1 to 4 with the RTL of ``ea041bb`` and
+      raise a false cause.                                                      ``reset_core`` failed at seeds 1 to 4 and ``protocol`` at seeds 2   the bench of ``2acca12``
+                                                                                to 4 with a false cause after a core reset. The wait adds one
+                                                                                edge, so a cause's bit is set within six ``clk_ahb`` cycles, and
+                                                                                seven when a synchronizer resolves late
 S6    Two events of one cause in successive core cycles flip its      serious   The AHB side sends back each toggle as it sampled it, and the       ``protocol`` (bursts of MALFORMED,
       toggle twice between two AHB samples, so the cause is lost                core flips a toggle again only once it has come back. Events in     NO_SLOT, FRAMING and PAGE_OVERFLOW
       (two ``PAGE_OVERFLOW`` events from one page).                             between are merged, which ``IRQ_STATUS`` allows                     at four offsets; every cause raised
