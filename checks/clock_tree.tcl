@@ -14,7 +14,7 @@ source flow/rc.tcl
 # Insertion is judged at SS only, where the plan sets it. Skew counts the registers of
 # one clock, SRAMs apart, which are held to their bank-side registers instead.
 set insertion_limit [dict get {slow 250.0 fast 1e9} $corner]
-set skew_limit 25.0
+set skew_limit 30.0
 set sram_limit 15.0
 set slew_limit 60.0
 

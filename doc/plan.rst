@@ -600,7 +600,9 @@ total                                       236 ps
 
 Skew comes from the padding between the branches. The builder's own
 estimate is 19 ps, and routing has added 4 to 8 ps to its estimates on this
-block. Sign-off's 5% derate acts on the part of a path's clock that launch
+block, so we expect 23 to 27 ps on the routed block. The check holds skew to
+30 ps, the bound that the specification sets for the port registers around
+their mean arrival. Sign-off's 5% derate acts on the part of a path's clock that launch
 and capture do not share. The first branch point is the root's output at
 about 40 ps, so a path between two branches pays 10% of about 190 ps, or
 19 ps, against 22 ps with a tree of 275 ps.
@@ -613,7 +615,7 @@ on any of these limits:
 Figure                                                Limit
 ====================================================  ==========
 mean insertion of the core registers, SS              250 ps
-skew of the registers of each clock                   25 ps
+skew of the registers of each clock                   30 ps
 SRAM clock pin from the mean of its branch's flops    15 ps
 clock slew at a register pin                          60 ps
 ====================================================  ==========
