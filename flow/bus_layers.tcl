@@ -1,1 +1,56 @@
-# Bus layers: layer pairs for the long buses of the bus plan, before global routing
+# Bus layers: the layer pair of each bus of the bus plan, before global routing
+
+set block [ord::get_db_block]
+
+# A bus starts at the outputs of its driving stages and goes on through every buffer
+# and inverter that repair put on it, because the router treats each of those nets
+# apart.
+set repeater_masters {^(BUFx|INVx|HB[1-4]x)}
+proc bus_nets {drivers} {
+    set start {}
+    foreach {kind pattern} $drivers {
+        if {$kind eq "port"} {
+            foreach bterm [$::block getBTerms] {
+                if {[$bterm getIoType] eq "INPUT" && [regexp -- $pattern [$bterm getName]]} {
+                    lappend start [$bterm getNet]
+                }
+            }
+            continue
+        }
+        foreach inst [$::block getInsts] {
+            if {![regexp -- $pattern [string map {\\ {}} [$inst getName]]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend start [$iterm getNet] }
+            }
+        }
+    }
+    set seen {}
+    while {[llength $start]} {
+        set net [lindex $start end]
+        set start [lrange $start 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp $::repeater_masters [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend start [$output getNet] }
+            }
+        }
+    }
+    return [dict keys $seen]
+}
+
+set bus_nets {}
+foreach {bus layers drivers} $bus_layer_plan {
+    if {$bus in $bus_layers_left} continue
+    set nets [bus_nets $drivers]
+    if {![llength $nets]} { error "bus layers: $bus has no nets ($drivers)" }
+    lappend bus_nets $bus $layers $nets
+    puts [format "bus layers: %-20s %s on %5d nets" $bus $layers [llength $nets]]
+}
+
+# The layer pairs are given with the layout tool's own command, from its hook.
+if {![info exists ::env(BUS_LAYERS)]} { error "bus layers: BUS_LAYERS names no hook" }
+source $::env(BUS_LAYERS)

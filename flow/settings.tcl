@@ -78,8 +78,49 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
 
+# Bus layers
+# A bus is the nets that its driving stages' outputs drive, followed through buffers
+# and inverters, and flow/bus_layers.tcl holds it to its layers. A range starts at the
+# pin layer where a bus starts or ends on pins. The last hop of the vertex and index
+# buses, into the banks, is left to the router, since those nets drop into the pin
+# channels within a few microns. Three buses have one layer more than the plan's pair,
+# because global routing overflowed by 77 gcell edges without it: the staging data
+# (M6) and head beat (M7) at the staging buffers' east edges, and the bank read data
+# at the channel mouths (M3). The page input and the two lane buses are left to the
+# router: held to their pairs, their hops from the page pins and from the index lanes
+# lost 18 and 20 ps of setup, on hops that had about 30 ps.
+set bus_layers_left {{page input} {vertex lanes} {index lanes}}
+set bus_layer_plan {
+    {page input}        M4-M6  {port {^page_(data|tag|last|valid)\M}}
+    {staging read data} M4-M6  {instance {^u_page_in\.g_staging_buffer\[\d+\]\.u_buffer\.u_macro$}}
+    {head beat}         M4-M7  {instance {^u_page_in\.head_data\[}}
+    {vertex lanes}      M5-M6  {instance {^u_extract\.vertex_lanes_}}
+    {index lanes}       M5-M6  {instance {^u_extract\.index_lanes_}}
+    {vertex bus}        M6-M7  {instance {^u_dequant\.vertex_} instance {^u_vertex_station\.}}
+    {index bus}         M6-M7  {instance {^u_index_delta\.(index_|carry\[|cluster_error\$)} instance {^u_index_station\.}}
+    {bank read data}    M3-M5  {instance {^u_rob\.g_(vertex|triangle)_bank\[\d+\]\.u_bank\.u_macro$}}
+    {output beat}       M4-M6  {instance {^u_rob\.r[23]_} instance {^u_rob\.u_output\.(port|skid)\[}}
+}
+
 # Global placement
 set place_density 0.68
+# Demand of routes over their tracks that the placer makes room for. Global routing
+# keeps a fifth of the tracks for detailed routing. With the stations fenced, aiming
+# at 0.75 still left 1 to 3 gcell edges over by one track, and 0.70 left none.
+set routability_target 0.70
+
+# Bus stations
+# Each station is fenced by flow/bus_plan.tcl, sized for its registers at this density.
+# Repair puts the buffers of a fenced register's nets into its fence (the vertex
+# station's fence held 876 cells for its 588 registers), which is what the rest is for.
+set station_density 0.6
+set bus_stations {
+    vertex_station  {^u_vertex_station\.}
+    index_station   {^u_index_station\.}
+    bank_side       {^u_rob\.vertex_(write|section)}
+    bank_capture    {^u_rob\.r1_}
+    spine_station   {^u_rob\.r3_}
+}
 
 # Scan
 set core_chains 15
