@@ -1,17 +1,17 @@
-# Worst setup slack of each hop of the long buses, functional mode at the slow corner
+# Worst setup slack at SS and hold slack at FF of each hop of the long buses, functional mode
 # Run from the project root: CHECK_DB=FILE CHECK_OUT=FOLDER
 
 source flow/settings.tcl
 if {[info exists ::env(CHECK_THREADS)]} { set threads $::env(CHECK_THREADS) }
 set folder $::env(CHECK_OUT)
-set corners slow
+set corners {slow fast}
 source flow/corners.tcl
 read_db $::env(CHECK_DB)
 source flow/rc.tcl
 
 file mkdir $folder
 set report [open $folder/bus_hops.txt w]
-puts $report "bus-hops func slow: $::env(CHECK_DB)"
+puts $report "bus-hops func slow and fast: $::env(CHECK_DB)"
 proc say {text} { puts $text; puts $::report $text }
 set misses 0
 proc miss {text} { say "MISS $text"; incr ::misses }
@@ -67,10 +67,11 @@ set buses {
 }
 
 # Parasitics
+# The kit's extraction rules have one corner, which both corners read.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $folder/func_slow.spef
+set spef $folder/func.spef
 write_spef $spef
-read_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
 file delete $spef
 
 set ::clock_tree_built 1
@@ -100,18 +101,20 @@ foreach {bus chain} $buses {
             miss "$label not timed"
             continue
         }
-        set ends [find_timing_paths -from [dict get $members $from] -to [dict get $members $to] \
-            -path_delay max -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} {
-            miss "$label has no timed path"
-            continue
+        foreach {check delay corner} {setup max slow hold min fast} {
+            set ends [find_timing_paths -from [dict get $members $from] -to [dict get $members $to] \
+                -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} {
+                miss "$label has no timed $check path"
+                continue
+            }
+            set worst [lindex [lsort -real -index 0 [lmap end $ends {
+                list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+            }]] 0]
+            lassign $worst slack start finish
+            say [format "bus-hops %s: %s %s %.1f ps (%s to %s)" $label $check $corner $slack $start $finish]
+            if {$slack < 0} { miss "$bus: $from to $to misses $check by [format %.1f [expr {-$slack}]] ps" }
         }
-        set worst [lindex [lsort -real -index 0 [lmap end $ends {
-            list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
-        }]] 0]
-        lassign $worst slack start finish
-        say [format "bus-hops %s: worst %.1f ps (%s to %s)" $label $slack $start $finish]
-        if {$slack < 0} { miss "$bus: $from to $to misses setup by [format %.1f [expr {-$slack}]] ps" }
     }
 }
 
