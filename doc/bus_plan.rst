@@ -32,14 +32,147 @@ The latency bounds fix how many stations each long bus may carry: nine
 register stages from acceptance to the bank write (one spare), and five or
 six from the bank read to the port (see the specification's latency tables).
 
-What the flow does today
-------------------------
+Stations
+--------
 
-The stations exist in the RTL as named instances (``u_vertex_station``,
-``u_index_station``, and the reorder buffer's spine registers). The current
-flow leaves their placement to the timing-driven placer and their layers to
-the router, which use M2 to M7 for signals. The stations are not yet placed
-by script at mid-field, and no layer pair is assigned to the long buses.
+The stations are fenced by ``flow/bus_plan.tcl``, which global placement
+sources before it places any cell. Each fence is worked out from the placed
+banks, so it follows the floorplan. The bank field starts at x 131.7 um,
+five pairs of 24.72 um and four gaps of 1.056 um west of the core's east edge
+at 259.52 um. The pair columns therefore repeat every 25.776 um, and their pin
+channels are centred at x 144.06, 169.84, 195.61, 221.39 and 247.16 um (the
+last one is the triangle pair). The spine lies between the bank rows, from
+y 35.76 to 98.16 um. Cells may stand from y 37.76 to 96.16 um, inside the
+2 um halos, and the middle of the spine is at y 66.96 um.
+
+A fence is as wide as its position needs, and as tall as its registers need
+at a density of 0.6, rounded up to whole rows. No other cell may be placed
+in it, but repair puts the buffers of a fenced register's nets into the
+fence. The vertex station's fence held 876 cells for its 588 registers, and
+that is what the spare 40% is for. The figures below are from run
+``busplan-7``.
+
+================================  =========  ========================================  ================
+Station                           Registers  Fence (um)                                Centre (um)
+================================  =========  ========================================  ================
+bank-side registers (E8),         588        (131.70 93.42)-(234.28 96.12) and         182.7, 67.0
+``u_rob.vertex_write*``,                     (131.70 37.80)-(234.28 40.50)
+``u_rob.vertex_section_*``
+bank-side capture (R1),           268        (131.70 66.15)-(259.52 67.50)             197.4, 66.7
+``u_rob.r1_*``
+vertex station (E7),              588        (144.06 67.50)-(221.39 72.36)             179.8, 69.7
+``u_vertex_station``
+index station,                    140        (169.84 72.36)-(221.39 74.25)             195.8, 73.3
+``u_index_station``
+spine station (R3),               268        (221.39 61.83)-(259.52 66.15)             241.0, 63.9
+``u_rob.r3_*``
+================================  =========  ========================================  ================
+
+The reasons for each position are these.
+
+* The bank-side registers write the banks, so they take a band of ten rows
+  along each bank row, right inside the halo. The bands run from the field's
+  west edge to half a column past the last vertex channel, so each slot's
+  register can sit at the mouth of its own pair's channel. The channel
+  mouths are kept free of cells, so the band height counts only the width
+  between them.
+* Output item ``k`` reads the pairs of column ``k``, north and south, and the
+  triangle banks sit in the last column. The capture therefore runs along
+  the middle of the spine over the whole field, as far from each north mouth
+  as from each south one.
+* The vertex station spans the vertex columns from the first channel centre
+  to the fourth, just north of the capture. Each slot can then stand in its
+  own column on its way from the launch to the two bank-side bands.
+* The index bus runs from the index decoder at the west end of the spine
+  (x 125 to 155 um) to the packer beside the triangle banks (x 236 to 248 um).
+  Its station lies half-way, between the second and fourth channel centres,
+  north of the vertex station.
+* The spine station lies between the bank select, which follows the capture
+  in the middle of the field, and the output buffer by the cluster pins. It
+  spans from the fourth channel centre to the east edge, south of the
+  capture.
+
+Placement repair gives every tied SRAM pin its own tie cell (64 write mask
+pins a bank). Beside the westernmost pairs the nearest free sites lay west of
+the field, and their tie nets then crossed the west bank on M6, the only free
+horizontal layer over a bank. ``flow/global_route.tcl`` fences such ties in
+the spine below their channel's mouth, where the other pairs' ties lie by
+themselves, and marks them not to be touched, since repair rebuilds ties.
+
+Layers
+------
+
+``flow/bus_layers.tcl`` holds the buses to their layers before global
+routing. A bus is the set of nets that the outputs of its driving stages
+drive, followed through every buffer and inverter on them. The layout tool's
+own command gives each net its range (``tools/hooks/bus_layers.tcl``), and
+detailed routing follows the global routes. The shares below are of each
+bus's routed wire in run ``busplan-7``.
+
+========================  ====================================  ============  =====================  ===========
+Bus                       Driving stages                        Plan          Held by the flow       On its layers
+========================  ====================================  ============  =====================  ===========
+page input                page pins                             M4 to M6      no                     50.4%
+staging read data         staging buffers                       M4, M5        M4 to M6               99.8%
+head beat                 ``u_page_in.head_data``               M5, M6        M4 to M7               99.7%
+vertex lanes              ``u_extract.vertex_lanes_*``          M5, M6        no                     27.1%
+index lanes               ``u_extract.index_lanes_*``           M5, M6        no                     10.0%
+vertex bus                launch (E6), station (E7)             M6, M7        M6 to M7               95.5%
+index bus                 launch, ``u_index_station``           M6, M7        M6 to M7               97.5%
+bank read data            vertex and triangle banks             M4, M5        M3 to M5               99.9%
+output beat               select (R2), spine station (R3),      M4 to M6      M4 to M6               99.2%
+                          output register (R5)
+========================  ====================================  ============  =====================  ===========
+
+Held to the plan's pairs, global routing left 77 gcell edges over (a trial
+on the placement of run ``busplan-2``). Where a bus could not be held to its
+pair, the reason is this:
+
+* The staging read data need M6 beside M4, because M4 is the only horizontal
+  layer of the pair. With the head beat, they made 28 of the 77 edges, at the
+  buffers' east edges.
+* The head beat needs M4 for the buffers' pins and M7 for its run north and
+  south along their east edges.
+* The bank read data need M3 beside M5 in the channel mouths, where they made
+  46 of the 77 edges.
+* The page input and the two lane buses are left to the router. Held to
+  their pairs, the hops from the page pins and from the index lanes lost
+  18 and 20 ps of setup, on hops that had about 30 ps.
+* The last hop of the vertex and index buses, from the bank-side registers
+  and the packer into the banks, is left to the router, because the nets
+  drop into the channels to pins on M4 within a few microns.
+* Every held bus leaves its layers for its pin stubs on M1 to M3, which take
+  up to 4.5% of its wire.
+
+The flow sets no non-default rules and no layer-aware wire values for the
+buses: placement estimates keep the wire values of ``flow/rc.tcl``.
+
+Checking the plan
+-----------------
+
+``checks/bus_plan.tcl`` reads the final database and compares the plan with
+it (``make signoff-bus-plan``). It prints a line starting ``MISS`` for each
+mismatch, exits non-zero on any, and prints ``BUS PLAN PASS`` only when all
+of the following hold.
+
+* Every cell of each station lies inside its fence, and every fence box lies
+  in the spine. A station whose pattern matches nothing, or that has no
+  fence, is a miss.
+* At least 90% of each held bus's routed wire lies on its layers. Held, no
+  bus had more than 4.5% off its layers, and left to the router, no bus had
+  more than 62% on them (run ``busplan-2``), so the bar separates the two
+  with margin on both sides. For a bus left to the router the share is
+  printed and not judged.
+* The pin channels a bus runs in are the ones planned: the eight vertex
+  pair channels for the vertex bus, the two triangle pair channels for the
+  index bus, all ten for the bank read data and none for the others. The
+  last hop into the banks counts. A wire counts in a channel when it stays
+  between the channel's banks (100 nm of reach into a bank's pins allowed)
+  and has at least 1 um of length there. A wire that spans a whole pair on
+  M6 or M7 passes over the banks and does not count.
+
+The failing case (``make signoff-bus-plan-case``) moves the index station's
+cells 12 um south, out of their fence, and the check must fail on that alone.
 
 Hop slacks
 ----------
@@ -47,56 +180,57 @@ Hop slacks
 Each bus is timed hop by hop, from one register stage to the next, by
 ``checks/bus_hops.tcl`` (``make signoff-bus-hops``). The stages are found by
 instance name, and the table gives each stage's pattern and how many
-registers, clock gates, macros or ports it matched. A hop's figure is the
-worst setup slack at SS over all paths between its two stages, in the
-functional mode with the constraints' 5% derates and extracted wires.
+registers, clock gates, macros or ports it matched. A hop's setup figure is
+the worst setup slack at SS over all paths between its two stages, and its
+hold figure the worst hold slack at FF. Both are in the functional mode with
+the constraints' 5% derates and extracted wires.
 
-Run ``final-1`` is the final database of RTL ``f47c543`` with the grid of
-``c144264`` (``runs/signoff_final.rst``), measured with
-``make signoff-checks``. The layout tool's extraction read +24.0 ps overall on
-that database.
+The figures are from the final database of run ``busplan-7``: the flow of
+commit ``8ac4152`` on the RTL of ``ea041bb`` (``runs/bus_plan.rst``).
 
-============================  ===================================  =====================================================  ====================================================  ===========  ===========
-Bus                           Hop                                  From                                                   To                                                    Worst slack  Run
-============================  ===================================  =====================================================  ====================================================  ===========  ===========
-page input                    pins to input register (E0)          ``page_data``, ``page_tag``, ``page_last``,            ``u_page_in.head_*``, ``u_page_in.spare_*`` (576)     +61.8 ps     final-1
+============================  ===================================  =====================================================  ====================================================  ==========  =========
+Bus                           Hop                                  From                                                   To                                                    Setup SS    Hold FF
+============================  ===================================  =====================================================  ====================================================  ==========  =========
+page input                    pins to input register (E0)          ``page_data``, ``page_tag``, ``page_last``,            ``u_page_in.head_*``, ``u_page_in.spare_*`` (576)     +0.1 ps     +45.9 ps
                                                                    ``page_valid`` pins (262)
-staging write and read data   input register to buffers            ``u_page_in.head_data`` (256)                          staging buffers and their port gates (4)              +277.0 ps    final-1
-staging write and read data   buffers to engine queues             staging buffers (2)                                    ``u_extract.g_engine[*].queue`` (1,792)               +456.4 ps    final-1
-head beat                     head register to engine queues       ``u_page_in.head_data`` (256)                          ``u_extract.g_engine[*].queue`` (1,792)               +195.0 ps    final-1
-vertex lanes                  offset (E2) to coarse shift (E3)     ``u_extract.vertex_offset_*`` (612)                    ``u_extract.vertex_coarse_*`` (1,031)                 +92.5 ps     final-1
-vertex lanes                  coarse (E3) to fine shift (E4)       ``u_extract.vertex_coarse_*`` (1,031)                  ``u_extract.vertex_lanes_*`` (458)                    +79.0 ps     final-1
-vertex lanes                  fine shift (E4) to dequantize (E5)   ``u_extract.vertex_lanes_*`` (458)                     ``u_dequant.sum_*`` (395)                             +35.5 ps     final-1
-index lanes                   shift to lanes                       ``u_extract.index_shift_*`` (281)                      ``u_extract.index_lanes_*`` (276)                     +32.3 ps     final-1
-index lanes                   lanes to first prefix stage          ``u_extract.index_lanes_*`` (276)                      ``u_index_delta.partial*`` (276)                      +35.7 ps     final-1
-index lanes                   first to second prefix stage         ``u_index_delta.partial*`` (276)                       ``u_index_delta.prefix*`` (276)                       +41.8 ps     final-1
-index lanes                   second prefix stage to launch        ``u_index_delta.prefix*`` (276)                        ``u_index_delta.index_*``, ``carry``,                 +60.0 ps     final-1
+staging write and read data   input register to buffers            ``u_page_in.head_data`` (256)                          staging buffers and their port gates (4)              +355.0 ps   +19.2 ps
+staging write and read data   buffers to engine queues             staging buffers (2)                                    ``u_extract.g_engine[*].queue`` (1,792)               +430.4 ps   +170.8 ps
+head beat                     head register to engine queues       ``u_page_in.head_data`` (256)                          ``u_extract.g_engine[*].queue`` (1,792)               +262.0 ps   +57.7 ps
+vertex lanes                  offset (E2) to coarse shift (E3)     ``u_extract.vertex_offset_*`` (612)                    ``u_extract.vertex_coarse_*`` (1,031)                 +174.9 ps   +13.4 ps
+vertex lanes                  coarse (E3) to fine shift (E4)       ``u_extract.vertex_coarse_*`` (1,031)                  ``u_extract.vertex_lanes_*`` (458)                    +115.9 ps   +13.9 ps
+vertex lanes                  fine shift (E4) to dequantize (E5)   ``u_extract.vertex_lanes_*`` (458)                     ``u_dequant.sum_*`` (395)                             +49.0 ps    +11.3 ps
+index lanes                   shift to lanes                       ``u_extract.index_shift_*`` (281)                      ``u_extract.index_lanes_*`` (276)                     +27.0 ps    +15.3 ps
+index lanes                   lanes to first prefix stage          ``u_extract.index_lanes_*`` (276)                      ``u_index_delta.partial*`` (276)                      +5.3 ps     +31.8 ps
+index lanes                   first to second prefix stage         ``u_index_delta.partial*`` (276)                       ``u_index_delta.prefix*`` (276)                       +41.9 ps    +15.1 ps
+index lanes                   second prefix stage to launch        ``u_index_delta.prefix*`` (276)                        ``u_index_delta.index_*``, ``carry``,                 +72.6 ps    +13.5 ps
                                                                                                                           ``cluster_error`` (149)
-vertex bus                    launch (E6) to station (E7)          ``u_dequant.vertex_*`` (588)                           ``u_vertex_station`` (588)                            +627.7 ps    final-1
-vertex bus                    station (E7) to bank side (E8)       ``u_vertex_station`` (588)                             ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``   +570.7 ps    final-1
+vertex bus                    launch (E6) to station (E7)          ``u_dequant.vertex_*`` (588)                           ``u_vertex_station`` (588)                            +472.8 ps   +14.9 ps
+vertex bus                    station (E7) to bank side (E8)       ``u_vertex_station`` (588)                             ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``   +429.5 ps   +12.2 ps
                                                                                                                           (588)
-vertex bus                    bank side (E8) to banks (E9)         ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``    vertex banks and their port gates (48)                +447.1 ps    final-1
+vertex bus                    bank side (E8) to banks (E9)         ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``    vertex banks and their port gates (48)                +334.5 ps   +12.0 ps
                                                                    (588)
-index bus                     launch to station                    ``u_index_delta.index_*``, ``carry``,                  ``u_index_station`` (140)                             +553.0 ps    final-1
+index bus                     launch to station                    ``u_index_delta.index_*``, ``carry``,                  ``u_index_station`` (140)                             +441.5 ps   +22.9 ps
                                                                    ``cluster_error`` (149)
-index bus                     station to packer                    ``u_index_station`` (140)                              ``u_rob.u_packer`` (278)                              +144.0 ps    final-1
-index bus                     packer to banks                      ``u_rob.u_packer`` (278)                               triangle banks and their port gates (12)              +499.3 ps    final-1
-bank read data                banks to bank-side capture (R1)      vertex and triangle banks (20)                         ``u_rob.r1_*`` (268)                                  +368.3 ps    final-1
-bank read data                capture (R1) to select (R2)          ``u_rob.r1_*`` (268)                                   ``u_rob.r2_*`` (268)                                  +643.7 ps    final-1
-output beat                   select (R2) to spine station (R3)    ``u_rob.r2_*`` (268)                                   ``u_rob.r3_*`` (268)                                  +648.9 ps    final-1
-output beat                   spine station (R3) to buffer (R4)    ``u_rob.r3_*`` (268)                                   ``u_rob.u_output.entry`` (1,335)                      +615.7 ps    final-1
-output beat                   buffer (R4) to output register (R5)  ``u_rob.u_output.entry`` (1,335)                       ``u_rob.u_output.port``, ``u_rob.u_output.skid``      +500.6 ps    final-1
+index bus                     station to packer                    ``u_index_station`` (140)                              ``u_rob.u_packer`` (278)                              +79.8 ps    +43.4 ps
+index bus                     packer to banks                      ``u_rob.u_packer`` (278)                               triangle banks and their port gates (12)              +498.8 ps   +16.3 ps
+bank read data                banks to bank-side capture (R1)      vertex and triangle banks (20)                         ``u_rob.r1_*`` (268)                                  +401.0 ps   +174.8 ps
+bank read data                capture (R1) to select (R2)          ``u_rob.r1_*`` (268)                                   ``u_rob.r2_*`` (268)                                  +583.1 ps   +14.7 ps
+output beat                   select (R2) to spine station (R3)    ``u_rob.r2_*`` (268)                                   ``u_rob.r3_*`` (268)                                  +294.6 ps   +13.6 ps
+output beat                   spine station (R3) to buffer (R4)    ``u_rob.r3_*`` (268)                                   ``u_rob.u_output.entry`` (1,335)                      +595.8 ps   +29.8 ps
+output beat                   buffer (R4) to output register (R5)  ``u_rob.u_output.entry`` (1,335)                       ``u_rob.u_output.port``, ``u_rob.u_output.skid``      +545.8 ps   +12.1 ps
                                                                                                                           (534)
-output beat                   output register (R5) to east pins    ``u_rob.u_output.port``, ``u_rob.u_output.skid``       ``cluster_*`` output pins (268)                       +119.5 ps    final-1
+output beat                   output register (R5) to east pins    ``u_rob.u_output.port``, ``u_rob.u_output.skid``       ``cluster_*`` output pins (268)                       +96.2 ps    +37.2 ps
                                                                    (534)
-============================  ===================================  =====================================================  ====================================================  ===========  ===========
+============================  ===================================  =====================================================  ====================================================  ==========  =========
 
-The long hops across the field, from launch to a station and from a station
-to the bank side, have 450 to 650 ps to spare, even though the placer put the
-stations wherever timing took them. The tightest hops lie inside the units:
-the index decoder's lane shift and first prefix stage (+32 to +36 ps) and the
-dequantize adders (+35.5 ps). A hop from or to pins has less of the period
-than the others, because the port delays take 420 ps of it at the page pins
-and 515 ps at the cluster pins. Hold on the hops, and the hops at the fast
-corner or in shift mode, are not measured here; sign-off's slack check
-covers every path at both corners.
+The hops across the field, from a launch to a station and on to the bank
+side, have 295 to 600 ps to spare, with one exception: from the index station
+to the packer (+79.8 ps), where the packer's own logic takes most of the
+cycle. The fenced stations cost these hops 100 to 400 ps against the free
+placement, which they can spare. The tightest hops lie at the page pins
+(+0.1 ps) and inside the index decoder (+5.3 ps from the lanes to the first
+prefix stage). A hop from or to pins has less of the
+period than the others, because the port delays take 420 ps of it at the
+page pins and 515 ps at the cluster pins, counted from the mean clock arrival
+of the registers. Hold is at least +11.3 ps on every hop. Shift mode is not
+timed here, and sign-off's slack check covers every path in both modes.
