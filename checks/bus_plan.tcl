@@ -18,9 +18,9 @@ set misses 0
 proc miss {text} { say "MISS $text"; incr ::misses }
 
 # Share of a bus's routed wire that must lie on its layers
-# Held to its layers, a bus leaves them only for the pin stubs on M1 to M3, which took
-# under 5% of any bus's wire. Left to the router, no bus had more than 62% on its
-# layers. The bar lies between the two.
+# Held to its layers, a bus leaves them only on the way into its pins, which took under
+# 5% of any bus's wire. Left to the router, no bus had more than 62% on its layers.
+# The bar lies between the two.
 set layer_share 0.90
 
 # Length of wire of one bus inside a pin channel that counts as crossing it. The

@@ -141,8 +141,8 @@ pair, the reason is this:
 * The last hop of the vertex and index buses, from the bank-side registers
   and the packer into the banks, is left to the router, because the nets
   drop into the channels to pins on M4 within a few microns.
-* Every held bus leaves its layers for its pin stubs on M1 to M3, which take
-  up to 4.5% of its wire.
+* Every held bus leaves its layers on the way into its pins, which takes up
+  to 4.5% of its wire.
 
 The flow sets no non-default rules and no layer-aware wire values for the
 buses: placement estimates keep the wire values of ``flow/rc.tcl``.
