@@ -145,7 +145,7 @@ pair, the reason is this:
   to 4.5% of its wire.
 
 The flow sets no non-default rules and no layer-aware wire values for the
-buses: placement estimates keep the wire values of ``flow/rc.tcl``.
+buses, so placement estimates keep the wire values of ``flow/rc.tcl``.
 
 Checking the plan
 -----------------

@@ -39,8 +39,8 @@ Fix
 
 * The five stations are fenced in the spine at positions worked out from the
   floorplan (``doc/bus_plan.rst``). The bank-side registers take a band along
-  each bank row, the capture the middle of the spine, and the two stations
-  and the spine station bands beside the capture. With the stations fenced
+  each bank row, the capture the middle of the spine, and the vertex, index
+  and spine stations take bands beside the capture. With the stations fenced
   and no layers held, global routing ended with no edge over on the old RTL
   (``busplan-2``).
 * Tie cells that repair leaves west of the field are fenced below their
@@ -50,7 +50,8 @@ Fix
   and head beat are held to their layers. Held to the plan's exact pairs,
   global routing left 77 edges over, at the staging buffers' east edges and
   the channel mouths. One more layer for three of the buses brought that to
-  1 or 2.
+  1 or 2. With placement at 70% on the new RTL, the fences without any layer
+  held ended 1 edge over (``busplan-9``) and with the layers held none.
 * Placement aims at 70% of the tracks instead of 80%. On the new RTL one run
   at 80% ended 5 edges over and three at 75% ended 1 to 3 over, each by one
   track, in the spine at x 202 um and at the north channel mouths. At 70%,
@@ -83,6 +84,7 @@ detailed routing violations, after the ECO          0                       0
 setup at SS                                         +18.2 ps                +1.1 ps
 hold at FF                                          +14.3 ps                +11.3 ps
 clock arrival at ``clk_core`` registers, SS         223.6 to 248.9 ps       239.9 to 283.8 ps
+mean clock arrival at ``clk_core`` registers, SS    235.7 ps                256.3 ps
 vertex station centre (x, y um)                     174.0, 62.2             179.8, 69.7
 index station centre                                174.1, 90.8             195.8, 73.3
 bank-side registers centre                          177.4, 64.4             182.7, 67.0
@@ -101,20 +103,23 @@ Before the fences the station centres hide a wide spread: the vertex station
 covered y 42 to 82 um and the bank-side registers y 40 to 92 um.
 
 Setup at SS fell from +18.2 to +1.1 ps, far under the +20 ps aimed at. The
-worst paths are the page pins to the input registers and the engines'
-pointers to the staging buffers' addresses, west of the field, which the bus
-plan does not touch. The clock tree moved under them: with the stations
-spread through the field, the tree's arrival at the ``clk_core`` registers
-spread over 43.8 ps instead of 25.3 ps, and its mean rose from 235.7 to
-256.3 ps. The port delays are counted from that mean, so an input path into a
-port register that the tree reaches early loses what the mean gains (on the
-worst path, the input delay starts at 277.3 ps and the capture clock arrives
-at 233.4 ps). On the old RTL
-with the earlier tree, the fences alone gave +17.5 ps against +10.4 ps
-without them (``busplan-2`` and ``busplan-B``), and holding every bus to its
-pair then took setup to +2.8 ps (``busplan-3``, same placement). There the
-page pin hop fell from +27.2 to +8.8 ps and the index lanes' hop from +31.1 to
-+11.0 ps, so those buses and the vertex lanes are left to the router.
+fences cost it, not the layers: the fences without any layer held read
++0.7 ps (``busplan-9``). The worst paths lie west of the field, which the bus
+plan does not touch: the page pins to the input registers, and the engines'
+pointers to the head register and the staging buffers' addresses. The clock
+tree moved under them. With the stations in the field, its mean arrival at
+the ``clk_core`` registers rose from 235.7 to 250 to 256 ps, while the
+registers by the page pins are still reached early. Port delays are counted
+from that mean, so an input path loses what the mean gains (on the worst
+path of ``busplan-7`` the input delay starts at 277.3 ps and the capture
+clock arrives at 233.4 ps), and a path from the engines to the page input
+launches late and captures early (268.2 ps against 233.1 ps in
+``busplan-9``). On the old RTL with the earlier tree, the fences alone gave
++17.5 ps against +10.4 ps without them (``busplan-2`` and ``busplan-B``), and
+holding every bus to its pair then took setup to +2.8 ps (``busplan-3``, same
+placement). There the page pin hop fell from +27.2 to +8.8 ps and the index
+lanes' hop from +31.1 to +11.0 ps, so those buses and the vertex lanes are
+left to the router.
 
 Runs
 ----
@@ -130,6 +135,7 @@ busplan-C      ea041bb     ``cbc65ea``, no bus plan                             
 busplan-6      ea041bb     as busplan-3 less page input and lanes, placement at 75%      1          -2.2 ps    +11.7 ps
 busplan-8      ea041bb     as busplan-6, staging buses also left to the router           3          -2.3 ps    +11.7 ps
 busplan-7      ea041bb     as busplan-6, placement at 70% (``8ac4152``)                  0          +1.1 ps    +11.3 ps
+busplan-9      ea041bb     as busplan-7, no layers held                                  1          +0.7 ps    +13.3 ps
 =============  ==========  ============================================================  =========  =========  ========
 
 In ``busplan-2`` the west tie cells were fenced but not yet marked not to
