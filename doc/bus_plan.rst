@@ -46,10 +46,12 @@ y 35.76 to 98.16 um. Cells may stand from y 37.76 to 96.16 um, inside the
 2 um halos, and the middle of the spine is at y 66.96 um.
 
 A fence is as wide as its position needs, and as tall as its registers need
-at a density of 0.6, rounded up to whole rows. No other cell may be placed
-in it, but repair puts the buffers of a fenced register's nets into the
-fence. The vertex station's fence held 876 cells for its 588 registers, and
-that is what the spare 40% is for. The figures below are from run
+at a density of 0.6, rounded up to whole rows. Repair puts the buffers of a
+fenced register's nets into the fence, and that is what the spare 40% is for
+(the vertex station's fence held 1,231 cells for its 588 registers, most of
+them hold buffers). The clock tree's buffers stay outside every fence. The
+layout tool treats a guide like a fence here: the same stations as guides
+gave the same global route. The figures below are from run
 ``busplan-7``.
 
 ================================  =========  ========================================  ================

@@ -112,7 +112,7 @@ set routability_target 0.70
 # Bus stations
 # Each station is fenced by flow/bus_plan.tcl, sized for its registers at this density.
 # Repair puts the buffers of a fenced register's nets into its fence (the vertex
-# station's fence held 876 cells for its 588 registers), which is what the rest is for.
+# station's fence held 1,231 cells for its 588 registers), which is what the rest is for.
 set station_density 0.6
 set bus_stations {
     vertex_station  {^u_vertex_station\.}

@@ -114,7 +114,11 @@ from that mean, so an input path loses what the mean gains (on the worst
 path of ``busplan-7`` the input delay starts at 277.3 ps and the capture
 clock arrives at 233.4 ps), and a path from the engines to the page input
 launches late and captures early (268.2 ps against 233.1 ps in
-``busplan-9``). On the old RTL with the earlier tree, the fences alone gave
+``busplan-9``). The clock tree's buffers stay outside the fences, so every
+fenced register hangs on a leaf outside its band, and the tree was likely
+deepened for them and balanced the rest to match. Guides in place of fences
+gave the same global route (``busplan-10``), and fences at a density of 0.5
+left 3 edges over (``busplan-11``). On the old RTL with the earlier tree, the fences alone gave
 +17.5 ps against +10.4 ps without them (``busplan-2`` and ``busplan-B``), and
 holding every bus to its pair then took setup to +2.8 ps (``busplan-3``, same
 placement). There the page pin hop fell from +27.2 to +8.8 ps and the index
@@ -136,6 +140,8 @@ busplan-6      ea041bb     as busplan-3 less page input and lanes, placement at 
 busplan-8      ea041bb     as busplan-6, staging buses also left to the router           3          -2.3 ps    +11.7 ps
 busplan-7      ea041bb     as busplan-6, placement at 70% (``8ac4152``)                  0          +1.1 ps    +11.3 ps
 busplan-9      ea041bb     as busplan-7, no layers held                                  1          +0.7 ps    +13.3 ps
+busplan-10     ea041bb     as busplan-7, stations as guides, stopped after global route  0          -          -
+busplan-11     ea041bb     as busplan-10, density 0.5, stopped after global route        3          -          -
 =============  ==========  ============================================================  =========  =========  ========
 
 In ``busplan-2`` the west tie cells were fenced but not yet marked not to
