@@ -16,11 +16,14 @@ estimate_parasitics -placement
 
 # Tree
 # Every clock buffer is SLVT, which takes about 16% off each stage at SS, and the list
-# reaches BUFx24, which took one level out. The builder gets no rule of its own for
-# the upper nets, since the double-width rule below replaces it. The SRAM clock pins
-# stay behind their own gates on the register tree, balanced with the bank-side flops.
+# reaches BUFx24, which took one level out. Sink clusters span at most 20 um, so that
+# the fenced stations' thin bands get leaves of their own: with the builder's own
+# clusters the routed setup at SS was 15 ps worse. No clock net gets a wider rule. The
+# SRAM clock pins stay behind their own gates on the register tree, balanced with the
+# bank-side flops.
 set clock_buffers [lmap size {4 6f 8 12 16f 24} { format BUFx%s_ASAP7_75t_SL $size }]
-set cts_args [list -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -apply_ndr none]
+set cts_args [list -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -apply_ndr none \
+    -sink_clustering_max_diameter 20]
 if {[info exists ::env(CTS_ARGS)]} { lappend cts_args {*}$::env(CTS_ARGS) }
 clock_tree_synthesis {*}$cts_args
 estimate_parasitics -placement
@@ -46,37 +49,6 @@ repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement
 check_placement -verbose
-
-# Upper levels
-# Clock nets that drive only buffers and clock gates take double width and spacing on
-# M4 to M7, which halves their resistance. Leaf nets keep the default rule, because
-# their pins lie in dense rows. The rule goes on after repair, because repair on
-# nets that carry a rule has stopped with ODB-0445.
-create_ndr -name clock_double -width {M1:M3 *1 M4:M7 *2} -spacing {M1:M3 *1 M4:M7 *2}
-set block [ord::get_db_block]
-set front [lmap clock {clk_core clk_ahb} { [$block findBTerm $clock] getNet }]
-set ruled 0
-while {[llength $front]} {
-    set front [lassign $front net]
-    set upper 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV|ICG)} $master]} {
-            set upper 0
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
-        }
-    }
-    if {$upper} {
-        assign_ndr -ndr clock_double -net [$net getName]
-        incr ruled
-    }
-}
-puts "clock nets with the double-width rule: $ruled"
 
 estimate_parasitics -placement
 report_worst_slack -max
