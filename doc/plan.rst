@@ -570,8 +570,8 @@ Part                      Choice
 ========================  ===========================================================
 Buffers                   ``BUFx4`` to ``BUFx24``, SLVT only, ``BUFx24`` at the root
 Layers                    M4 to M7
-Nets above the leaves     double width and double spacing on M4 to M7 (rule ``clock_double``)
-Leaf nets                 default rule
+Sink clusters             at most 20 um across
+Wire rules                default rule on every clock net
 ========================  ===========================================================
 
 SLVT clock buffers are about 16% faster than LVT at SS. From the Liberty at
@@ -580,8 +580,15 @@ SLVT clock buffers are about 16% faster than LVT at SS. From the Liberty at
 add under one point to the SLVT share of the cells. The upper nets carry the
 longest runs, up to about 100 um from the pin to the west branch. On M5 (19.3 ohm/um and
 0.17 fF/um) such a run has 1.9 kohm and 17 fF, so its own delay is about
-0.5RC = 16 ps. Double width halves the resistance and takes 8 ps off. Leaf
-nets are short and end in dense rows, so they keep the default rule.
+0.5RC = 16 ps. Double width would halve the resistance and take 8 ps off,
+but it takes two tracks on every layer that it crosses. With the bus
+stations fenced in the spine, the upper nets run through its most crowded
+rows, and the wide rule cost 19 to 35 ps of setup at SS for 1 ps of
+insertion (runs ``int-1`` and ``x1`` of ``runs/integration.rst``), so every
+clock net keeps the default rule. The stations' bands are long and a few
+rows high. Sink clusters of at most 20 um give each stretch of a band a leaf
+of its own, and took insertion from 254.5 to 235.5 ps against the builder's
+own clusters.
 
 Insertion at SS follows from the deepest path, which has eight cells from
 the pin to the register, two of them clock gates.
