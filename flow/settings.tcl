@@ -39,7 +39,9 @@ set pin_channel 8.0
 # left over a thousand spacing faults.
 set pair_gap 1.056
 set macro_halo {4.0 2.0}
-set channel_mouth_depth 5.0
+# Each pin channel's mouth is kept free of cells for 7 um into the spine. At 5 um,
+# global routing ended one gcell edge over at a mouth or in the spine below it.
+set channel_mouth_depth 7.0
 
 # Pins
 set page_layer M4
