@@ -70,18 +70,45 @@ that follows the changes: ``int-1`` ended with none only after its repair,
 and every other run left one to four edges in the spine or at a north
 channel mouth.
 
+Channel mouths
+--------------
+
+``w1`` went into the first release build, which ended global routing one
+edge over by one track, as ``w1`` had. The edge lay in the spine under the
+fourth column's channel, and the edges over after the first route lay at
+the north channel mouths (``y`` 97.5 to 98.0 um), where the pin escapes of a
+channel fan out into the spine. Run ``o1`` keeps each mouth free of cells
+for 7 um in place of 5 um. Its first route left two edges over at the
+corners of two north mouths, and global routing ended with none. Runs
+``p1`` (tree skew at most 15 ps) and ``p3`` (16 sinks a cluster) were then
+tried on ``o1``: the skew bound changed nothing, and smaller clusters made
+the spread and the setup worse.
+
+======  =====================================  =========  ========  ===============  ============  ==========  ========
+Run     Change from ``w1``                     Setup SS   Hold FF   Mean insertion   Spread        Port regs   Overflow
+======  =====================================  =========  ========  ===============  ============  ==========  ========
+w1      none                                   +35.2 ps   +11.3 ps  235.5 ps         48.1 ps       18.7 ps     1
+o1      mouths 7 um deep                       +12.2 ps   +12.1 ps  245.6 ps         35.1 ps       14.1 ps     0
+p1      o1, tree skew at most 15 ps            +12.2 ps   +12.1 ps  245.6 ps         35.1 ps       14.1 ps     0
+p3      o1, at most 16 sinks a cluster         +6.0 ps    +12.0 ps  275.3 ps         42.7 ps       -           2
+======  =====================================  =========  ========  ===============  ============  ==========  ========
+
+The flow takes ``o1`` (commit ``faf7ac7``): it is the only run of these with
+no edge over, and its tree comes nearest the plan. It gives up 23 ps of
+the setup of ``w1``, which a change of placement moves by that much either
+way in these runs.
+
 What is still missed
 --------------------
 
-* The spread of the core registers is 48.1 ps in ``w1``, against the 30 ps
-  that the clock tree check allows. The earliest registers are in the
-  extraction unit (219.4 ps) and the latest in the fenced stations and the
-  dequantize stage (267.5 ps). The port registers, which the specification
-  bounds, are within 18.7 ps of the mean.
-* Up to 28 ps between an SRAM clock pin and the flops of its branch, against
-  15 ps in the check. Sign-off's slack check times every path into and out
-  of the SRAMs.
-* Global routing ends one edge over by one track in ``w1``.
+* The spread of the core registers is 35.1 ps at SS in ``o1``, against the
+  30 ps that the clock tree check allows (25.7 ps at FF passes). The
+  earliest registers are in the extraction unit (230.2 ps) and the latest
+  in the fenced bank-side band (265.3 ps). The port registers, which the
+  specification bounds, are within 14.1 ps of the mean.
+* Two SRAM clock pins arrive 16.4 ps after the flops of their branch at SS,
+  against 15 ps in the check. Sign-off's slack check times every path into
+  and out of the SRAMs.
 
 These runs were each made once. Setup moved by up to 35 ps between runs that
 differ in one option, so no figure here is better than about 10 ps.
