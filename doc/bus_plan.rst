@@ -48,25 +48,26 @@ y 35.76 to 98.16 um. Cells may stand from y 37.76 to 96.16 um, inside the
 A fence is as wide as its position needs, and as tall as its registers need
 at a density of 0.6, rounded up to whole rows. Repair puts the buffers of a
 fenced register's nets into the fence, and that is what the spare 40% is for
-(the vertex station's fence held 1,231 cells for its 588 registers, most of
-them hold buffers). The clock tree's buffers stay outside every fence. The
-layout tool treats a guide like a fence here: the same stations as guides
-gave the same global route. The figures below are from run
-``busplan-7``.
+(in the final DEF of run ``release-1.0`` the vertex station's fence holds 848
+cells for its 588 registers, and the other 260 are hold buffers). The clock
+tree's buffers stay outside every fence. The layout tool treats a guide like
+a fence here: the same stations as guides gave the same global route. The
+figures below are from run ``release-1.0``, the release build of commit
+``34749c0``.
 
 ================================  =========  ========================================  ================
 Station                           Registers  Fence (um)                                Centre (um)
 ================================  =========  ========================================  ================
-bank-side registers (E8),         588        (131.70 93.42)-(234.28 96.12) and         182.7, 67.0
+bank-side registers (E8),         588        (131.70 93.42)-(234.28 96.12) and         181.9, 67.2
 ``u_rob.vertex_write*``,                     (131.70 37.80)-(234.28 40.50)
 ``u_rob.vertex_section_*``
-bank-side capture (R1),           268        (131.70 66.15)-(259.52 67.50)             197.4, 66.7
+bank-side capture (R1),           268        (131.70 66.15)-(259.52 67.50)             197.9, 66.8
 ``u_rob.r1_*``
-vertex station (E7),              588        (144.06 67.50)-(221.39 72.36)             179.8, 69.7
+vertex station (E7),              588        (144.06 67.50)-(221.39 72.36)             179.2, 70.0
 ``u_vertex_station``
-index station,                    140        (169.84 72.36)-(221.39 74.25)             195.8, 73.3
+index station,                    140        (169.84 72.36)-(221.39 74.25)             197.6, 73.4
 ``u_index_station``
-spine station (R3),               268        (221.39 61.83)-(259.52 66.15)             241.0, 63.9
+spine station (R3),               268        (221.39 61.83)-(259.52 66.15)             241.9, 64.0
 ``u_rob.r3_*``
 ================================  =========  ========================================  ================
 
@@ -109,18 +110,18 @@ routing. A bus is the set of nets that the outputs of its driving stages
 drive, followed through every buffer and inverter on them. The layout tool's
 own command gives each net its range (``tools/hooks/bus_layers.tcl``), and
 detailed routing follows the global routes. The shares below are of each
-bus's routed wire in run ``busplan-7``.
+bus's routed wire in run ``release-1.0``.
 
 ========================  ====================================  ============  =====================  ===========
 Bus                       Driving stages                        Plan          Held by the flow       On its layers
 ========================  ====================================  ============  =====================  ===========
-page input                page pins                             M4 to M6      no                     50.4%
+page input                page pins                             M4 to M6      no                     49.0%
 staging read data         staging buffers                       M4, M5        M4 to M6               99.8%
 head beat                 ``u_page_in.head_data``               M5, M6        M4 to M7               99.7%
-vertex lanes              ``u_extract.vertex_lanes_*``          M5, M6        no                     27.1%
-index lanes               ``u_extract.index_lanes_*``           M5, M6        no                     10.0%
-vertex bus                launch (E6), station (E7)             M6, M7        M6 to M7               95.5%
-index bus                 launch, ``u_index_station``           M6, M7        M6 to M7               97.5%
+vertex lanes              ``u_extract.vertex_lanes_*``          M5, M6        no                     23.5%
+index lanes               ``u_extract.index_lanes_*``           M5, M6        no                     11.4%
+vertex bus                launch (E6), station (E7)             M6, M7        M6 to M7               96.7%
+index bus                 launch, ``u_index_station``           M6, M7        M6 to M7               97.6%
 bank read data            vertex and triangle banks             M4, M5        M3 to M5               99.9%
 output beat               select (R2), spine station (R3),      M4 to M6      M4 to M6               99.2%
                           output register (R5)
@@ -144,7 +145,7 @@ pair, the reason is this:
   and the packer into the banks, is left to the router, because the nets
   drop into the channels to pins on M4 within a few microns.
 * Every held bus leaves its layers on the way into its pins, which takes up
-  to 4.5% of its wire.
+  to 3.3% of its wire (the vertex bus).
 
 The flow sets no non-default rules and no layer-aware wire values for the
 buses, so placement estimates keep the wire values of ``flow/rc.tcl``.
@@ -161,10 +162,11 @@ of the following hold.
   in the spine. A station whose pattern matches nothing, or that has no
   fence, is a miss.
 * At least 90% of each held bus's routed wire lies on its layers. Held, no
-  bus had more than 4.5% off its layers, and left to the router, no bus had
-  more than 62% on them (run ``busplan-2``), so the bar separates the two
-  with margin on both sides. For a bus left to the router the share is
-  printed and not judged.
+  bus had more than 4.5% off its layers (run ``busplan-7``), and left to the
+  router, no bus had more than 62% on them (run ``busplan-2``), so the bar
+  separates the two with margin on both sides. In ``release-1.0`` the held
+  buses had at most 3.3% off and the others at most 49.0% on. For a bus left
+  to the router the share is printed and not judged.
 * The pin channels a bus runs in are the ones planned: the eight vertex
   pair channels for the vertex bus, the two triangle pair channels for the
   index bus, all ten for the bank read data and none for the others. The
@@ -175,6 +177,10 @@ of the following hold.
 
 The failing case (``make signoff-bus-plan-case``) moves the index station's
 cells 12 um south, out of their fence, and the check must fail on that alone.
+On ``release-1.0`` the check passed, and the case failed as it must::
+
+   MISS station index_station: 140 of 140 cells outside its fence, first u_index_station.data_out\[0\]$_DFF_P_
+   signoff-bus-plan-case: failed on the moved index_station as it must
 
 Hop slacks
 ----------
@@ -187,52 +193,56 @@ the worst setup slack at SS over all paths between its two stages, and its
 hold figure the worst hold slack at FF. Both are in the functional mode with
 the constraints' 5% derates and extracted wires.
 
-The figures are from the final database of run ``busplan-7``: the flow of
-commit ``8ac4152`` on the RTL of ``ea041bb`` (``runs/bus_plan.rst``).
+The figures are from the final database of run ``release-1.0``: the flow of
+commit ``34749c0`` on the RTL of ``ea041bb`` (``checks/README.rst``, Results
+on release-1.0).
 
 ============================  ===================================  =====================================================  ====================================================  ==========  =========
 Bus                           Hop                                  From                                                   To                                                    Setup SS    Hold FF
 ============================  ===================================  =====================================================  ====================================================  ==========  =========
-page input                    pins to input register (E0)          ``page_data``, ``page_tag``, ``page_last``,            ``u_page_in.head_*``, ``u_page_in.spare_*`` (576)     +0.1 ps     +45.9 ps
+page input                    pins to input register (E0)          ``page_data``, ``page_tag``, ``page_last``,            ``u_page_in.head_*``, ``u_page_in.spare_*`` (576)     +27.6 ps    +14.1 ps
                                                                    ``page_valid`` pins (262)
-staging write and read data   input register to buffers            ``u_page_in.head_data`` (256)                          staging buffers and their port gates (4)              +355.0 ps   +19.2 ps
-staging write and read data   buffers to engine queues             staging buffers (2)                                    ``u_extract.g_engine[*].queue`` (1,792)               +430.4 ps   +170.8 ps
-head beat                     head register to engine queues       ``u_page_in.head_data`` (256)                          ``u_extract.g_engine[*].queue`` (1,792)               +262.0 ps   +57.7 ps
-vertex lanes                  offset (E2) to coarse shift (E3)     ``u_extract.vertex_offset_*`` (612)                    ``u_extract.vertex_coarse_*`` (1,031)                 +174.9 ps   +13.4 ps
-vertex lanes                  coarse (E3) to fine shift (E4)       ``u_extract.vertex_coarse_*`` (1,031)                  ``u_extract.vertex_lanes_*`` (458)                    +115.9 ps   +13.9 ps
-vertex lanes                  fine shift (E4) to dequantize (E5)   ``u_extract.vertex_lanes_*`` (458)                     ``u_dequant.sum_*`` (395)                             +49.0 ps    +11.3 ps
-index lanes                   shift to lanes                       ``u_extract.index_shift_*`` (281)                      ``u_extract.index_lanes_*`` (276)                     +27.0 ps    +15.3 ps
-index lanes                   lanes to first prefix stage          ``u_extract.index_lanes_*`` (276)                      ``u_index_delta.partial*`` (276)                      +5.3 ps     +31.8 ps
-index lanes                   first to second prefix stage         ``u_index_delta.partial*`` (276)                       ``u_index_delta.prefix*`` (276)                       +41.9 ps    +15.1 ps
-index lanes                   second prefix stage to launch        ``u_index_delta.prefix*`` (276)                        ``u_index_delta.index_*``, ``carry``,                 +72.6 ps    +13.5 ps
+staging write and read data   input register to buffers            ``u_page_in.head_data`` (256)                          staging buffers and their port gates (4)              +347.9 ps   +18.6 ps
+staging write and read data   buffers to engine queues             staging buffers (2)                                    ``u_extract.g_engine[*].queue`` (1,792)               +433.9 ps   +173.4 ps
+head beat                     head register to engine queues       ``u_page_in.head_data`` (256)                          ``u_extract.g_engine[*].queue`` (1,792)               +269.9 ps   +53.8 ps
+vertex lanes                  offset (E2) to coarse shift (E3)     ``u_extract.vertex_offset_*`` (612)                    ``u_extract.vertex_coarse_*`` (1,031)                 +77.2 ps    +12.5 ps
+vertex lanes                  coarse (E3) to fine shift (E4)       ``u_extract.vertex_coarse_*`` (1,031)                  ``u_extract.vertex_lanes_*`` (458)                    +79.0 ps    +15.0 ps
+vertex lanes                  fine shift (E4) to dequantize (E5)   ``u_extract.vertex_lanes_*`` (458)                     ``u_dequant.sum_*`` (395)                             +22.2 ps    +12.8 ps
+index lanes                   shift to lanes                       ``u_extract.index_shift_*`` (281)                      ``u_extract.index_lanes_*`` (276)                     +206.1 ps   +17.0 ps
+index lanes                   lanes to first prefix stage          ``u_extract.index_lanes_*`` (276)                      ``u_index_delta.partial*`` (276)                      +12.2 ps    +20.8 ps
+index lanes                   first to second prefix stage         ``u_index_delta.partial*`` (276)                       ``u_index_delta.prefix*`` (276)                       +39.0 ps    +12.6 ps
+index lanes                   second prefix stage to launch        ``u_index_delta.prefix*`` (276)                        ``u_index_delta.index_*``, ``carry``,                 +29.0 ps    +15.5 ps
                                                                                                                           ``cluster_error`` (149)
-vertex bus                    launch (E6) to station (E7)          ``u_dequant.vertex_*`` (588)                           ``u_vertex_station`` (588)                            +472.8 ps   +14.9 ps
-vertex bus                    station (E7) to bank side (E8)       ``u_vertex_station`` (588)                             ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``   +429.5 ps   +12.2 ps
+vertex bus                    launch (E6) to station (E7)          ``u_dequant.vertex_*`` (588)                           ``u_vertex_station`` (588)                            +589.9 ps   +17.7 ps
+vertex bus                    station (E7) to bank side (E8)       ``u_vertex_station`` (588)                             ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``   +431.1 ps   +24.1 ps
                                                                                                                           (588)
-vertex bus                    bank side (E8) to banks (E9)         ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``    vertex banks and their port gates (48)                +334.5 ps   +12.0 ps
+vertex bus                    bank side (E8) to banks (E9)         ``u_rob.vertex_write*``, ``u_rob.vertex_section_*``    vertex banks and their port gates (48)                +384.3 ps   +13.8 ps
                                                                    (588)
-index bus                     launch to station                    ``u_index_delta.index_*``, ``carry``,                  ``u_index_station`` (140)                             +441.5 ps   +22.9 ps
+index bus                     launch to station                    ``u_index_delta.index_*``, ``carry``,                  ``u_index_station`` (140)                             +509.5 ps   +31.5 ps
                                                                    ``cluster_error`` (149)
-index bus                     station to packer                    ``u_index_station`` (140)                              ``u_rob.u_packer`` (278)                              +79.8 ps    +43.4 ps
-index bus                     packer to banks                      ``u_rob.u_packer`` (278)                               triangle banks and their port gates (12)              +498.8 ps   +16.3 ps
-bank read data                banks to bank-side capture (R1)      vertex and triangle banks (20)                         ``u_rob.r1_*`` (268)                                  +401.0 ps   +174.8 ps
-bank read data                capture (R1) to select (R2)          ``u_rob.r1_*`` (268)                                   ``u_rob.r2_*`` (268)                                  +583.1 ps   +14.7 ps
-output beat                   select (R2) to spine station (R3)    ``u_rob.r2_*`` (268)                                   ``u_rob.r3_*`` (268)                                  +294.6 ps   +13.6 ps
-output beat                   spine station (R3) to buffer (R4)    ``u_rob.r3_*`` (268)                                   ``u_rob.u_output.entry`` (1,335)                      +595.8 ps   +29.8 ps
-output beat                   buffer (R4) to output register (R5)  ``u_rob.u_output.entry`` (1,335)                       ``u_rob.u_output.port``, ``u_rob.u_output.skid``      +545.8 ps   +12.1 ps
+index bus                     station to packer                    ``u_index_station`` (140)                              ``u_rob.u_packer`` (278)                              +65.2 ps    +32.0 ps
+index bus                     packer to banks                      ``u_rob.u_packer`` (278)                               triangle banks and their port gates (12)              +420.2 ps   +25.7 ps
+bank read data                banks to bank-side capture (R1)      vertex and triangle banks (20)                         ``u_rob.r1_*`` (268)                                  +388.2 ps   +174.4 ps
+bank read data                capture (R1) to select (R2)          ``u_rob.r1_*`` (268)                                   ``u_rob.r2_*`` (268)                                  +571.2 ps   +16.7 ps
+output beat                   select (R2) to spine station (R3)    ``u_rob.r2_*`` (268)                                   ``u_rob.r3_*`` (268)                                  +582.1 ps   +12.8 ps
+output beat                   spine station (R3) to buffer (R4)    ``u_rob.r3_*`` (268)                                   ``u_rob.u_output.entry`` (1,335)                      +590.5 ps   +29.2 ps
+output beat                   buffer (R4) to output register (R5)  ``u_rob.u_output.entry`` (1,335)                       ``u_rob.u_output.port``, ``u_rob.u_output.skid``      +558.7 ps   +12.1 ps
                                                                                                                           (534)
-output beat                   output register (R5) to east pins    ``u_rob.u_output.port``, ``u_rob.u_output.skid``       ``cluster_*`` output pins (268)                       +96.2 ps    +37.2 ps
+output beat                   output register (R5) to east pins    ``u_rob.u_output.port``, ``u_rob.u_output.skid``       ``cluster_*`` output pins (268)                       +105.8 ps   +33.8 ps
                                                                    (534)
 ============================  ===================================  =====================================================  ====================================================  ==========  =========
 
-The hops across the field, from a launch to a station and on to the bank
-side, have 295 to 600 ps to spare, with one exception: from the index station
-to the packer (+79.8 ps), where the packer's own logic takes most of the
-cycle. The fenced stations cost these hops 100 to 400 ps against the free
-placement, which they can spare. The tightest hops lie at the page pins
-(+0.1 ps) and inside the index decoder (+5.3 ps from the lanes to the first
-prefix stage). A hop from or to pins has less of the
-period than the others, because the port delays take 420 ps of it at the
-page pins and 515 ps at the cluster pins, counted from the mean clock arrival
-of the registers. Hold is at least +11.3 ps on every hop. Shift mode is not
-timed here, and sign-off's slack check covers every path in both modes.
+The hops across the field, from a launch to a station and on to the banks,
+and from the banks to the output buffer, have 384 to 591 ps to spare, with
+one exception: from the index station to the packer (+65.2 ps), where the
+packer's own logic takes most of the cycle. The fenced stations cost these
+hops 100 to 400 ps against the free placement, which they can spare. The
+tightest hops lie inside the index decoder (+12.2 ps from the lanes to the
+first prefix stage), from the fine shift to the dequantizer (+22.2 ps) and
+at the page pins (+27.6 ps). A hop from or to pins has less of the period
+than the others, because the port delays take 420 ps of it at the page pins
+and 515 ps at the cluster pins, counted from the mean clock arrival of the
+registers. Hold is at least +12.1 ps on every hop. Shift mode is not timed
+here, and sign-off's slack check covers every path in both modes. In
+``release-1.0`` it passed with +20.6 ps of setup at SS and +11.2 ps of hold
+at FF over the whole block.
