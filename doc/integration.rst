@@ -8,10 +8,9 @@ own. The chip supplies the clocks, the resets, the drivers in front of every
 input and the bumps, and it must keep the rules below that the block relies
 on from its neighbours.
 
-The figures on this page come from a development build of the views (run
-``views_dev-1``) on a copy of the integration build's final database taken
-before the ECO stage was added, so they will be refreshed from the release
-build. Figures from the sign-off run name ``final-1``.
+The figures on this page come from the release build ``release-1.0``
+(commit ``34749c0``), its sign-off and its views, unless another run is
+named.
 
 Neighbours and their rules
 --------------------------
@@ -83,44 +82,44 @@ signal pin is 24 nm wide and 84 nm deep from the edge.
 =======================  ======  =====  =====  ====================  ==========
 Pin                      Dir     Edge   Layer  Position (um)         Note
 =======================  ======  =====  =====  ====================  ==========
-``ahb_haddr[11:0]``      input   north  M5     x 98.268 to 102.300
-``ahb_hrdata[31:0]``     output  north  M5     x 104.220 to 111.996
-``ahb_hready``           input   north  M5     x 100.284
-``ahb_hreadyout``        output  north  M5     x 106.428
-``ahb_hresp``            output  north  M5     x 103.452
-``ahb_hsel``             input   north  M5     x 101.436
-``ahb_hsize[2:0]``       input   north  M5     x 102.012 to 102.396
-``ahb_htrans[1:0]``      input   north  M5     x 101.340 to 108.444
-``ahb_hwdata[31:0]``     input   north  M5     x 41.628 to 108.348
-``ahb_hwrite``           input   north  M5     x 102.492
-``clk_ahb``              input   north  M5     x 107.484             AHB clock
+``ahb_haddr[11:0]``      input   north  M5     x 90.876 to 94.140
+``ahb_hrdata[31:0]``     output  north  M5     x 95.388 to 111.996
+``ahb_hready``           input   north  M5     x 91.740
+``ahb_hreadyout``        output  north  M5     x 92.604
+``ahb_hresp``            output  north  M5     x 92.220
+``ahb_hsel``             input   north  M5     x 91.164
+``ahb_hsize[2:0]``       input   north  M5     x 90.972 to 91.452
+``ahb_htrans[1:0]``      input   north  M5     x 91.068 to 109.500
+``ahb_hwdata[31:0]``     input   north  M5     x 41.628 to 109.116
+``ahb_hwrite``           input   north  M5     x 91.260
+``clk_ahb``              input   north  M5     x 104.604             AHB clock
 ``clk_core``             input   north  M5     x 130.860             core clock
-``cluster_count[2:0]``   output  east   M4     y 73.308 to 73.884
-``cluster_data[255:0]``  output  east   M4     y 42.204 to 85.884
-``cluster_end``          output  east   M4     y 76.284
-``cluster_error``        output  east   M4     y 73.500
-``cluster_kind``         output  east   M4     y 72.636
-``cluster_last``         output  east   M4     y 76.380
-``cluster_ready``        input   east   M4     y 85.980
-``cluster_tag[3:0]``     output  east   M4     y 71.388 to 72.540
-``cluster_valid``        output  east   M4     y 86.076
-``irq``                  output  north  M5     x 97.596
-``page_data[255:0]``     input   west   M4     y 55.452 to 83.484
-``page_last``            input   west   M4     y 76.284
-``page_ready``           output  west   M4     y 83.580
-``page_tag[3:0]``        input   west   M4     y 80.604 to 83.772
-``page_valid``           input   west   M4     y 83.868
-``rst_ahb_n``            input   north  M5     x 108.060             AHB reset
-``rst_core_n``           input   north  M5     x 109.404             core reset
-``scan_en``              input   north  M5     x 109.500
+``cluster_count[2:0]``   output  east   M4     y 71.580 to 71.772
+``cluster_data[255:0]``  output  east   M4     y 43.548 to 85.596
+``cluster_end``          output  east   M4     y 74.076
+``cluster_error``        output  east   M4     y 85.692
+``cluster_kind``         output  east   M4     y 72.924
+``cluster_last``         output  east   M4     y 73.980
+``cluster_ready``        input   east   M4     y 85.788
+``cluster_tag[3:0]``     output  east   M4     y 72.828 to 73.884
+``cluster_valid``        output  east   M4     y 85.884
+``irq``                  output  north  M5     x 92.700
+``page_data[255:0]``     input   west   M4     y 55.164 to 83.484
+``page_last``            input   west   M4     y 77.148
+``page_ready``           output  west   M4     y 83.868
+``page_tag[3:0]``        input   west   M4     y 79.164 to 83.676
+``page_valid``           input   west   M4     y 83.772
+``rst_ahb_n``            input   north  M5     x 92.988              AHB reset
+``rst_core_n``           input   north  M5     x 101.244             core reset
+``scan_en``              input   north  M5     x 110.652
 ``scan_in[15:0]``        input   north  M5     x 40.092 to 41.532
-``scan_mode``            input   north  M5     x 108.252
-``scan_out[15:0]``       output  north  M5     x 96.348 to 111.228
+``scan_mode``            input   north  M5     x 93.180
+``scan_out[15:0]``       output  north  M5     x 106.908 to 110.172
 =======================  ======  =====  =====  ====================  ==========
 
-Two AHB write data bits (``ahb_hwdata``) sit at x 41.628 and 41.724 um,
-beside ``scan_in`` and apart from the rest of the bus, which starts at
-97.788 um.
+Two AHB write data bits (``ahb_hwdata[9]`` and ``ahb_hwdata[8]``) sit at
+x 41.628 and 41.724 um, beside ``scan_in`` and apart from the rest of the
+bus, which starts at 92.028 um.
 
 Port timing
 -----------
@@ -132,89 +131,99 @@ bus. For outputs it gives clock-to-output from the clock pin, early to late,
 at the 4 fF load of the constraints. Setup and hold include the block's
 clock insertion, which is why a few are negative. The reset rows give the
 recovery time; their removal is waived by the constraints. The table was
-printed from the models of run ``views_corr-1``.
+printed from the models of run ``release-1.0``.
 
 =================  ======  ================  ==========  ==========  ==========
 Port               Dir     Clock             SS          TT          FF
 =================  ======  ================  ==========  ==========  ==========
-``ahb_haddr``      input   clk_ahb           92 / 28     52 / 27     28 / 26
-``ahb_hrdata``     output  clk_ahb           218 to 266  153 to 182  116 to 135
-``ahb_hready``     input   clk_ahb           597 / 33    391 / 28    279 / 24
-``ahb_hreadyout``  output  clk_ahb           231 to 250  161 to 173  121 to 130
-``ahb_hresp``      output  clk_ahb           213 to 227  149 to 157  113 to 118
-``ahb_hsel``       input   clk_ahb           75 / 15     40 / 20     24 / 19
-``ahb_hsize``      input   clk_ahb           94 / 27     53 / 24     29 / 23
-``ahb_htrans``     input   clk_ahb           74 / 16     39 / 21     23 / 20
-``ahb_hwdata``     input   clk_ahb           202 / 9     126 / 16    86 / 19
-``ahb_hwrite``     input   clk_ahb           30 / 20     12 / 24     4 / 24
-``cluster_count``  output  clk_core          401 to 442  290 to 317  228 to 247
-``cluster_data``   output  clk_core          372 to 478  273 to 338  218 to 261
-``cluster_end``    output  clk_core          441 to 474  319 to 337  249 to 261
-``cluster_error``  output  clk_core          449 to 483  324 to 342  252 to 264
-``cluster_kind``   output  clk_core          433 to 454  310 to 324  241 to 252
-``cluster_last``   output  clk_core          433 to 467  314 to 332  246 to 258
-``cluster_ready``  input   clk_core          20 / 172    3 / 135     0 / 113
-``cluster_tag``    output  clk_core          402 to 439  291 to 315  228 to 246
-``cluster_valid``  output  clk_core          500 to 534  363 to 383  285 to 298
-``irq``            output  clk_ahb           228 to 241  158 to 167  119 to 124
-``page_data``      input   clk_core          141 / 175   88 / 142    58 / 122
-``page_last``      input   clk_core          -26 / 169   -41 / 136   -44 / 118
-``page_ready``     output  clk_core          524 to 556  373 to 388  284 to 295
-``page_tag``       input   clk_core          -41 / 158   -52 / 129   -53 / 114
-``page_valid``     input   clk_core          77 / 163    50 / 129    37 / 108
-``rst_ahb_n``      input   clk_ahb/clk_core  766 / -     506 / -     363 / -
-``rst_core_n``     input   clk_ahb/clk_core  526 / -     346 / -     249 / -
-``scan_in``        input   clk_ahb/clk_core  82 / 187    35 / 148    8 / 128
-``scan_out``       output  clk_ahb/clk_core  251 to 623  174 to 437  130 to 332
+``ahb_haddr``      input   clk_ahb           102 / 15    59 / 18     33 / 20
+``ahb_hrdata``     output  clk_ahb           204 to 244  145 to 169  112 to 127
+``ahb_hready``     input   clk_ahb           437 / 17    286 / 20    201 / 20
+``ahb_hreadyout``  output  clk_ahb           215 to 234  151 to 163  115 to 124
+``ahb_hresp``      output  clk_ahb           211 to 224  147 to 155  112 to 117
+``ahb_hsel``       input   clk_ahb           116 / 5     68 / 13     41 / 16
+``ahb_hsize``      input   clk_ahb           103 / 15    59 / 16     33 / 18
+``ahb_htrans``     input   clk_ahb           117 / 6     68 / 14     41 / 17
+``ahb_hwdata``     input   clk_ahb           223 / 15    136 / 20    93 / 23
+``ahb_hwrite``     input   clk_ahb           41 / 7      19 / 16     9 / 18
+``cluster_count``  output  clk_core          420 to 467  308 to 333  246 to 262
+``cluster_data``   output  clk_core          356 to 478  264 to 342  214 to 269
+``cluster_end``    output  clk_core          419 to 451  310 to 327  248 to 260
+``cluster_error``  output  clk_core          423 to 460  312 to 332  250 to 263
+``cluster_kind``   output  clk_core          424 to 458  310 to 328  246 to 259
+``cluster_last``   output  clk_core          422 to 455  312 to 330  249 to 261
+``cluster_ready``  input   clk_core          63 / 137    30 / 118    10 / 110
+``cluster_tag``    output  clk_core          418 to 467  306 to 334  244 to 262
+``cluster_valid``  output  clk_core          463 to 490  343 to 368  276 to 299
+``irq``            output  clk_ahb           224 to 238  156 to 165  119 to 124
+``page_data``      input   clk_core          204 / 161   120 / 130   76 / 116
+``page_last``      input   clk_core          -5 / 159    -27 / 128   -37 / 111
+``page_ready``     output  clk_core          468 to 524  338 to 369  264 to 283
+``page_tag``       input   clk_core          -20 / 140   -38 / 119   -50 / 111
+``page_valid``     input   clk_core          82 / 128    47 / 104    26 / 96
+``rst_ahb_n``      input   clk_ahb/clk_core  605 / -     399 / -     287 / -
+``rst_core_n``     input   clk_ahb/clk_core  528 / -     375 / -     288 / -
+``scan_in``        input   clk_ahb/clk_core  56 / 153    29 / 128    13 / 116
+``scan_out``       output  clk_ahb/clk_core  208 to 609  148 to 432  113 to 333
 =================  ======  ================  ==========  ==========  ==========
 
 The budgets behind these are in the constraints: page inputs and
 ``page_ready`` 420 ps, cluster port 515 ps, AHB 1,000 ps, scan 30% of the
 chain's clock, all counted from the mean clock arrival.
 
-The setup of 24 page data inputs (bits 18 to 20, 23 to 25, 28 to 30 and 145
-to 159) is raised in every model after the layout tool writes it. Their flat
-paths run through chains of full adders into the page header's record
-widths, and the model writer leaves out the adders' carry-to-sum arc
-(``CON`` to ``SN`` of ``FAx1``), so it would give these inputs up to 33.2 ps
-too little setup at SS. ``make views`` times each input in the writer's own
-session with and without that arc, per capturing clock and per data edge,
-and ``flow/views_adder_arcs.py`` adds the difference to the matching setup
-table. The raises run up to 33.2 ps at SS, 20.8 ps at TT and 13.3 ps at FF,
-the largest on the falling edge of ``page_data[20]``. Each .lib names its
-raised ports and amounts in a comment under its first line. The amount is
+The setup of 18 page data inputs (bits 18 to 20, 23 to 25, 28 to 30, 146
+to 148, 151 to 153 and 156 to 158) is raised in every model after the layout
+tool writes it. Their flat paths run through chains of full adders into the
+page header's record widths, and the model writer leaves out the adders'
+carry-to-sum arc (``CON`` to ``SN`` of ``FAx1``), so it would give these
+inputs up to 8.7 ps too little setup at SS. ``make views`` times each input
+in the writer's own session with and without that arc, per capturing clock
+and per data edge, and ``flow/views_adder_arcs.py`` adds the difference to
+the matching setup table. The raises run up to 8.74 ps at SS, 5.49 ps at TT
+and 4.24 ps at FF, the largest on the falling edge of ``page_data[20]``. The
+earlier build of run ``views_corr-1`` needed them on 24 inputs and up to
+33.2 ps at SS, so the ports and the amounts change from build to build.
+Each .lib names its raised ports and amounts in a comment under its first
+line. The amount is
 measured at ideal transitions and added to the whole table, so it is exact
 at the first index and an estimate at slower transitions. Hold needs no
 change, because the written model's hold already matches flat timing with
 the arc. Outputs are not moved by the arc, and the step stops if they ever
 are.
 
-For example, ``page_data[20]`` at SS reads 100.55 ps of setup slack in flat
-timing through the first adder of its chain (``B`` to ``CON`` 74.75 ps, then
-``CON`` to ``SN`` 54.06 ps). Without the arc the same port reads 133.75 ps
-on its falling edge, and the written model gave it within 0.1 ps of that.
-The corrected model reads 100.49 ps.
+For example, ``page_data[20]`` at SS reads 72.87 ps of setup slack on its
+falling edge in flat timing, and 81.61 ps without the arc
+(``build/flow/logs/views_slow_adder_arcs.txt``). The model's falling setup
+is raised by the difference, 8.74 ps, and the corrected model reads 72.87 ps
+in the views check. In run ``views_fix-1`` the port's worst flat path took
+the arc in the first adder of its chain (``B`` to ``CON`` 74.75 ps, then
+``CON`` to ``SN`` 54.06 ps).
 
 Clocks
 ------
 
 Both clocks enter on the north edge on M5, ``clk_core`` at x 130.860 um and
-``clk_ahb`` at x 107.484 um, and are asynchronous to each other. The block
+``clk_ahb`` at x 104.604 um, and are asynchronous to each other. The block
 has its own balanced tree behind each pin. The chip must balance its tree to
 the insertion below, which its top-level timing sees in the models' arcs.
 
 ========  ====================  ====================  ================================
 Clock     Insertion, SS         Insertion, FF         Spread of register arrivals
 ========  ====================  ====================  ================================
-clk_core  250.6 ps              155.9 ps              21.9 ps at SS, 20.6 ps at FF
-clk_ahb   83.7 ps               51.8 ps               2.2 ps at SS, 1.6 ps at FF
+clk_core  227.5 ps              151.5 ps              35.1 ps at SS, 25.7 ps at FF
+clk_ahb   71.3 ps               48.1 ps               2.3 ps at SS, 3.2 ps at FF
 ========  ====================  ====================  ================================
 
 Insertion is the mean of early and late arrival at the register nearest the
-mean, without a port driver, from the views check (run ``views_dev-1``). The
-spread is from the stage timing report of the same database, which includes
-the constraints' port driver. Registers on port paths lie within 8.9 ps of
-the mean at SS and 8.1 ps at FF. TT was not measured.
+mean, without a port driver, from the reference pins of the views check.
+The spread is from the clock tree check of the same database, which includes
+the constraints' port driver and puts the mean arrival of all registers at
+245.6 ps (SS) and 159.6 ps (FF) for ``clk_core``, and 92.1 ps and 57.1 ps for
+``clk_ahb``. Sign-off's clock check gives the mean at TT as 190.1 ps and
+69.0 ps. Registers on port paths lie within 14.1 ps of the mean at SS and
+10.2 ps at FF, against the specification's 30 ps. The core registers'
+spread at SS is over the 30 ps that the clock tree check allows, and that
+check fails there (``checks/README.rst``).
 
 Resets
 ------
@@ -261,12 +270,12 @@ VSS   30.85, 80.85, 130.85, 180.85, 230.85              16.97, 66.97, 116.97
 That is a 50 um grid of each rail centred on the block, VSS half a pitch east
 of VDD, each bump a 16 um pad fed along the M9 straps of its rail under it.
 
-The block draws 122.5 mW at TT in the workload (93.1 mW of it in the SRAMs),
-about 175 mA on each rail at 0.7 V. On the map above it drops 0.77% on VDD
-and 1.26% (8.8 mV) on VSS (run ``final-1``) against its own budget of 3% per
-rail. The chip's grid and package drop to the bumps comes on top of the
-block's, so the two must share the chip's supply budget. A chip whose bumps
-sit otherwise must run the block's drop again.
+The block draws 122.4 mW at TT in the workload (92.7 mW of it in the SRAMs),
+about 175 mA on each rail at 0.7 V. On the map above it drops 0.79% (5.6 mV)
+on VDD and 1.24% (8.7 mV) on VSS against its own budget of 3% per rail. The
+chip's grid and package drop to the bumps comes on top of the block's, so the
+two must share the chip's supply budget. A chip whose bumps sit otherwise
+must run the block's drop again.
 
 Routing
 -------
@@ -281,7 +290,7 @@ Scan and test
 -------------
 
 There are sixteen chains, 0 to 14 on ``clk_core`` with 972 or 973 flops each
-and 15 on ``clk_ahb`` with 317, from ``scan_in[i]`` to ``scan_out[i]``. The
+and 15 on ``clk_ahb`` with 323, from ``scan_in[i]`` to ``scan_out[i]``. The
 flow records each chain's order in ``reports/5_scan_chains.txt``. The chains
 invert, since the scan flops have only QN. In functional mode ``scan_en`` and
 ``scan_mode`` must be held at 0. In shift both are 1 and both clock pins run
@@ -320,8 +329,8 @@ The tolerance follows from what the model can hold:
 * For outputs, flat timing credits the clock reconvergence pessimism between
   the reference pin's clock path and the launching register's. The model has
   no reference pin, so it reads less slack by that credit, which is at most
-  the early-to-late spread at the reference pin (42.3 ps at SS and 24.8 ps
-  at FF on this build).
+  the early-to-late spread at the reference pin (38.7 ps at SS and 24.8 ps
+  at FF in ``release-1.0``).
 
 So the model may read less slack than flat timing by up to that spread,
 which the check measures each run, and never more than 2 ps more, which
@@ -339,9 +348,15 @@ else. The faults are a page pin moved one M4 track off the west edge, and
 the SS model's setup cut by 10 ps on ``cluster_ready`` and on the raised
 ``page_data[20]``.
 
-On run ``views_corr-1`` every port matched within the tolerance. Setup in
-the model read at most 0.0 ps more than flat timing at SS and FF, and on
-the 24 raised inputs it read 0.02 to 0.58 ps less. Hold matched within
-0.01 ps on every input. The models as the writer left them fail the same
-check on 33 page data ports, by up to 32.6 ps at SS and 12.6 ps at FF.
-``runs/views.rst`` has the run.
+On ``release-1.0`` every port matched within the tolerance, with 1,250 port
+slacks compared at each corner. Setup in the model read at most 0.0 ps more
+than flat timing at SS and FF, and on the 18 raised inputs it read -0.09 to
++0.01 ps against flat timing at SS and -0.11 to +0.01 ps at FF. Hold matched
+within 0.01 ps on every input. The outputs read up to 12.9 ps less than flat
+timing at SS and 8.8 ps at FF (``scan_out[1]``), inside the spread. The
+netlist loaded with each SPEF with no loaded net unannotated, the LEF matched
+all 659 pins of the routed DEF, and the GDS spans exactly the die. The three
+failing cases failed on their own faults alone. The writer's own models were
+not checked on this build. In run ``views_corr-1`` they failed the same
+check on 33 page data ports, by up to 32.6 ps at SS and 12.6 ps at FF
+(``runs/views.rst``).
