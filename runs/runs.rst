@@ -18,6 +18,15 @@ grid-m7            ec7465c     routed, IR, DRC  +17.4     0         +5.6       -
 grid-macro         c144264     routed, IR, DRC  +7.0      0         +10.8      -         0      -           -        ``signoff_first.rst``
 final-1            c144264     whole sign-off   +35.9     0         +6.5       9         0      10,716      64,190   ``signoff_final.rst``
 make-signoff-1     8a7778e     make signoff     +35.9     0         +6.5       9         0      10,716      64,190   ``signoff_final.rst``
+eco-1              308e203     ECO, routed      +24.0     0         +13.5      9         0      -           -        ``eco.rst``
+so-eco-1           308e203     sign-off timing  +35.5     0         +13.2      9         -      -           -        ``eco.rst``
+cts-1              88252ce     routed, ECO      +10.4     0         +14.0      -         0      -           66,654   ``clock_tree.rst``
+busplan-C          cbc65ea     routed, ECO      +18.2     0         +14.3      6         0      -           -        ``bus_plan.rst``
+busplan-7          8ac4152     routed, ECO      +1.1      0         +11.3      0         0      -           -        ``bus_plan.rst``
+int-1              252eec9     routed, ECO      +1.1      0         +11.3      0         0      -           -        ``integration.rst``
+w1                 3b56c3e     routed, ECO      +35.2     0         +11.3      1         0      -           -        ``integration.rst``
+o1                 faf7ac7     routed, ECO      +12.2     0         +12.1      0         0      -           -        ``integration.rst``
+release-1.0        34749c0     make signoff     +20.6     0         +11.2      0         0      10,643      63,288   ``release.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -29,6 +38,8 @@ layout database's standard-cell area from the route run on. The grid-m7 and
 grid-macro rows are trials of the power grid on the RTL of ``f181aab``, whose
 slacks are the flow's own reading after extraction (sign-off ran only power,
 IR drop, DRC and routing on them); grid-m7 is the first half of ``ec7465c``.
-The final-1 row has the RTL of ``f47c543``. Overflow is the number of gcell
+The final-1 row has the RTL of ``f47c543``; the rows from busplan-C on have
+the RTL of ``ea041bb``. Rows marked "routed, ECO" give the flow's own
+reading of the final database, and the sign-off rows sign-off's. Overflow is the number of gcell
 edges over the 20% reserve at the end of global routing, not read for the
 runs with a dash.
