@@ -627,6 +627,14 @@ SRAM clock pin from the mean of its branch's flops    15 ps
 clock slew at a register pin                          60 ps
 ====================================================  ==========
 
+On the released layout (run ``release-1.0``) the core registers' mean
+insertion is 245.6 ps at SS and 159.6 ps at FF. They spread over 35.1 ps at
+SS, from the extraction unit (230.2 ps) to the fenced bank-side band
+(265.3 ps), and two south SRAM clock pins sit 15.3 and 16.4 ps after the
+flops of their branch, so the tree misses its own limits at SS by 5.1 and
+1.4 ps. At FF it meets them (25.7 ps). The port registers, which the
+specification bounds, are within 17.7 ps of the mean.
+
 Floorplan
 ---------
 
