@@ -92,3 +92,16 @@ models read within 0.0 to -12.9 ps of flat timing at SS and 0.0 to -8.8 ps
 at FF (model less than flat), the netlist and each SPEF loaded with no net
 unannotated, and the LEF's 659 pins and the GDS's extent equal the routed
 block's.
+
+Release bars
+------------
+
+The release run of sign-off took 25.9 minutes on the same build and
+compared the figures just recorded. As printed::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS honeyeater_gpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The open clock tree miss is the project's own row in ``signoff/pending``,
+which sign-off does not read, so it did not stop the release bars.
