@@ -54,7 +54,7 @@ first limit of 25 ps failed it at SS. The plan's own arithmetic expects 23
 to 27 ps once routed, so the limit is now the specification's 30 ps bound
 on the port registers, and ``cts-1`` passes it with 3.2 ps to spare.
 Dropping ``BUFx4`` and ``BUFx6f`` from the list was tried at the tree stage
-(run ``lead-cts-2``): the builder then estimated 247.7 to 272.0 ps with
+(run ``cts-small-1``): the builder then estimated 247.7 to 272.0 ps with
 24.3 ps of skew, against 234.8 to 253.9 ps and 19.1 ps, so it was dropped. The earliest register is in the output buffer (215.5 ps) and the
 latest in the header (242.4 ps), whose coarse branch ends in four small
 buffers (``BUFx6f`` and ``BUFx4``). Setup at SS fell from +24.0 to +10.4 ps.

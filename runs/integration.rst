@@ -24,7 +24,7 @@ The clock tree check found the spine branch 43.2 ps wide, with the latest
 registers in the fenced bank-side band (``u_rob.vertex_write[2]`` at
 283.8 ps), and SRAM clock pins up to 30.1 ps after the flops of their
 branch. A scratch session ran the layout tool's tree repair on this routed
-database (run ``lead-rct``): its one round made setup 5.3 ps worse and was
+database (run ``tree-repair-1``): its one round made setup 5.3 ps worse and was
 taken back.
 
 Candidates
