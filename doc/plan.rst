@@ -688,26 +688,26 @@ Size
 ----
 
 The plan started from an estimate of 49,500 cells at eight vertex lanes.
-With ``VERTEX_LANES`` = 6 the frozen RTL synthesizes to 50,891 cells in the
-flat netlist of run final-1 (commit ``c144264``), of which 14,911 are
+With ``VERTEX_LANES`` = 6 the RTL synthesizes to 50,773 cells in the flat
+netlist of run release-1.0 (commit ``34749c0``), of which 14,917 are
 registers. The table counts each unit in a second synthesis of the same RTL
 that keeps the units apart (``build/flow/synth/units/units.rpt``, written by
 ``make synth``). Logic is not shared across unit boundaries there, so its
-total is 53,809, about 6% over the flat count.
+total is 52,741, about 4% over the flat count.
 
 =========================================  ======================  ===========================
 Unit                                       Estimate, 8 lanes       Measured, 6 lanes (units)
 =========================================  ======================  ===========================
-page input and staging control             3,000                   2,422
-header parser                              2,500                   4,580
-offset network, two windows and lanes      23,500                  25,417
-dequantize lanes                           5,000                   4,232
-index decoder                              3,500 (with packer)     2,511
-reorder buffer, packer and output buffer   8,000                   10,082
-registers and crossings                    2,000                   3,076
+page input and staging control             3,000                   2,421
+header parser                              2,500                   4,391
+offset network, two windows and lanes      23,500                  24,873
+dequantize lanes                           5,000                   4,136
+index decoder                              3,500 (with packer)     2,497
+reorder buffer, packer and output buffer   8,000                   9,930
+registers and crossings                    2,000                   3,004
 bus stations                               2,000                   1,456
 top level                                  0                       33
-total                                      49,500                  53,809 (flat: 50,891)
+total                                      49,500                  52,741 (flat: 50,773)
 =========================================  ======================  ===========================
 
 The planned size is now about 51,000 cells after synthesis. The estimate
@@ -717,8 +717,8 @@ at six lanes, and dropping two lanes saved only 3,900 cells in all (run
 synth-lanes, ``runs/synth_lanes.rst``). Synthesis also keeps constant and
 equal registers until the outline is frozen, so that the placed size follows
 the RTL that sign-off compares.
-Layout adds buffers, hold cells and the clock tree on top (64,190 cells
-placed in run final-1).
+Layout adds buffers, hold cells and the clock tree on top (63,288 cells
+placed in run release-1.0).
 
 RTL freeze
 ----------
