@@ -116,7 +116,7 @@ differ in one option, so no figure here is better than about 10 ps.
 After the release
 -----------------
 
-Three more runs on ``o1`` looked for the spread after release 1.0 was built,
+Four more runs on ``o1`` looked for the spread after release 1.0 was built,
 and none goes into the flow:
 
 ======  ==============================================  =========  ========  ===============  ============  ========
@@ -125,11 +125,16 @@ Run     Change from ``o1``                              Setup SS   Hold FF   Mea
 r2      bank-side bands twice as high                   +21.2 ps   +6.9 ps   244.6 ps         47.4 ps       over
 r4      tree slew aim of 40 ps                          +15.1 ps   +12.1 ps  246.3 ps         33.7 ps       over
 r5      new cells load buffers to half their limit      +12.2 ps   +12.1 ps  245.6 ps         35.1 ps       0
+s1      all 2,282 clock gates swapped to SLVT first     +16.7 ps   +6.0 ps   245.6 ps         34.2 ps       0
 ======  ==============================================  =========  ========  ===============  ============  ========
 
 The sharper slew aim took 1.4 ps off the spread, still 3.7 ps over the
 limit, and global routing ended over its reserve again. The load derate
-changed nothing. The spread comes after the tree builder, whose own
+changed nothing. On release-1.0 the latest register's clock passes an LVT
+fine clock gate (``clockgate$_639``, ICGx2, 39.1 ps at SS against about
+25 ps for the SLVT gates elsewhere), since synthesis and repair leave the
+gates in all three flavours. Swapping every gate to SLVT before the tree
+(``s1``) took only 0.9 ps off the spread and left hold at FF at +6.0 ps. The spread comes after the tree builder, whose own
 estimate is about 19 ps, so the next step is to find where the routed
 clock nets of the spine and the bank-side band lose the time.
 
