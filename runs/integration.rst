@@ -131,9 +131,9 @@ s1      all 2,282 clock gates swapped to SLVT first     +16.7 ps   +6.0 ps   245
 The sharper slew aim took 1.4 ps off the spread, still 3.7 ps over the
 limit, and global routing ended over its reserve again. The load derate
 changed nothing. On release-1.0 the latest register's clock passes an LVT
-fine clock gate (``clockgate$_639``, ICGx2, 39.1 ps at SS against about
-25 ps for the SLVT gates elsewhere), since synthesis and repair leave the
-gates in all three flavours. Swapping every gate to SLVT before the tree
+fine clock gate (``clockgate$_639``, ICGx2, 39.1 ps at SS, where the SLVT
+coarse gate on the same path takes 16.1 ps), since synthesis and repair
+leave the gates in all three flavours. Swapping every gate to SLVT before the tree
 (``s1``) took only 0.9 ps off the spread and left hold at FF at +6.0 ps. The spread comes after the tree builder, whose own
 estimate is about 19 ps, so the next step is to find where the routed
 clock nets of the spine and the bank-side band lose the time.
