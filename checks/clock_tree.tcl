@@ -39,21 +39,7 @@ foreach clock [all_clocks] {
 }
 
 # Branches
-# The bank rows take the east half north and south of the spine; the centre band runs
-# from the staging buffers to the first bank pair.
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-proc branch {clock cell} {
-    if {$clock eq "clk_ahb"} { return ahb }
-    set box [[sta::sta_to_db_inst $cell] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 / $::dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 / $::dbu}]
-    if {$x < 38.0} { return west }
-    if {$x < 115.0} { return centre }
-    if {$y > 98.0} { return north }
-    if {$y < 36.0} { return south }
-    return spine
-}
+source flow/clock_branches.tcl
 
 # Sinks
 # Each tree is followed from its port through buffers, inverters and clock gates, and
@@ -79,7 +65,7 @@ foreach clock {clk_core clk_ahb} {
                 }
             } elseif {$macro || ([get_property $cell is_sequential] && [get_property $pin is_register_clock])} {
                 if {$inverted} { miss "[get_full_name $pin] takes an inverted $clock"; continue }
-                lappend sinks [list $clock $pin $levels $macro [branch $clock $cell]]
+                lappend sinks [list $clock $pin $levels $macro [clock_branch $clock $cell]]
             } elseif {[incr unknown] <= 5} {
                 miss "$clock reaches [get_full_name $pin] ([get_property $cell ref_name]), which is neither a buffer, a clock gate nor a register"
             }
