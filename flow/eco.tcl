@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set corners {slow typical fast}
 source flow/corners.tcl
-read_db $results/10_detail_route.odb
+read_db $results/10_1_clock_skew.odb
 source flow/rc.tcl
 set ::scan_held 0
 source flow/modes.tcl

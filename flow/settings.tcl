@@ -142,3 +142,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC* SDFL*}
 # flat timing, which reads hold inside a block a few picoseconds worse.
 set hold_margin 12
 set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
+
+# Clock skew ECO
+# The clock tree check allows 30 ps of spread among the registers of a clock and 15 ps
+# between an SRAM clock pin and its branch's flops; the stage aims 3 ps inside both, for
+# what the ECO repair and fill move afterwards. A swapped cell has at most 300 registers
+# behind it, so that a swap moves a leaf or a small branch and not the mean insertion.
+set clock_skew_aim 27.0
+set clock_sram_aim 12.0
+set clock_swap_flops 300
