@@ -57,12 +57,8 @@ if {$part eq "flat"} {
     file delete $folder/flat_$corner.spef
 
     # The project's constraints without port drivers, as the views were written
-    set ::clock_tree_built 1
-    rename set_driving_cell set_driving_cell_kept
-    proc set_driving_cell {args} {}
-    read_sdc $func_sdc
-    rename set_driving_cell {}
-    rename set_driving_cell_kept set_driving_cell
+    source flow/views_constraints.tcl
+    read_sdc_without_drivers $func_sdc
     foreach row [port_slacks] { puts $table [join $row] }
 
     # The tiny top counts its budgets from the clock port, so it needs the arrival at

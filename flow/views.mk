@@ -18,7 +18,7 @@ VIEWS_LAYOUT ?= $(VIEWS_DB) $(VIEWS_GDS)
 
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
-VIEWS_COMMON := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/rc.tcl
+VIEWS_COMMON := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/rc.tcl flow/views_constraints.tcl
 VIEWS_FILES := $(addprefix $(VIEWS)/$(VIEWS_TOP),.gds .lef .v) \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_TOP)_$(corner).lib $(VIEWS)/$(VIEWS_TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(VIEWS_TOP).$(mode).sdc)

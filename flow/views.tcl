@@ -17,15 +17,10 @@ write_spef $views/${top}_$corner.spef
 read_spef $views/${top}_$corner.spef
 
 # Constraints without port drivers
-# The top puts its own drivers in front of the block, so the views must not carry ours.
 # The clock port's driver alone moves every arrival by 13 ps at FF, and the model would
 # count it into every arc.
-set ::clock_tree_built 1
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
-read_sdc $func_sdc
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
+source flow/views_constraints.tcl
+read_sdc_without_drivers $func_sdc
 
 write_timing_model -library_name ${top}_$corner $::env(VIEW_WORK)/views_${corner}_model.lib
 

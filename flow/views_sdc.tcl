@@ -14,13 +14,9 @@ foreach corner $corners { read_spef -corner $corner $views/${top}_$corner.spef }
 # With every corner loaded, the reference pin is the register nearest the mean clock
 # arrival at all three, so one file serves each corner. Drivers are left out as in the
 # timing models.
-set ::clock_tree_built 1
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
+source flow/views_constraints.tcl
 set source [set ${mode}_sdc]
-read_sdc $source
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
+read_sdc_without_drivers $source
 
 set written $views/$top.$mode.sdc.raw
 write_sdc $written
