@@ -56,12 +56,12 @@ $(VIEWS)/manifest.txt: $(VIEWS_FILES) flow/views_manifest.py FORCE
 views: $(VIEWS)/manifest.txt
 
 # Views check
-# Flat timing and the tiny top at SS and FF, the netlist with each SPEF, then the
+# Flat timing and the tiny top at SS, TT and FF, the netlist with each SPEF, then the
 # geometry and the verdict in checks/views.py. Every session runs, and the judge fails
 # on any table that a session left unfinished.
 VIEWS_CHECK_DIR ?= $(BUILD)/views_check
 VIEWS_CHECK_THREADS ?= 4
-VIEWS_TIMED := slow fast
+VIEWS_TIMED := slow typical fast
 VIEWS_OPTIMISM ?= 2
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
