@@ -19,9 +19,10 @@ VIEWS_LAYOUT ?= $(VIEWS_DB) $(VIEWS_GDS)
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEWS_COMMON := flow/settings.tcl flow/libraries.tcl flow/corners.tcl flow/rc.tcl flow/views_constraints.tcl
+VIEWS_SHIFT_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_TOP)_shift_$(corner).lib)
 VIEWS_FILES := $(addprefix $(VIEWS)/$(VIEWS_TOP),.gds .lef .v) \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_TOP)_$(corner).lib $(VIEWS)/$(VIEWS_TOP)_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(VIEWS_TOP).$(mode).sdc)
+	$(VIEWS_SHIFT_MODELS) $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(VIEWS_TOP).$(mode).sdc)
 
 # A session on the final database: $(call view_session,settings,script,log)
 view_session = @mkdir -p $(VIEWS) $(VIEWS_LOGS); \
@@ -41,9 +42,17 @@ $(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VIEWS_TOP).v &: $(VIEWS_LAYOUT) $(VIEWS_COM
 # logs, and the model in the views is the written one with its setup raised by that.
 $(VIEWS)/$(VIEWS_TOP)_%.lib $(VIEWS)/$(VIEWS_TOP)_%.spef: $(VIEWS_LAYOUT) $(VIEWS_COMMON) constraints/$(VIEWS_TOP).func.sdc \
 		flow/views.tcl flow/views_adder_arcs.py
-	$(call view_session,VIEW_CORNER=$* VIEW_WORK=$(VIEWS_LOGS),flow/views.tcl,$*.log)
+	$(call view_session,VIEW_MODE=func VIEW_CORNER=$* VIEW_WORK=$(VIEWS_LOGS),flow/views.tcl,$*.log)
 	python3 flow/views_adder_arcs.py --model $(VIEWS_LOGS)/views_$*_model.lib --table $(VIEWS_LOGS)/views_$*_adder_arcs.txt \
 		--out $(VIEWS)/$(VIEWS_TOP)_$*.lib
+
+# Shift models on the functional session's SPEF. A static pattern, so that the
+# functional rule above never takes shift_slow for a corner.
+$(VIEWS_SHIFT_MODELS): $(VIEWS)/$(VIEWS_TOP)_shift_%.lib: $(VIEWS)/$(VIEWS_TOP)_%.spef $(VIEWS_LAYOUT) $(VIEWS_COMMON) \
+		constraints/$(VIEWS_TOP).shift.sdc flow/views.tcl flow/views_adder_arcs.py
+	$(call view_session,VIEW_MODE=shift VIEW_CORNER=$* VIEW_WORK=$(VIEWS_LOGS),flow/views.tcl,shift_$*.log)
+	python3 flow/views_adder_arcs.py --model $(VIEWS_LOGS)/views_shift_$*_model.lib --table $(VIEWS_LOGS)/views_shift_$*_adder_arcs.txt \
+		--out $@
 
 $(VIEWS)/$(VIEWS_TOP).%.sdc: $(VIEWS_LAYOUT) $(VIEWS_COMMON) constraints/$(VIEWS_TOP).%.sdc flow/views_sdc.tcl \
 		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_TOP)_$(corner).spef)

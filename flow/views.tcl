@@ -1,9 +1,13 @@
-# Timing model and parasitics of the routed block at one corner, in a session of its own
+# Timing model of the routed block in one mode at one corner, in a session of its own
 
 source flow/settings.tcl
 if {[info exists ::env(VIEW_THREADS)]} { set threads $::env(VIEW_THREADS) }
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set views $::env(VIEW_OUT)
+set work $::env(VIEW_WORK)
+if {$mode ni {func shift}} { error "VIEW_MODE is func or shift, not $mode" }
+set stem [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 set corners [list $corner]
 source flow/corners.tcl
 read_db $::env(VIEW_DB)
@@ -11,18 +15,21 @@ source flow/rc.tcl
 file mkdir $views
 
 # Parasitics
-# The timer sees the extracted wires only once the SPEF is read back.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${top}_$corner.spef
+# The timer sees the extracted wires only once the SPEF is read back. The functional
+# session writes the corner's SPEF, and the shift session reads that same file.
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/${top}_$corner.spef
+}
 read_spef $views/${top}_$corner.spef
 
 # Constraints without port drivers
 # The clock port's driver alone moves every arrival by 13 ps at FF, and the model would
 # count it into every arc.
 source flow/views_constraints.tcl
-read_sdc_without_drivers $func_sdc
+read_sdc_without_drivers [set ${mode}_sdc]
 
-write_timing_model -library_name ${top}_$corner $::env(VIEW_WORK)/views_${corner}_model.lib
+write_timing_model -library_name ${top}_$stem $work/views_${stem}_model.lib
 
 # Setup through the adders' carry-to-sum arcs
 # On this block's adder chains the model writer leaves out the paths through an adder's
@@ -67,8 +74,8 @@ foreach port $inputs { dict set without [get_full_name $port] [setup_slacks $por
 foreach port $outputs { dict set without_output [get_full_name $port] [output_slacks $port] }
 unset_disable_timing -from CON -to SN $carry_cells
 
-set table [open $::env(VIEW_WORK)/views_${corner}_adder_arcs.txt w]
-puts $table "adder arcs $corner"
+set table [open $work/views_${stem}_adder_arcs.txt w]
+puts $table "adder arcs $mode $corner"
 foreach clock [all_clocks] { puts $table "clock [get_full_name $clock] [get_full_name [get_property $clock sources]]" }
 dict for {port slacks} $with {
     dict for {key transitions} $slacks {

@@ -54,6 +54,8 @@ def read_table(path):
                     moved.append(f"output {port} {name} slack {with_arcs} with the arcs, {without_arcs} without")
         else:
             fail(f"unreadable line '{line}' in {path}")
+    if not any(line.split()[0] == "setup" for line in lines[1:-1]):
+        fail(f"{path} times no input to a register, so the arcs' cost was not measured")
     if moved:
         fail("the carry-to-sum arcs move timing that this step does not correct:\n  " + "\n  ".join(moved))
     for port, clock in raises:

@@ -28,6 +28,8 @@ def describe(path, top):
     for corner, process in CORNERS.items():
         if stem == f"{top}_{corner}":
             return kind, f"corner {process} ({corner})"
+        if stem == f"{top}_shift_{corner}" and path.suffix == ".lib":
+            return kind, f"corner {process} ({corner}), mode shift"
     if stem != top:
         sys.exit(f"views manifest: {name} names no corner or mode")
     return kind, "every corner and mode"
