@@ -17,62 +17,76 @@ def miss(text):
 
 # Session tables
 
-def read_table(folder, part, corner):
-    path = folder / f"{part}_{corner}.txt"
+def read_table(folder, part, stem):
+    path = folder / f"{part}_{stem}.txt"
     if not path.is_file():
-        miss(f"{part} {corner}: no table {path}, see {folder}/{part}_{corner}.log")
+        miss(f"{part} {stem}: no table {path}, see {folder}/{part}_{stem}.log")
         return None
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "done":
-        miss(f"{part} {corner}: {path} ends early, see {folder}/{part}_{corner}.log")
+        miss(f"{part} {stem}: {path} ends early, see {folder}/{part}_{stem}.log")
         return None
     return [line.split() for line in lines[1:-1]]
 
 
 def port_slacks(rows, label):
+    """Slacks by port, and in shift mode also by input with its paths to outputs cut."""
     ports = {}
     for row in rows:
-        if row[0] != "port":
+        if row[0] not in ("port", "registers"):
             continue
         if len(row) != 5:
             miss(f"{label}: unreadable line '{' '.join(row)}'")
             continue
         name, direction, setup, hold = row[1:]
-        ports[name] = (direction, None if setup == "none" else float(setup), None if hold == "none" else float(hold))
+        key = name if row[0] == "port" else f"{name} to registers"
+        ports[key] = (direction, None if setup == "none" else float(setup), None if hold == "none" else float(hold))
     return ports
 
 
-def compare_timing(folder, corner, high):
-    flat_rows = read_table(folder, "flat", corner)
-    model_rows = read_table(folder, "model", corner)
+def compare_timing(folder, mode, corner, high):
+    stem = corner if mode == "func" else f"{mode}_{corner}"
+    label = corner if mode == "func" else f"{mode} {corner}"
+    flat_rows = read_table(folder, "flat", stem)
+    model_rows = read_table(folder, "model", stem)
     if flat_rows is None or model_rows is None:
         return
 
     # The model may be pessimistic by the clock reconvergence credit that flat timing takes
     # between a reference pin and a register, which is at most the spread of early and late
-    # arrival at the reference pin.
+    # arrival at the reference pin. Shift mode takes the same bound because its clocks run
+    # through the same tree with the same derates, and only their period differs.
     spreads = [float(row[4]) - float(row[3]) for row in flat_rows if row[0] == "reference" and len(row) == 5]
     if not spreads:
-        miss(f"timing {corner}: the flat table gives no reference arrival")
+        miss(f"timing {label}: the flat table gives no reference arrival")
         return
     low = -max(spreads)
-    print(f"timing {corner}: model minus flat slack allowed from {low:+.1f} to {high:+g} ps")
-    flat = port_slacks(flat_rows, f"flat {corner}")
-    model = port_slacks(model_rows, f"model {corner}")
+    print(f"timing {label}: model minus flat slack allowed from {low:+.1f} to {high:+g} ps")
+    flat = port_slacks(flat_rows, f"flat {label}")
+    model = port_slacks(model_rows, f"model {label}")
     if not flat:
-        miss(f"timing {corner}: the flat table lists no port")
+        miss(f"timing {label}: the flat table lists no port")
         return
     for name in sorted(set(flat) ^ set(model)):
-        miss(f"timing {corner}: port {name} only in the {'flat' if name in flat else 'model'} timing")
+        miss(f"timing {label}: port {name} only in the {'flat' if name in flat else 'model'} timing")
     compared = 0
+    inward = 0
     worst = {}
     for name in sorted(set(flat) & set(model)):
         for side, index in (("setup", 1), ("hold", 2)):
             flat_slack, model_slack = flat[name][index], model[name][index]
             if flat_slack is None and model_slack is None:
                 continue
+
+            # An input's slacks into the block that equal its port's on both sides are
+            # the port's comparison over again, and would count its miss twice.
+            if name.endswith(" to registers"):
+                port = name[:-len(" to registers")]
+                if port in flat and port in model and (flat[port][index], model[port][index]) == (flat_slack, model_slack):
+                    continue
+                inward += 1
             if flat_slack is None or model_slack is None:
-                miss(f"timing {corner}: {name} {side} slack flat {flat_slack}, model {model_slack}")
+                miss(f"timing {label}: {name} {side} slack flat {flat_slack}, model {model_slack}")
                 continue
             compared += 1
             difference = model_slack - flat_slack
@@ -81,15 +95,17 @@ def compare_timing(folder, corner, high):
                 if key not in worst or pick(difference, worst[key][0]) == difference:
                     worst[key] = (difference, name)
             if not low <= difference <= high:
-                miss(f"timing {corner}: {name} {side} slack model {model_slack:.1f} ps, flat {flat_slack:.1f} ps ({difference:+.1f})")
+                miss(f"timing {label}: {name} {side} slack model {model_slack:.1f} ps, flat {flat_slack:.1f} ps ({difference:+.1f})")
     if not compared:
-        miss(f"timing {corner}: no port has a slack to compare")
+        miss(f"timing {label}: no port has a slack to compare")
         return
     for side in ("setup", "hold"):
         if (side, "low") in worst:
             (low_value, low_name), (high_value, high_name) = worst[(side, "low")], worst[(side, "high")]
-            print(f"timing {corner}: {side} model minus flat {low_value:+.1f} ({low_name}) to {high_value:+.1f} ps ({high_name})")
-    print(f"timing {corner}: {compared} port slacks compared, {len(flat)} ports")
+            print(f"timing {label}: {side} model minus flat {low_value:+.1f} ({low_name}) to {high_value:+.1f} ps ({high_name})")
+    ports = sum(1 for name in flat if not name.endswith(" to registers"))
+    print(f"timing {label}: {compared} port slacks compared, {ports} ports"
+          + (f", {inward} of the slacks on inputs with their paths to outputs cut" if inward else ""))
 
 
 def check_load(folder, corner):
@@ -251,13 +267,16 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
     parser.add_argument("--tables", required=True, type=pathlib.Path)
-    parser.add_argument("--timed", required=True, help="corners timed, separated by spaces")
+    parser.add_argument("--timed", required=True, help="corners timed in functional mode, separated by spaces")
+    parser.add_argument("--shift-timed", required=True, help="corners timed in shift mode, separated by spaces")
     parser.add_argument("--loaded", required=True, help="corners whose SPEF is loaded")
     parser.add_argument("--optimism", required=True, type=float, help="ps by which the model may read more slack than flat timing")
     args = parser.parse_args()
 
     for corner in args.timed.split():
-        compare_timing(args.tables, corner, args.optimism)
+        compare_timing(args.tables, "func", corner, args.optimism)
+    for corner in args.shift_timed.split():
+        compare_timing(args.tables, "shift", corner, args.optimism)
     for corner in args.loaded.split():
         check_load(args.tables, corner)
 

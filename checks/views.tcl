@@ -1,20 +1,24 @@
-# Hand-off views against the routed block, one part and one corner a session
-# Run from the project root: CHECK_PART=flat|model|load CHECK_CORNER=slow|typical|fast
-# CHECK_DB=FILE CHECK_VIEWS=FOLDER CHECK_OUT=FOLDER; checks/views.py judges the tables.
+# Hand-off views against the routed block, one part, mode and corner a session
+# Run from the project root: CHECK_PART=flat|model|load CHECK_MODE=func|shift
+# CHECK_CORNER=slow|typical|fast CHECK_DB=FILE CHECK_VIEWS=FOLDER CHECK_OUT=FOLDER;
+# checks/views.py judges the tables.
 #
-# flat timing of the routed database and the tiny top built on the timing model each write
-# every port's worst setup and hold slack, and load reads the netlist and a SPEF afresh.
+# flat timing of the routed database and the tiny top built on the mode's timing model each
+# write every port's worst setup and hold slack, and load reads the netlist and a SPEF afresh.
 # Each part ends its table with a line "done", so a session that stops short is seen.
 
 source flow/settings.tcl
 if {[info exists ::env(CHECK_THREADS)]} { set threads $::env(CHECK_THREADS) }
 set part $::env(CHECK_PART)
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
 set views $::env(CHECK_VIEWS)
 set folder $::env(CHECK_OUT)
+if {$mode ni {func shift}} { error "CHECK_MODE is func or shift, not $mode" }
+set stem [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 file mkdir $folder
-set table [open $folder/${part}_$corner.txt w]
-puts $table "$part $corner"
+set table [open $folder/${part}_$stem.txt w]
+puts $table "$part $mode $corner"
 
 proc slack {port side} {
     set value [get_property $port slack_$side]
@@ -37,6 +41,19 @@ proc port_slacks {} {
     }
 }
 
+# In shift the tester's resets reach the outputs through the synchronizer bypass, and
+# those paths set the port's worst setup slack, which then says nothing of the reset's
+# arcs into the block (clock gate enables, the synchronizers' recovery). So shift also
+# times every input with its paths to outputs cut. Call it last, because the cut stays.
+proc register_slacks {} {
+    set_false_path -to [all_outputs]
+    lmap port [data_ports] {
+        set object [get_ports $port]
+        if {[get_property $object direction] ne "input"} continue
+        list registers $port input [slack $object max] [slack $object min]
+    }
+}
+
 # Rising clock arrival at a pin, early and late
 proc arrival {pin} {
     with_output_to_variable text { report_arrival -digits 3 $pin }
@@ -52,13 +69,13 @@ if {$part eq "flat"} {
 
     # Parasitics, extracted afresh
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $folder/flat_$corner.spef
-    read_spef $folder/flat_$corner.spef
-    file delete $folder/flat_$corner.spef
+    write_spef $folder/flat_$stem.spef
+    read_spef $folder/flat_$stem.spef
+    file delete $folder/flat_$stem.spef
 
     # The project's constraints without port drivers, as the views were written
     source flow/views_constraints.tcl
-    read_sdc_without_drivers $func_sdc
+    read_sdc_without_drivers [set ${mode}_sdc]
     foreach row [port_slacks] { puts $table [join $row] }
 
     # The tiny top counts its budgets from the clock port, so it needs the arrival at
@@ -81,7 +98,7 @@ if {$part eq "flat"} {
             dict set directions $port $direction
         }
     }
-    set verilog [open $folder/top_$corner.v w]
+    set verilog [open $folder/top_$stem.v w]
     puts $verilog "module views_top ([join [dict keys $buses] {, }]);"
     dict for {name bits} $buses {
         set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
@@ -90,23 +107,24 @@ if {$part eq "flat"} {
     puts $verilog "  $top u_block ([join [lmap name [dict keys $buses] { string cat ".$name" "($name)" }] {, }]);"
     puts $verilog "endmodule"
     close $verilog
+    if {$mode eq "shift"} { foreach row [register_slacks] { puts $table [join $row] } }
 } elseif {$part eq "model"} {
     # The block by its abstract and its timing model alone
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $views/$top.lef
-    read_liberty $views/${top}_$corner.lib
-    read_verilog $folder/top_$corner.v
+    read_liberty $views/${top}_$stem.lib
+    read_verilog $folder/top_$stem.v
     link_design views_top
     set_thread_count $threads
 
     # Reference arrivals from the flat session
-    set flat [open $folder/flat_$corner.txt]
+    set flat [open $folder/flat_$stem.txt]
     set shift {}
     foreach line [split [read $flat] \n] {
         if {[lindex $line 0] eq "reference"} { dict set shift [lindex $line 1] [lrange $line 3 4] }
     }
     close $flat
-    if {![dict size $shift]} { error "flat_$corner.txt gives no reference arrivals" }
+    if {![dict size $shift]} { error "flat_$stem.txt gives no reference arrivals" }
 
     # The written constraints, each port delay moved from its reference pin to the clock
     # port. The model carries its check arcs derated but its delay arcs at nominal, so the
@@ -155,13 +173,13 @@ if {$part eq "flat"} {
     proc current_design {args} {}
     set clocked {}
     set moved 1
-    source $views/$top.func.sdc
+    source $views/$top.$mode.sdc
     set slacks [port_slacks]
 
     # An input without an input delay (the resets) is timed only by exceptions that ignore
     # clock latency, and its paths to outputs must meet the output budgets as written.
     set moved 0
-    source $views/$top.func.sdc
+    source $views/$top.$mode.sdc
     foreach row [port_slacks] {
         if {[lindex $row 2] eq "input" && ![dict exists $clocked [lindex $row 1]]} {
             set slacks [lmap line $slacks { expr {[lindex $line 1] eq [lindex $row 1] ? $row : $line} }]
@@ -172,6 +190,7 @@ if {$part eq "flat"} {
         rename ${command}_kept $command
     }
     foreach row $slacks { puts $table [join $row] }
+    if {$mode eq "shift"} { foreach row [register_slacks] { puts $table [join $row] } }
 } elseif {$part eq "load"} {
     set corners [list $corner]
     source flow/corners.tcl

@@ -65,25 +65,32 @@ $(VIEWS)/manifest.txt: $(VIEWS_FILES) flow/views_manifest.py FORCE
 views: $(VIEWS)/manifest.txt
 
 # Views check
-# Flat timing and the tiny top at SS, TT and FF, the netlist with each SPEF, then the
-# geometry and the verdict in checks/views.py. Every session runs, and the judge fails
-# on any table that a session left unfinished.
+# Flat timing and the tiny top at SS, TT and FF in both modes, the netlist with each
+# SPEF, then the geometry and the verdict in checks/views.py. Every session runs, and the
+# judge fails on any table that a session left unfinished.
 VIEWS_CHECK_DIR ?= $(BUILD)/views_check
 VIEWS_CHECK_THREADS ?= 4
 VIEWS_TIMED := slow typical fast
+VIEWS_SHIFT_TIMED := slow typical fast
 VIEWS_OPTIMISM ?= 2
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# $(call check_session,part,mode,corner,views folder,check folder)
+check_session = CHECK_PART=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_DB=$(VIEWS_DB) CHECK_VIEWS=$(4) CHECK_OUT=$(5) \
+	CHECK_THREADS=$(VIEWS_CHECK_THREADS) $(call layout_script,checks/views.tcl,$(5)/$(1)_$(if $(filter shift,$(2)),shift_)$(3).log)
+
 # $(call views_check,views folder,check folder)
-check_session = CHECK_PART=$(1) CHECK_CORNER=$(2) CHECK_DB=$(VIEWS_DB) CHECK_VIEWS=$(3) CHECK_OUT=$(4) \
-	CHECK_THREADS=$(VIEWS_CHECK_THREADS) $(call layout_script,checks/views.tcl,$(4)/$(1)_$(2).log)
 views_check = rm -rf $(2); mkdir -p $(2); \
 	for corner in $(VIEWS_TIMED); do \
-		$(call check_session,flat,$$corner,$(1),$(2)) && $(call check_session,model,$$corner,$(1),$(2)); \
+		$(call check_session,flat,func,$$corner,$(1),$(2)) && $(call check_session,model,func,$$corner,$(1),$(2)); \
 	done; \
-	for corner in $(VIEWS_CORNERS); do $(call check_session,load,$$corner,$(1),$(2)); done; \
+	for corner in $(VIEWS_SHIFT_TIMED); do \
+		$(call check_session,flat,shift,$$corner,$(1),$(2)) && $(call check_session,model,shift,$$corner,$(1),$(2)); \
+	done; \
+	for corner in $(VIEWS_CORNERS); do $(call check_session,load,func,$$corner,$(1),$(2)); done; \
 	$(VIEWS_PYTHON) checks/views.py --views $(1) --top $(VIEWS_TOP) --def $(VIEWS_DEF) --tables $(2) \
-		--timed '$(VIEWS_TIMED)' --loaded '$(VIEWS_CORNERS)' --optimism $(VIEWS_OPTIMISM) | tee $(2)/views.log; \
+		--timed '$(VIEWS_TIMED)' --shift-timed '$(VIEWS_SHIFT_TIMED)' --loaded '$(VIEWS_CORNERS)' \
+		--optimism $(VIEWS_OPTIMISM) | tee $(2)/views.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: views views-check views-check-case
