@@ -103,13 +103,17 @@ views-check: $(VIEWS_FILES)
 # as in the check of the unbroken views: a west page pin moved one M4 track off the
 # edge, and the SS model's setup of cluster_ready cut by 10 ps, which the model would
 # then read as slack that the block does not have. The same cut on page_data[20], whose
-# setup the flow raised for the adders' carry-to-sum arcs, must fail as well.
+# setup the flow raised for the adders' carry-to-sum arcs, must fail as well, and so must
+# a cut on scan_in[15] in the SS shift model, which only the shift comparison times. The
+# cut on rst_core_n's setup against clk_core in that model leaves the port's worst slack
+# alone (its paths to the outputs are worse), so it must fail on the reset's timing into
+# the block.
 VIEWS_CASE_DIR ?= $(VIEWS_CHECK_DIR)_cases
 
-# $(call views_case,name,fault,view,pin,step,expected miss)
+# $(call views_case,name,fault,view,pin,step,expected miss[,more options of the break])
 views_case = test -f $(VIEWS_CHECK_DIR)/views.log || { echo "$(1): no $(VIEWS_CHECK_DIR)/views.log, run make views-check first"; exit 1; }; \
 	folder=$(VIEWS_CASE_DIR)/$(1); rm -rf $$folder; \
-	python3 tests/cases/views_break.py $(2) --views $(VIEWS) --file $(3) --pin '$(4)' --step $(5) --out $$folder/views || exit 1; \
+	python3 tests/cases/views_break.py $(2) --views $(VIEWS) --file $(3) --pin '$(4)' --step $(5) $(7) --out $$folder/views || exit 1; \
 	( $(call views_check,$$folder/views,$$folder/check) ) > /dev/null && checked=pass || checked=fail; \
 	grep '^MISS' $(VIEWS_CHECK_DIR)/views.log | sort > $$folder/base.txt; \
 	grep '^MISS' $$folder/check/views.log | sort > $$folder/case.txt; \
@@ -127,4 +131,6 @@ views-check-case: $(VIEWS_FILES)
 	( $(call views_case,pin_moved,pin-moved,$(VIEWS_TOP).lef,page_data[17],0.048,MISS LEF: pin page_data[17] shapes differ) ) || status=1; \
 	( $(call views_case,arc_changed,arc-changed,$(VIEWS_TOP)_slow.lib,cluster_ready,-10,MISS timing slow: cluster_ready setup slack) ) || status=1; \
 	( $(call views_case,carry_arc_changed,arc-changed,$(VIEWS_TOP)_slow.lib,page_data[20],-10,MISS timing slow: page_data[20] setup slack) ) || status=1; \
+	( $(call views_case,shift_arc_changed,arc-changed,$(VIEWS_TOP)_shift_slow.lib,scan_in[15],-10,MISS timing shift slow: scan_in[15] setup slack) ) || status=1; \
+	( $(call views_case,reset_arc_changed,arc-changed,$(VIEWS_TOP)_shift_slow.lib,rst_core_n,-10,MISS timing shift slow: rst_core_n to registers setup slack,--related clk_core) ) || status=1; \
 	exit $$status

@@ -24,15 +24,16 @@ def move_pin(text, pin, step):
     return text[:block.start(2)] + body + text[block.end(2):]
 
 
-def change_arc(text, pin, step):
+def change_arc(text, pin, step, related=None):
     start = text.find(f'pin("{pin}")')
     if start < 0:
         sys.exit(f"views_break: no pin {pin} in the model")
     end = text.find("\n    pin(", start + 1)
     block = text[start:end]
-    arc = re.search(r"timing\(\) \{\s*related_pin : \"[^\"]+\";\s*timing_type : setup_rising;.*?\n      \}\n", block, re.S)
+    source = re.escape(related) if related else r"[^\"]+"
+    arc = re.search(rf"timing\(\) \{{\s*related_pin : \"{source}\";\s*timing_type : setup_rising;.*?\n      \}}\n", block, re.S)
     if not arc:
-        sys.exit(f"views_break: pin {pin} has no setup arc")
+        sys.exit(f"views_break: pin {pin} has no setup arc" + (f" related to {related}" if related else ""))
 
     def values(match):
         numbers = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + step:g}", match.group(1))
@@ -49,6 +50,7 @@ def main():
     parser.add_argument("--file", required=True, help="the view to break, by its name in the folder")
     parser.add_argument("--pin", required=True)
     parser.add_argument("--step", required=True, type=float, help="um for a pin, ps for an arc")
+    parser.add_argument("--related", help="the clock pin of the setup arc to change, else the pin's first setup arc")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -64,7 +66,10 @@ def main():
             os.symlink(path.resolve(), target)
 
     text = source.read_text()
-    broken = (move_pin if args.fault == "pin-moved" else change_arc)(text, args.pin, args.step)
+    if args.fault == "pin-moved":
+        broken = move_pin(text, args.pin, args.step)
+    else:
+        broken = change_arc(text, args.pin, args.step, args.related)
     if broken == text:
         sys.exit("views_break: nothing changed")
     (args.out / args.file).write_text(broken)
