@@ -572,6 +572,7 @@ Buffers                   ``BUFx4`` to ``BUFx24``, SLVT only, ``BUFx24`` at the 
 Layers                    M4 to M7
 Sink clusters             at most 20 um across
 Wire rules                default rule on every clock net
+Trim after routing        flavour swaps of fine clock gates and leaf buffers, to 27 ps
 ========================  ===========================================================
 
 SLVT clock buffers are about 16% faster than LVT at SS. From the Liberty at
@@ -606,13 +607,30 @@ total                                       236 ps
 ==========================================  =========
 
 Skew comes from the padding between the branches. The builder's own
-estimate is 19 ps, and routing has added 4 to 8 ps to its estimates on this
-block, so we expect 23 to 27 ps on the routed block. The check holds skew to
-30 ps, the bound that the specification sets for the port registers around
-their mean arrival. Sign-off's 5% derate acts on the part of a path's clock that launch
-and capture do not share. The first branch point is the root's output at
-about 40 ps, so a path between two branches pays 10% of about 190 ps, or
-19 ps, against 22 ps with a tree of 275 ps.
+estimate is 19 ps, and routing has added 4 to 8 ps to its estimates on
+earlier builds of this block, so we expected 23 to 27 ps on the routed
+block. With the stations fenced, the routed spread at SS is 35.1 ps. The
+check holds skew to 30 ps, the bound that the specification sets for the
+port registers around their mean arrival. Sign-off's 5% derate acts on the
+part of a path's clock that launch and capture do not share. The first
+branch point is the root's output at about 40 ps, so a path between two
+branches pays 10% of about 190 ps, or 19 ps, against 22 ps with a tree of
+275 ps.
+
+The builder balances the clock inputs of the gates, not the gates
+themselves, and synthesis and repair leave the fine gates in all three
+threshold-voltage flavours. On the routed block an LVT ``ICGx2`` with six
+loads takes 10 to 15 ps at SS where an SLVT ``ICGx4`` takes about 8 ps, so
+the flavours decide which groups of six registers end up at the two ends.
+A stage after detailed routing (``flow/clock_skew.tcl``) trims that. It
+times the extracted block at SS, walks from the latest and the earliest
+register up the tree, and gives the first gate or buffer on the way, with
+at most 300 registers behind it, its next faster or slower flavour. A swap
+stays only if the spread shrank and no SRAM clock pin moved past its aim.
+The flavours share one layout and one set of pins, so no cell moves and no
+wire changes. The stage aims at 27 ps for the registers and 12 ps for the
+SRAM clock pins, 3 ps inside the check's limits for what the ECO repair
+and fill move afterwards.
 
 The clock tree check (``make signoff-clock-tree``) measures each branch on
 the routed database with extracted parasitics, at SS and at FF, and fails
@@ -627,13 +645,18 @@ SRAM clock pin from the mean of its branch's flops    15 ps
 clock slew at a register pin                          60 ps
 ====================================================  ==========
 
-On the released layout (run ``release-1.0``) the core registers' mean
-insertion is 245.6 ps at SS and 159.6 ps at FF. They spread over 35.1 ps at
-SS, from the extraction unit (230.2 ps) to the fenced bank-side band
-(265.3 ps), and two south SRAM clock pins sit 15.3 and 16.4 ps after the
-flops of their branch, so the tree misses its own limits at SS by 5.1 and
-1.4 ps. At FF it meets them (25.7 ps). The port registers, which the
-specification bounds, are within 17.7 ps of the mean.
+On the released layout (run ``release-1.1``) the trim swapped 128 cells:
+three LVT gates to SLVT at the late end, 116 SLVT cells to LVT and three of
+them on to RVT at the early end, and the RVT gates of six SRAM clock pins
+to LVT. The core registers' mean insertion is 246.1 ps at SS and 159.7 ps
+at FF, and they spread over 27.7 ps at SS (236.2 to 264.0 ps) and 24.6 ps
+at FF. The SRAM clock pins are within -10.6 to +11.2 ps of their branch's
+flops at SS and -4.3 to +14.0 ps at FF. The latest register,
+``u_rob.slot_free[2]``, is behind an SLVT ``ICGx5`` that drives six
+registers over 55 um of wire, where no flavour is faster. Release 1.0,
+without the trim, spread over 35.1 ps at SS and missed the check
+(``runs/clock_skew.rst``). The port registers, which the specification
+bounds, are within 17.4 ps of the mean in sign-off's reading.
 
 Floorplan
 ---------

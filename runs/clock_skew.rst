@@ -109,3 +109,47 @@ tried.
 The check's failing case (three delay cells before
 ``u_page_in.page_ready``'s clock pin) still failed on skew alone at SS and
 FF on ``e1``'s final database.
+
+Release 1.1
+-----------
+
+The release build (run ``release-1.1``, ``runs/release.rst``) ran the stage
+in the whole flow from a clean clone. Its layout repeated release-1.0 up to
+detailed routing, and the stage made the same 128 swaps as in ``e1``. The
+clock tree check on its final database, and sign-off's own clock figures
+(arrivals at every core register in its timing of the functional mode):
+
+==========================================  ===============  ===============
+Figure                                      release-1.0      release-1.1
+==========================================  ===============  ===============
+Spread, check, SS / FF                      35.1 / 25.7 ps   27.7 / 24.6 ps
+Mean insertion, check, SS / FF              245.6 / 159.6    246.1 / 159.7
+SRAM clock pins from their branch, SS       -10.6 to +16.4   -10.6 to +11.2
+Spread, sign-off, SS / FF                   33.4 / 26.1 ps   28.0 / 24.9 ps
+Mean latency, sign-off, SS                  246.2 ps         246.7 ps
+Port registers from the mean, sign-off      17.7 ps          17.4 ps
+Setup, func, SS / TT / FF                   +20.6 / +170.4   +20.6 / +169.8
+                                            / +217.5 ps      / +217.3 ps
+Hold, func, SS / TT / FF                    +11.3 / +12.4    +11.1 / +12.3
+                                            / +11.2 ps       / +11.2 ps
+SLVT share of standard cells                12.8%            12.6%
+==========================================  ===============  ===============
+
+By branch at SS (FF in brackets):
+
+========  ======  =====  ===============  =============  ======
+Branch    Flops   SRAMs  Mean insertion   Skew           Levels
+========  ======  =====  ===============  =============  ======
+west      916     2      242.1 (154.0)    19.4 (12.1)    7-9
+centre    6,881   0      242.9 (157.3)    21.4 (20.0)    7-9
+north     114     20     244.3 (157.2)    21.6 (18.3)    7-8
+spine     6,585   0      250.1 (163.2)    27.7 (22.0)    7-9
+south     96      20     243.2 (157.2)    14.0 (10.4)    7-8
+all       14,592  42     246.1 (159.7)    27.7 (24.6)    7-9
+========  ======  =====  ===============  =============  ======
+
+The check passed at SS and FF, and its case failed on skew alone at both,
+so ``signoff/pending`` no longer lists the clock tree. Setup and hold moved
+by at most 0.6 ps. The margins are thin: 2.3 ps of spread at SS, and at FF
+an SRAM clock pin 14.0 ps after its branch's flops against 15, which the
+stage does not aim at, because it works at SS.
