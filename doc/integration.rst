@@ -8,8 +8,8 @@ own. The chip supplies the clocks, the resets, the drivers in front of every
 input and the bumps, and it must keep the rules below that the block relies
 on from its neighbours.
 
-The figures on this page come from the release build ``release-1.0``
-(commit ``34749c0``), its sign-off and its views, unless another run is
+The figures on this page come from the release build ``release-1.1``
+(commit ``be6df4b``), its sign-off and its views, unless another run is
 named.
 
 Neighbours and their rules
@@ -45,23 +45,24 @@ Hand-off views
 
 ``make views`` writes every view into one folder, ``build/flow/views/``
 (``$(BUILD)/views``), from the final database that ``make route`` and
-``make gds`` leave. Each corner is written in a session of its own, because
-with several corners loaded the fast model took the slow corner's
+``make gds`` leave. Each corner and mode is written in a session of its own,
+because with several corners loaded the fast model took the slow corner's
 clock-to-output and hid hold misses at the top. The views carry no port
 drivers, because the chip puts its own in front of the block.
 
-================================================  ========================================================================================
-File                                              Contents
-================================================  ========================================================================================
-``honeyeater_gpd.gds``                            merged layout, with the SRAMs as empty cells to be replaced by their layouts
-``honeyeater_gpd.lef``                            abstract with size, signal pins, M9 supply straps and every layer blocked over the die
-``honeyeater_gpd_slow.lib`` (and typical, fast)   timing model at SS, TT and FF
-``honeyeater_gpd.v``                              routed netlist
-``honeyeater_gpd_slow.spef`` (and typical, fast)  parasitics at SS, TT and FF, from the one rule set that ASAP7 has
-``honeyeater_gpd.func.sdc``                       functional constraints, stand-alone
-``honeyeater_gpd.shift.sdc``                      scan shift constraints, stand-alone
-``manifest.txt``                                  every file with its corner or mode, size and MD5, the commit, the tree state and the run
-================================================  ========================================================================================
+======================================================  ========================================================================================
+File                                                    Contents
+======================================================  ========================================================================================
+``honeyeater_gpd.gds``                                  merged layout, with the SRAMs as empty cells to be replaced by their layouts
+``honeyeater_gpd.lef``                                  abstract with size, signal pins, M9 supply straps and every layer blocked over the die
+``honeyeater_gpd_slow.lib`` (and typical, fast)         timing model in functional mode at SS, TT and FF
+``honeyeater_gpd_shift_slow.lib`` (and typical, fast)   timing model in scan shift mode at SS, TT and FF
+``honeyeater_gpd.v``                                    routed netlist
+``honeyeater_gpd_slow.spef`` (and typical, fast)        parasitics at SS, TT and FF, from the one rule set that ASAP7 has
+``honeyeater_gpd.func.sdc``                             functional constraints, stand-alone
+``honeyeater_gpd.shift.sdc``                            scan shift constraints, stand-alone
+``manifest.txt``                                        every file with its corner or mode, size and MD5, the commit, the tree state and the run
+======================================================  ========================================================================================
 
 The project's constraints in ``constraints/`` source a helper of the
 sign-off tool that resolves each port budget against the mean clock arrival
@@ -131,7 +132,10 @@ bus. For outputs it gives clock-to-output from the clock pin, early to late,
 at the 4 fF load of the constraints. Setup and hold include the block's
 clock insertion, which is why a few are negative. The reset rows give the
 recovery time; their removal is waived by the constraints. The table was
-printed from the models of run ``release-1.0``.
+printed from the functional models of run ``release-1.1``. The shift models
+carry the same arcs at the tester's 10 ns clocks, and with ``scan_mode``
+bypassing the reset synchronizers they also carry the resets' timing into
+the registers as setup and hold arcs.
 
 =================  ======  ================  ==========  ==========  ==========
 Port               Dir     Clock             SS          TT          FF
@@ -156,10 +160,10 @@ Port               Dir     Clock             SS          TT          FF
 ``cluster_tag``    output  clk_core          418 to 467  306 to 334  244 to 262
 ``cluster_valid``  output  clk_core          463 to 490  343 to 368  276 to 299
 ``irq``            output  clk_ahb           224 to 238  156 to 165  119 to 124
-``page_data``      input   clk_core          204 / 161   120 / 130   76 / 116
+``page_data``      input   clk_core          204 / 163   120 / 133   76 / 118
 ``page_last``      input   clk_core          -5 / 159    -27 / 128   -37 / 111
 ``page_ready``     output  clk_core          468 to 524  338 to 369  264 to 283
-``page_tag``       input   clk_core          -20 / 140   -38 / 119   -50 / 111
+``page_tag``       input   clk_core          -20 / 139   -38 / 119   -50 / 111
 ``page_valid``     input   clk_core          82 / 128    47 / 104    26 / 96
 ``rst_ahb_n``      input   clk_ahb/clk_core  605 / -     399 / -     287 / -
 ``rst_core_n``     input   clk_ahb/clk_core  528 / -     375 / -     288 / -
@@ -172,8 +176,8 @@ The budgets behind these are in the constraints: page inputs and
 chain's clock, all counted from the mean clock arrival.
 
 The setup of 18 page data inputs (bits 18 to 20, 23 to 25, 28 to 30, 146
-to 148, 151 to 153 and 156 to 158) is raised in every model after the layout
-tool writes it. Their flat paths run through chains of full adders into the
+to 148, 151 to 153 and 156 to 158) is raised in every model of both modes after
+the layout tool writes it. Their flat paths run through chains of full adders into the
 page header's record widths, and the model writer leaves out the adders'
 carry-to-sum arc (``CON`` to ``SN`` of ``FAx1``), so it would give these
 inputs up to 8.7 ps too little setup at SS. ``make views`` times each input
@@ -191,10 +195,10 @@ change, because the written model's hold already matches flat timing with
 the arc. Outputs are not moved by the arc, and the step stops if they ever
 are.
 
-For example, ``page_data[20]`` at SS reads 72.87 ps of setup slack on its
-falling edge in flat timing, and 81.61 ps without the arc
+For example, ``page_data[20]`` at SS reads 74.03 ps of setup slack on its
+falling edge in flat timing, and 82.76 ps without the arc
 (``build/flow/logs/views_slow_adder_arcs.txt``). The model's falling setup
-is raised by the difference, 8.74 ps, and the corrected model reads 72.87 ps
+is raised by the difference, 8.74 ps, and the corrected model reads 74.0 ps
 in the views check. In run ``views_fix-1`` the port's worst flat path took
 the arc in the first adder of its chain (``B`` to ``CON`` 74.75 ps, then
 ``CON`` to ``SN`` 54.06 ps).
@@ -210,7 +214,7 @@ the insertion below, which its top-level timing sees in the models' arcs.
 ========  ====================  ====================  ================================
 Clock     Insertion, SS         Insertion, FF         Spread of register arrivals
 ========  ====================  ====================  ================================
-clk_core  227.5 ps              151.5 ps              35.1 ps at SS, 25.7 ps at FF
+clk_core  228.0 ps              151.7 ps              27.7 ps at SS, 24.6 ps at FF
 clk_ahb   71.3 ps               48.1 ps               2.3 ps at SS, 3.2 ps at FF
 ========  ====================  ====================  ================================
 
@@ -218,12 +222,13 @@ Insertion is the mean of early and late arrival at the register nearest the
 mean, without a port driver, from the reference pins of the views check.
 The spread is from the clock tree check of the same database, which includes
 the constraints' port driver and puts the mean arrival of all registers at
-245.6 ps (SS) and 159.6 ps (FF) for ``clk_core``, and 92.1 ps and 57.1 ps for
-``clk_ahb``. Sign-off's clock check gives the mean at TT as 190.1 ps and
-69.0 ps. Registers on port paths lie within 14.1 ps of the mean at SS and
-10.2 ps at FF, against the specification's 30 ps. The core registers'
-spread at SS is over the 30 ps that the clock tree check allows, and that
-check fails there (``checks/README.rst``).
+246.1 ps (SS) and 159.7 ps (FF) for ``clk_core``, and 92.1 ps and 57.1 ps for
+``clk_ahb``. Sign-off's clock check gives the mean at TT as 190.4 ps and
+69.0 ps. Registers on port paths lie within 13.7 ps of the mean at SS and
+10.0 ps at FF, against the specification's 30 ps. The fine clock gates'
+threshold-voltage flavours were chosen after routing to keep that spread
+within the clock tree check's 30 ps (``runs/clock_skew.rst``), so an ECO
+that swaps clock cells must run that check again.
 
 Resets
 ------
@@ -270,7 +275,7 @@ VSS   30.85, 80.85, 130.85, 180.85, 230.85              16.97, 66.97, 116.97
 That is a 50 um grid of each rail centred on the block, VSS half a pitch east
 of VDD, each bump a 16 um pad fed along the M9 straps of its rail under it.
 
-The block draws 122.4 mW at TT in the workload (92.7 mW of it in the SRAMs),
+The block draws 122.3 mW at TT in the workload (92.7 mW of it in the SRAMs),
 about 175 mA on each rail at 0.7 V. On the map above it drops 0.79% (5.6 mV)
 on VDD and 1.24% (8.7 mV) on VSS against its own budget of 3% per rail. The
 chip's grid and package drop to the bumps comes on top of the block's, so the
@@ -310,7 +315,7 @@ Views check
 -----------
 
 ``make views-check`` times the block's model alone and compares it with flat
-timing of the routed database, port by port, at SS and FF. The model is
+timing of the routed database, port by port, in both modes at SS, TT and FF. The model is
 placed in a tiny top whose ports are wired straight to the block's pins,
 with the written SDC's port delays moved from the reference pin to the clock
 pin: the reference pin's late arrival is added to the input delays for setup
@@ -329,8 +334,8 @@ The tolerance follows from what the model can hold:
 * For outputs, flat timing credits the clock reconvergence pessimism between
   the reference pin's clock path and the launching register's. The model has
   no reference pin, so it reads less slack by that credit, which is at most
-  the early-to-late spread at the reference pin (38.7 ps at SS and 24.8 ps
-  at FF in ``release-1.0``).
+  the early-to-late spread at the reference pin (35.0 ps at SS, 27.0 ps at
+  TT and 24.6 ps at FF in ``release-1.1``).
 
 So the model may read less slack than flat timing by up to that spread,
 which the check measures each run, and never more than 2 ps more, which
@@ -338,25 +343,52 @@ covers the rounding of arrivals and slacks and the interpolation at 4 fF.
 The inputs whose setup was raised for the adders' arc are held to the same
 bounds, so the check compares the corrected model with flat timing that
 includes the arc.
+
+The shift models are held to the same bounds, because shift clocks the same
+tree with the same derates and only the period differs. In shift the resets
+reach the outputs through the synchronizer bypass, and those paths set the
+ports' worst setup slack, so every input is also timed with its paths to the
+outputs cut, and that slack is compared where it differs from the port's
+(the two resets' setup into the block).
+
 The check also requires the LEF's size and every pin's layer and shapes to
 equal the routed DEF's, the GDS's top cell to span exactly the LEF's size,
 and the netlist with each SPEF to load in a fresh session with every loaded
 net annotated. It prints a MISS line for each fault and fails on any, or on
 a table that a session did not finish. ``make views-check-case`` breaks one
 view at a time and requires the check to fail on that fault and nothing
-else. The faults are a page pin moved one M4 track off the west edge, and
-the SS model's setup cut by 10 ps on ``cluster_ready`` and on the raised
-``page_data[20]``.
+else. The faults are a page pin moved one M4 track off the west edge, the SS
+model's setup cut by 10 ps on ``cluster_ready`` and on the raised
+``page_data[20]``, and the SS shift model's setup cut by 10 ps on
+``scan_in[15]`` and on ``rst_core_n`` against ``clk_core``. The last leaves
+the port's worst slack alone, so it must fail on the reset's timing into the
+block.
 
-On ``release-1.0`` every port matched within the tolerance, with 1,250 port
-slacks compared at each corner. Setup in the model read at most 0.0 ps more
-than flat timing at SS and FF, and on the 18 raised inputs it read -0.09 to
-+0.01 ps against flat timing at SS and -0.11 to +0.01 ps at FF. Hold matched
-within 0.01 ps on every input. The outputs read up to 12.9 ps less than flat
-timing at SS and 8.8 ps at FF (``scan_out[1]``), inside the spread. The
-netlist loaded with each SPEF with no loaded net unannotated, the LEF matched
-all 659 pins of the routed DEF, and the GDS spans exactly the die. The three
-failing cases failed on their own faults alone. The writer's own models were
-not checked on this build. In run ``views_corr-1`` they failed the same
-check on 33 page data ports, by up to 32.6 ps at SS and 12.6 ps at FF
-(``runs/views.rst``).
+On ``release-1.1`` every port matched within the tolerance in both modes,
+with 1,250 port slacks compared at each corner in functional mode and 1,254
+in shift. Setup in the model read at most 0.0 ps more than flat timing, and
+on the 18 raised inputs it read -0.11 to +0.01 ps against flat timing.
+Hold on the inputs matched within 0.01 ps in functional mode and 0.29 ps in
+shift. The outputs read up to 30.6 ps less than flat timing at SS
+(``cluster_data[191]``), 11.1 ps at TT and 11.7 ps at FF (``scan_out[1]``),
+inside the spread. At SS that is 17.7 ps more than on release 1.0, because
+the register nearest the mean, which the constraints take as the reference
+pin, now sits in the output buffer (``u_rob.u_output.entry[174]``), and
+flat timing credits the clock path that it shares with the output
+registers. The netlist loaded with each SPEF with no loaded net
+unannotated, the LEF matched all 659 pins of the routed DEF, and the GDS
+spans exactly the die. The five failing cases failed on their own faults
+alone. The writer's own models were not checked on this build. In run
+``views_corr-1`` they failed the same check on 33 page data ports, by up
+to 32.6 ps at SS and 12.6 ps at FF (``runs/views.rst``).
+
+The models carry the resets' recovery and removal as setup and hold arcs,
+and the check compares only each reset's worst slack into the block. In
+shift, ``rst_core_n``'s worst setup into the block is a clock gate's enable
+(6,202 ps at SS), not the synchronizer's recovery (6,743 ps in run ``h1``,
+an earlier build of the same layout), so the recovery itself is not
+compared. The model writer also leaves out the
+constraints' exceptions that name ``-through`` or ``-to`` points (the
+clock-to-clock maximum delays and the resets' hold false paths), and the
+tiny top applies them again from the written SDC, so a top that leaves them
+out is not tested.

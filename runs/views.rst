@@ -237,14 +237,50 @@ Setup misses without allowance, SS / FF      21 / 12          0 / 0
 Failing cases that failed as they must       3 of 3           3 of 3
 ===========================================  ===============  ===============
 
+Shift mode and TT
+-----------------
+
+The functional models cannot stand in for scan shift, where ``scan_en`` and
+``scan_mode`` are 1, both clocks run at 10 ns and the resets' paths to the
+registers bypass the synchronizers. ``make views`` now writes a model per
+corner in shift mode as well (``honeyeater_gpd_shift_CORNER.lib``), each in
+its own session on the SPEF that the functional session of that corner
+wrote, and raises its setup for the adders' arc the same way. The raise is
+measured in shift mode and came out on the same 18 page data inputs, up to
+8.74 ps at SS, 5.49 ps at TT and 4.24 ps at FF. The step stops if its table
+times no input at all.
+
+The check times both modes at SS, TT and FF. In shift, the resets' paths to
+the outputs set the ports' worst setup (3,686 ps for ``rst_core_n`` at SS),
+which hid their timing into the block, so both sessions also time every
+input with its paths to the outputs cut, and the judge compares that slack
+where it differs from the port's. Two cases were added: the SS shift
+model's setup cut by 10 ps on ``scan_in[15]``, and on ``rst_core_n``
+against ``clk_core``, which leaves the port's worst slack alone.
+
+This was developed on a copy of run ``e1`` (``runs/clock_skew.rst``) as run
+``h1``, and then ran in ``make signoff`` of ``release-1.1``. From its
+``views.log``::
+
+    timing typical: setup model minus flat -11.1 (page_ready) to +0.0 ps (ahb_haddr[0])
+    timing shift slow: setup model minus flat -30.6 (cluster_data[191]) to +0.0 ps (scan_in[13])
+    timing shift slow: 1254 port slacks compared, 655 ports, 2 of the slacks on inputs with their paths to outputs cut
+    timing shift typical: setup model minus flat -11.1 (scan_out[6]) to +0.0 ps (page_data[80])
+    timing shift fast: setup model minus flat -11.7 (scan_out[1]) to +0.0 ps (page_data[30])
+    VIEWS CHECK PASS
+
+All five failing cases failed on their own faults alone.
+
 Not checked
 -----------
 
-TT is written and corrected but not timed against flat timing, and neither
-is shift mode. The raise is measured at ideal transitions and added to the
+The shift models carry the resets' recovery and removal as setup and hold
+arcs, and only each reset's worst slack into the block is compared, which
+for ``rst_core_n`` is a clock gate's enable rather than the synchronizer's
+recovery. The model writer drops the exceptions that name ``-through`` or
+``-to`` points, and the tiny top applies them again from the written SDC.
+The raise is measured at ideal transitions and added to the
 whole table, so the model's setup at slower input or clock transitions is
 not checked. The correction covers FAx1 and HAxp5, but HAxp5 is not used, so
 it is untested. The written SDCs were read only by the layout tool. The GDS
-is compared by its extent, not its content, and holds no SRAM layout. The
-views were not yet built from the release database, nor run from
-``make signoff``.
+is compared by its extent, not its content, and holds no SRAM layout.
