@@ -27,6 +27,8 @@ int-1              252eec9     routed, ECO      +1.1      0         +11.3      0
 w1                 3b56c3e     routed, ECO      +35.2     0         +11.3      1         0      -           -        ``integration.rst``
 o1                 faf7ac7     routed, ECO      +12.2     0         +12.1      0         0      -           -        ``integration.rst``
 release-1.0        34749c0     make signoff     +20.6     0         +11.2      0         0      10,643      63,288   ``release.rst``
+e1                 99ce863     routed, ECO      +12.2     0         +12.1      0         0      -           -        ``clock_skew.rst``
+release-1.1        be6df4b     make signoff     +20.6     0         +11.2      0         0      10,644      63,288   ``release.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement

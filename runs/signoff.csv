@@ -6,16 +6,16 @@ honeyeater_gpd,bench_rob_latency_cycles,5
 honeyeater_gpd,bench_shape_a_cycles,48
 honeyeater_gpd,bench_vertex_gap_cycles,1
 honeyeater_gpd,bench_vertex_step_peak,6
-honeyeater_gpd,cell_area_um2,10642.9
+honeyeater_gpd,cell_area_um2,10643.9
 honeyeater_gpd,core_area_um2,33354.4
 honeyeater_gpd,die_area_um2,35052.1
 honeyeater_gpd,excepted_endpoints,2960
 honeyeater_gpd,exceptions,15
-honeyeater_gpd,hold_slack_ns,0.011226
+honeyeater_gpd,hold_slack_ns,0.011072
 honeyeater_gpd,max_delays_ns,13.4375
 honeyeater_gpd,period_ns,0.9375
-honeyeater_gpd,power_mw,122.372
-honeyeater_gpd,setup_slack_ns,0.020572
+honeyeater_gpd,power_mw,122.326
+honeyeater_gpd,setup_slack_ns,0.02062
 honeyeater_gpd,synth_cells,50773
 honeyeater_gpd,timed_endpoints,68578
-honeyeater_gpd,wire_length_um,668814
+honeyeater_gpd,wire_length_um,668824
