@@ -52,8 +52,8 @@ fenced register's nets into the fence, and that is what the spare 40% is for
 cells for its 588 registers, and the other 260 are hold buffers). The clock
 tree's buffers stay outside every fence. The layout tool treats a guide like
 a fence here: the same stations as guides gave the same global route. The
-figures below are from run ``release-1.0``, the release build of commit
-``34749c0``.
+figures below are from run ``release-1.1``, the release build of commit
+``be6df4b``, whose layout repeats ``release-1.0`` up to detailed routing.
 
 ================================  =========  ========================================  ================
 Station                           Registers  Fence (um)                                Centre (um)
@@ -110,7 +110,7 @@ routing. A bus is the set of nets that the outputs of its driving stages
 drive, followed through every buffer and inverter on them. The layout tool's
 own command gives each net its range (``tools/hooks/bus_layers.tcl``), and
 detailed routing follows the global routes. The shares below are of each
-bus's routed wire in run ``release-1.0``.
+bus's routed wire in run ``release-1.1``.
 
 ========================  ====================================  ============  =====================  ===========
 Bus                       Driving stages                        Plan          Held by the flow       On its layers
@@ -164,7 +164,7 @@ of the following hold.
 * At least 90% of each held bus's routed wire lies on its layers. Held, no
   bus had more than 4.5% off its layers (run ``busplan-7``), and left to the
   router, no bus had more than 62% on them (run ``busplan-2``), so the bar
-  separates the two with margin on both sides. In ``release-1.0`` the held
+  separates the two with margin on both sides. In ``release-1.1`` the held
   buses had at most 3.3% off and the others at most 49.0% on. For a bus left
   to the router the share is printed and not judged.
 * The pin channels a bus runs in are the ones planned: the eight vertex
@@ -177,7 +177,7 @@ of the following hold.
 
 The failing case (``make signoff-bus-plan-case``) moves the index station's
 cells 12 um south, out of their fence, and the check must fail on that alone.
-On ``release-1.0`` the check passed, and the case failed as it must::
+On ``release-1.1`` the check passed, and the case failed as it must::
 
    MISS station index_station: 140 of 140 cells outside its fence, first u_index_station.data_out\[0\]$_DFF_P_
    signoff-bus-plan-case: failed on the moved index_station as it must
@@ -193,22 +193,22 @@ the worst setup slack at SS over all paths between its two stages, and its
 hold figure the worst hold slack at FF. Both are in the functional mode with
 the constraints' 5% derates and extracted wires.
 
-The figures are from the final database of run ``release-1.0``: the flow of
-commit ``34749c0`` on the RTL of ``ea041bb`` (``checks/README.rst``, Results
-on release-1.0).
+The figures are from the final database of run ``release-1.1``: the flow of
+commit ``be6df4b`` on the RTL of ``ea041bb`` (``checks/README.rst``, Results
+on release-1.1).
 
 ============================  ===================================  =====================================================  ====================================================  ==========  =========
 Bus                           Hop                                  From                                                   To                                                    Setup SS    Hold FF
 ============================  ===================================  =====================================================  ====================================================  ==========  =========
-page input                    pins to input register (E0)          ``page_data``, ``page_tag``, ``page_last``,            ``u_page_in.head_*``, ``u_page_in.spare_*`` (576)     +27.6 ps    +14.1 ps
+page input                    pins to input register (E0)          ``page_data``, ``page_tag``, ``page_last``,            ``u_page_in.head_*``, ``u_page_in.spare_*`` (576)     +28.2 ps    +12.6 ps
                                                                    ``page_valid`` pins (262)
-staging write and read data   input register to buffers            ``u_page_in.head_data`` (256)                          staging buffers and their port gates (4)              +347.9 ps   +18.6 ps
-staging write and read data   buffers to engine queues             staging buffers (2)                                    ``u_extract.g_engine[*].queue`` (1,792)               +433.9 ps   +173.4 ps
-head beat                     head register to engine queues       ``u_page_in.head_data`` (256)                          ``u_extract.g_engine[*].queue`` (1,792)               +269.9 ps   +53.8 ps
-vertex lanes                  offset (E2) to coarse shift (E3)     ``u_extract.vertex_offset_*`` (612)                    ``u_extract.vertex_coarse_*`` (1,031)                 +77.2 ps    +12.5 ps
-vertex lanes                  coarse (E3) to fine shift (E4)       ``u_extract.vertex_coarse_*`` (1,031)                  ``u_extract.vertex_lanes_*`` (458)                    +79.0 ps    +15.0 ps
+staging write and read data   input register to buffers            ``u_page_in.head_data`` (256)                          staging buffers and their port gates (4)              +341.9 ps   +18.6 ps
+staging write and read data   buffers to engine queues             staging buffers (2)                                    ``u_extract.g_engine[*].queue`` (1,792)               +436.8 ps   +173.4 ps
+head beat                     head register to engine queues       ``u_page_in.head_data`` (256)                          ``u_extract.g_engine[*].queue`` (1,792)               +263.9 ps   +53.8 ps
+vertex lanes                  offset (E2) to coarse shift (E3)     ``u_extract.vertex_offset_*`` (612)                    ``u_extract.vertex_coarse_*`` (1,031)                 +70.0 ps    +12.4 ps
+vertex lanes                  coarse (E3) to fine shift (E4)       ``u_extract.vertex_coarse_*`` (1,031)                  ``u_extract.vertex_lanes_*`` (458)                    +82.1 ps    +15.0 ps
 vertex lanes                  fine shift (E4) to dequantize (E5)   ``u_extract.vertex_lanes_*`` (458)                     ``u_dequant.sum_*`` (395)                             +22.2 ps    +12.8 ps
-index lanes                   shift to lanes                       ``u_extract.index_shift_*`` (281)                      ``u_extract.index_lanes_*`` (276)                     +206.1 ps   +17.0 ps
+index lanes                   shift to lanes                       ``u_extract.index_shift_*`` (281)                      ``u_extract.index_lanes_*`` (276)                     +211.0 ps   +14.7 ps
 index lanes                   lanes to first prefix stage          ``u_extract.index_lanes_*`` (276)                      ``u_index_delta.partial*`` (276)                      +12.2 ps    +20.8 ps
 index lanes                   first to second prefix stage         ``u_index_delta.partial*`` (276)                       ``u_index_delta.prefix*`` (276)                       +39.0 ps    +12.6 ps
 index lanes                   second prefix stage to launch        ``u_index_delta.prefix*`` (276)                        ``u_index_delta.index_*``, ``carry``,                 +29.0 ps    +15.5 ps
@@ -221,14 +221,14 @@ vertex bus                    bank side (E8) to banks (E9)         ``u_rob.verte
 index bus                     launch to station                    ``u_index_delta.index_*``, ``carry``,                  ``u_index_station`` (140)                             +509.5 ps   +31.5 ps
                                                                    ``cluster_error`` (149)
 index bus                     station to packer                    ``u_index_station`` (140)                              ``u_rob.u_packer`` (278)                              +65.2 ps    +32.0 ps
-index bus                     packer to banks                      ``u_rob.u_packer`` (278)                               triangle banks and their port gates (12)              +420.2 ps   +25.7 ps
-bank read data                banks to bank-side capture (R1)      vertex and triangle banks (20)                         ``u_rob.r1_*`` (268)                                  +388.2 ps   +174.4 ps
-bank read data                capture (R1) to select (R2)          ``u_rob.r1_*`` (268)                                   ``u_rob.r2_*`` (268)                                  +571.2 ps   +16.7 ps
+index bus                     packer to banks                      ``u_rob.u_packer`` (278)                               triangle banks and their port gates (12)              +420.2 ps   +25.6 ps
+bank read data                banks to bank-side capture (R1)      vertex and triangle banks (20)                         ``u_rob.r1_*`` (268)                                  +388.1 ps   +176.8 ps
+bank read data                capture (R1) to select (R2)          ``u_rob.r1_*`` (268)                                   ``u_rob.r2_*`` (268)                                  +571.1 ps   +16.7 ps
 output beat                   select (R2) to spine station (R3)    ``u_rob.r2_*`` (268)                                   ``u_rob.r3_*`` (268)                                  +582.1 ps   +12.8 ps
 output beat                   spine station (R3) to buffer (R4)    ``u_rob.r3_*`` (268)                                   ``u_rob.u_output.entry`` (1,335)                      +590.5 ps   +29.2 ps
 output beat                   buffer (R4) to output register (R5)  ``u_rob.u_output.entry`` (1,335)                       ``u_rob.u_output.port``, ``u_rob.u_output.skid``      +558.7 ps   +12.1 ps
                                                                                                                           (534)
-output beat                   output register (R5) to east pins    ``u_rob.u_output.port``, ``u_rob.u_output.skid``       ``cluster_*`` output pins (268)                       +105.8 ps   +33.8 ps
+output beat                   output register (R5) to east pins    ``u_rob.u_output.port``, ``u_rob.u_output.skid``       ``cluster_*`` output pins (268)                       +107.5 ps   +34.3 ps
                                                                    (534)
 ============================  ===================================  =====================================================  ====================================================  ==========  =========
 
@@ -239,10 +239,10 @@ packer's own logic takes most of the cycle. The fenced stations cost these
 hops 100 to 400 ps against the free placement, which they can spare. The
 tightest hops lie inside the index decoder (+12.2 ps from the lanes to the
 first prefix stage), from the fine shift to the dequantizer (+22.2 ps) and
-at the page pins (+27.6 ps). A hop from or to pins has less of the period
+at the page pins (+28.2 ps). A hop from or to pins has less of the period
 than the others, because the port delays take 420 ps of it at the page pins
 and 515 ps at the cluster pins, counted from the mean clock arrival of the
 registers. Hold is at least +12.1 ps on every hop. Shift mode is not timed
 here, and sign-off's slack check covers every path in both modes. In
-``release-1.0`` it passed with +20.6 ps of setup at SS and +11.2 ps of hold
+``release-1.1`` it passed with +20.6 ps of setup at SS and +11.2 ps of hold
 at FF over the whole block.
