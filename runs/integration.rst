@@ -138,3 +138,8 @@ leave the gates in all three flavours. Swapping every gate to SLVT before the tr
 estimate is about 19 ps, so the next step is to find where the routed
 clock nets of the spine and the bank-side band lose the time.
 
+The cause turned out to be the fine gates' flavours on top of the routed
+tree's spread at their inputs, and a stage after detailed routing that
+swaps flavours closed the spread to 27.7 ps in release 1.1
+(``runs/clock_skew.rst``).
+
