@@ -5,36 +5,21 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 
 # Bank field from the placed macros
-# Banks are paired across a pin channel, so the pairs of each row are the banks in x
-# order taken two at a time.
-set die_middle [expr {[[$block getDieArea] yCenter]}]
-set rows {north {} south {}}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-    set box [$inst getBBox]
-    set plain [string map {\\ {}} [$inst getName]]
-    set kind [expr {[regexp $vertex_bank_pattern $plain] ? "vertex" : "triangle"}]
-    set row [expr {[$box yMin] > $die_middle ? "north" : "south"}]
-    dict lappend rows $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind]
-}
+source flow/bank_field.tcl
+set rows [bank_rows $block]
 set channels {}
-set spine_south -1e9
-set spine_north 1e9
 foreach row {north south} {
-    set banks [lsort -integer -index 0 [dict get $rows $row]]
-    foreach {west east} $banks {
-        lassign $west x0 y0 x1 y1 kind
-        lappend channels [list [microns $x1] [microns [lindex $east 0]] $kind $row]
-        if {$row eq "north"} {
-            set spine_north [expr {min($spine_north, [microns $y0])}]
-        } else {
-            set spine_south [expr {max($spine_south, [microns $y1])}]
-        }
+    foreach pair [bank_pairs [dict get $rows $row]] {
+        lassign $pair west east
+        set plain [string map {\\ {}} [[lindex $west 0] getName]]
+        set kind [expr {[regexp $vertex_bank_pattern $plain] ? "vertex" : "triangle"}]
+        lappend channels [list [microns [lindex $west 3]] [microns [lindex $east 1]] $kind $row]
     }
 }
 if {[llength $channels] != 10} { error "bus plan: expected 10 pin channels, found [llength $channels]" }
-set field_west [microns [lindex [lsort -integer -index 0 [dict get $rows north]] 0 0]]
-set field_east [microns [lindex [lsort -integer -index 2 [dict get $rows north]] end 2]]
+lassign [lmap edge [spine_edges $rows] { microns $edge }] spine_south spine_north
+set field_west [microns [lindex [dict get $rows north] 0 1]]
+set field_east [microns [tcl::mathfunc::max {*}[lmap bank [dict get $rows north] { lindex $bank 3 }]]]
 lassign $macro_halo halo_x halo_y
 set spine_south [expr {$spine_south + $halo_y}]
 set spine_north [expr {$spine_north - $halo_y}]

@@ -32,20 +32,15 @@ foreach inst [$block getInsts] {
 # mouth of their bank's channel, where every other pair's ties lie. Legalization pulls
 # tie cells back towards their pins and repair rebuilds them, so they are fenced and
 # marked not to be touched, not just moved.
-set spine_south 0
-set spine_north [[$block getCoreArea] yMax]
+source flow/bank_field.tcl
+set rows [bank_rows $block]
+lassign [spine_edges $rows] spine_south spine_north
 set bank_channel {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-    set box [$inst getBBox]
-    if {[$box yMin] > [[$block getDieArea] yCenter]} {
-        set spine_north [expr {min($spine_north, [$box yMin])}]
-    } else {
-        set spine_south [expr {max($spine_south, [$box yMax])}]
+foreach row {north south} {
+    foreach pair [bank_pairs [dict get $rows $row]] {
+        set channel_x [lindex $pair 0 3]
+        foreach bank $pair { dict set bank_channel [[lindex $bank 0] getName] $channel_x }
     }
-    set channel_width [expr {round($pin_channel * $dbu)}]
-    set channel_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin] - $channel_width}]
-    dict set bank_channel [$inst getName] $channel_x
 }
 lassign $macro_halo halo_x halo_y
 set mouth_north [expr {$spine_north - round(($halo_y + $channel_mouth_depth) * $dbu)}]
