@@ -102,6 +102,13 @@ compared the figures just recorded. As printed::
 The pictures in ``runs/pictures`` (``routed.png``, ``congestion.png``) are
 of this build.
 
+After the release, commit ``b75f1d0`` moved the bank rows, pairs and spine
+edges that the station fences and the tie-cell fences both work out into
+one file (``flow/bank_field.tcl``). Run ``e2`` reran the flow from a copy of
+this build: the global placement and global route databases came out byte
+for byte the same, so no later stage ran again and the final DEF's MD5
+(``53e420ac``) is the release's.
+
 Release 1.0
 -----------
 
