@@ -40,19 +40,22 @@ $(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VIEWS_TOP).v &: $(VIEWS_LAYOUT) $(VIEWS_COM
 # clock-to-output and hid hold misses at the top. The session leaves the model as
 # written and a table of slacks with and without the adders' carry-to-sum arcs in the
 # logs, and the model in the views is the written one with its setup raised by that.
+# $(call write_model,mode,corner,stem of the session's files)
+define write_model
+$(call view_session,VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_WORK=$(VIEWS_LOGS),flow/views.tcl,$(3).log)
+python3 flow/views_adder_arcs.py --model $(VIEWS_LOGS)/views_$(3)_model.lib --table $(VIEWS_LOGS)/views_$(3)_adder_arcs.txt \
+	--out $(VIEWS)/$(VIEWS_TOP)_$(3).lib
+endef
+
 $(VIEWS)/$(VIEWS_TOP)_%.lib $(VIEWS)/$(VIEWS_TOP)_%.spef: $(VIEWS_LAYOUT) $(VIEWS_COMMON) constraints/$(VIEWS_TOP).func.sdc \
 		flow/views.tcl flow/views_adder_arcs.py
-	$(call view_session,VIEW_MODE=func VIEW_CORNER=$* VIEW_WORK=$(VIEWS_LOGS),flow/views.tcl,$*.log)
-	python3 flow/views_adder_arcs.py --model $(VIEWS_LOGS)/views_$*_model.lib --table $(VIEWS_LOGS)/views_$*_adder_arcs.txt \
-		--out $(VIEWS)/$(VIEWS_TOP)_$*.lib
+	$(call write_model,func,$*,$*)
 
 # Shift models on the functional session's SPEF. A static pattern, so that the
 # functional rule above never takes shift_slow for a corner.
 $(VIEWS_SHIFT_MODELS): $(VIEWS)/$(VIEWS_TOP)_shift_%.lib: $(VIEWS)/$(VIEWS_TOP)_%.spef $(VIEWS_LAYOUT) $(VIEWS_COMMON) \
 		constraints/$(VIEWS_TOP).shift.sdc flow/views.tcl flow/views_adder_arcs.py
-	$(call view_session,VIEW_MODE=shift VIEW_CORNER=$* VIEW_WORK=$(VIEWS_LOGS),flow/views.tcl,shift_$*.log)
-	python3 flow/views_adder_arcs.py --model $(VIEWS_LOGS)/views_shift_$*_model.lib --table $(VIEWS_LOGS)/views_shift_$*_adder_arcs.txt \
-		--out $@
+	$(call write_model,shift,$*,shift_$*)
 
 $(VIEWS)/$(VIEWS_TOP).%.sdc: $(VIEWS_LAYOUT) $(VIEWS_COMMON) constraints/$(VIEWS_TOP).%.sdc flow/views_sdc.tcl \
 		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_TOP)_$(corner).spef)
