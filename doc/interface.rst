@@ -80,7 +80,7 @@ Offset   Name                    Access  Reset        Contents
 0x008    ``STATUS``              RO      see below    bit 0 ``CORE_RESET``, bit 1 ``CTRL_PENDING``, bit 2 ``SNAPSHOT_BUSY``
 0x00C    ``IRQ_STATUS``          W1C     0            interrupt causes, one bit each (table below)
 0x010    ``IRQ_ENABLE``          RW      0            mask of causes that drive ``irq``
-0x014    ``SNAPSHOT``            WO      0            write bit 0 as 1 to take a counter snapshot
+0x014    ``SNAPSHOT``            WO      0            bit 0 ``TAKE``: take a counter snapshot, bit 1 ``CLEAR``: restart the counters at its copy edge
 0x020    ``PAGES``               RO      0            beats with ``cluster_end`` taken at the port
 0x024    ``CLUSTERS``            RO      0            beats with ``cluster_last`` taken
 0x028    ``ERROR_CLUSTERS``      RO      0            beats with ``cluster_error`` taken
@@ -115,13 +115,55 @@ Counters
 ~~~~~~~~
 
 The counters run in the core domain, wrap at 2^32 and are cleared by a core
-reset. Software reads a snapshot. A write of ``SNAPSHOT`` asks the core to
-copy all seven counters at one edge, and the AHB side then updates every
+reset. Software reads a snapshot. A write of ``SNAPSHOT`` with ``TAKE`` set asks the core to
+copy all seven counters at one core edge, the copy edge, and the AHB side then updates every
 counter register in the same cycle and clears ``SNAPSHOT_BUSY``. Every counter
 takes its port events two core cycles after the edge they happen at, input and
 output alike, so a snapshot holds the totals of one and the same port edge. A snapshot
 taken while the core is in reset completes with zeros. The counter
 registers return to zero on an AHB reset.
+
+From release 1.2, a snapshot can also clear the counters, for interval counts. With
+``TAKE`` and ``CLEAR`` both set, the counter registers receive the totals up to the copy
+edge exactly as without ``CLEAR``, and at that same edge each counter restarts from the
+events that fall at it: a counter whose event is counted at the copy edge holds 1
+afterwards, any other holds 0. No event is lost or counted twice, so the sum (modulo
+2^32) of the counts that a series of clearing snapshots returns equals what snapshots
+without ``CLEAR`` would have returned at the same copy edges. For example, with 100 output
+beats counted up to a clearing copy edge and one more counted at it, the register reads
+100 and the next snapshot counts from 1.
+
+``CLEAR`` without ``TAKE`` does nothing, and a write while ``SNAPSHOT_BUSY`` is 1 is ignored
+with both of its bits. A snapshot without ``CLEAR`` behaves as in release 1.1. ``SNAPSHOT``
+reads as zero. Release 1.1 ignores ``CLEAR``.
+
+A clearing snapshot's handshake has four steps, and a reset in each has the outcome
+below. Software sees the outcome of a reset in ``STATUS`` and in the counter registers. A
+core reset clears the counters in every case.
+
+==================================================  ==========================================================  ==========================================================
+Step                                                Core reset                                                  AHB reset
+==================================================  ==========================================================  ==========================================================
+1. Write taken, ``SNAPSHOT_BUSY`` rises             No copy edge. The AHB side completes the snapshot with      The snapshot is dropped and nothing is cleared. The
+   and the request waits for the acknowledge        zeros once ``STATUS.CORE_RESET`` reads 1.                   counters keep counting.
+   of the last one to fall
+2. Request out, not yet seen by the core            As in step 1.                                               The request falls. The core may still take its copy edge
+                                                                                                                and clear the counters, and the totals are then lost,
+                                                                                                                or it sees the AHB reset first and clears nothing.
+3. Copy edge taken, acknowledge not yet seen        The counters were cleared at the copy edge. The counter     The counters were cleared at the copy edge and the
+   by the AHB side                                  registers take either the copied totals or zeros,           totals are lost: the counter registers read zero.
+                                                    whichever of the acknowledge and ``STATUS.CORE_RESET``
+                                                    the AHB side sees first.
+4. Counter registers updated and                    The snapshot is complete and its totals stay in the         The counter registers return to zero.
+   ``SNAPSHOT_BUSY`` low, acknowledge still high    registers.
+==================================================  ==========================================================  ==========================================================
+
+An AHB access in the first cycle after either reset ends is served as any other. A
+clearing snapshot written in the first cycle after ``rst_ahb_n`` rises is carried out
+once the internal reset ends, and its request waits until the core has dropped the
+acknowledge of a handshake that the reset cut. One written while ``STATUS.CORE_RESET``
+still reads 1, as it does for some cycles after ``rst_core_n`` rises, completes with
+zeros and clears nothing, since the counters have just been cleared by the reset.
 
 Where requests meet
 -------------------
@@ -133,7 +175,8 @@ Input write and an engine read want one staging buffer      Priority as in the s
 Bank read and write of one word in one cycle                Never happens: a slot is read only after its last write is captured, and written again only after its last read is captured and it has been allocated anew.
 Slot freed and allocated in one cycle                       The allocation takes a slot that was free at the start of the cycle; a slot freed at an edge can be allocated from the next cycle.
 Counter read while a snapshot is in flight                  The read returns the previous snapshot. All counter registers change together in the cycle that ``SNAPSHOT_BUSY`` falls.
-``SNAPSHOT`` written while ``SNAPSHOT_BUSY`` is 1           Ignored; the snapshot in flight completes.
+``SNAPSHOT`` written while ``SNAPSHOT_BUSY`` is 1           Ignored with both bits; the snapshot in flight completes with its own ``CLEAR``.
+Counter event at a clearing snapshot's copy edge            Counted in the new interval only: the copy holds the totals before it, and the counter restarts at 1.
 ``CTRL`` written while ``CTRL_PENDING`` is 1                The register takes the new value at once; the core gets the latest value after the handshake in flight, with one more handshake.
 ``IRQ_STATUS`` cleared in the cycle a cause arrives         The new cause wins and the bit stays set.
 Core reset in mid-page                                      The page is abandoned. Beats already accepted are dropped, the skid buffer empties and ``page_ready`` is low from the reset's assertion.
