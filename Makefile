@@ -114,9 +114,11 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# $(call merge_gds,def,gds,log)
+merge_gds = python3 flow/merge_gds.py --def $(1) --tech $(PLATFORM)/KLayout/asap7.lyt --top $(TOP) --out $(2) \
+	$(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) --allow-empty '^fake' > $(3) 2>&1
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/merge_gds.py
-	$(call timed,python3 flow/merge_gds.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt --top $(TOP) --out $@ \
-		$(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) --allow-empty '^fake' > $(LOGS)/gds.log 2>&1,gds)
+	$(call timed,$(call merge_gds,$<,$@,$(LOGS)/gds.log),gds)
 
 # Timing of a stage in one mode at one corner: $(call stage_report,database,parasitics,mode,corner,report)
 stage_report = FLOW_DB=$(1) FLOW_PARASITICS=$(2) FLOW_MODE=$(3) FLOW_CORNER=$(4) FLOW_REPORT=$(5) \
@@ -234,3 +236,7 @@ signoff: gds
 
 clean:
 	rm -rf $(BUILD)
+
+# Release 1.2, the ECO on this layout; it uses the stage rules above
+-include eco/eco.mk
+-include eco/checks.mk

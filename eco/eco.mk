@@ -1,0 +1,73 @@
+# Release 1.2: the counter snapshot with clear, as a functional ECO on release 1.1's
+# routed database. Release 1.1's RTL, tests and scripts stay as they are; the patch is
+# applied to a copy, and the ECO's script works on a copy of the routed database.
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/snapshot_clear.patch
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_FINAL := $(ECO_DIR)/final
+ECO_CONFIG := signoff/$(TOP)_snapshot_clear.toml
+ECO_BASE_DB := $(RESULTS)/11_eco.odb
+ECO_COPIED := rtl tb model design.json
+ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort)
+
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+eco_timed = start=$$(date +%s); $(1); status=$$?; echo "$(2) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/runtimes.txt; exit $$status
+
+# Patched copy
+$(eval $(call stage_inputs,eco_source,$(ECO_PATCH) $(ECO_COPIED_FILES) eco/design_json.py))
+$(ECO_DESIGN): $(STAMPS)/eco_source.md5
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 eco/design_json.py --design $(ECO_SRC)/design.json --source $(ECO_SRC) --out $@
+
+# The patched RTL synthesized afresh: the netlist that equivalence compares the ECO's with
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call eco_timed,$(call synthesize,$(TOP),$(ECO_SYNTH_DIR),$(FUNC_SDC),$(ECO_RTL)),synth)
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+# ECO layout
+# The script reads the routed database of release 1.1 before fill, edits, places, routes
+# and fills it, and writes its own database, reports and chain record.
+ECO_LAYOUT := $(ECO_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_REPORTS)/scan_chains.txt
+$(eval $(call stage_inputs,eco_layout,$(ECO_BASE_DB) $(CHAIN_RECORD) $(FUNC_SDC) $(ROUTE_COMMON) flow/eco_snapshot_clear.tcl))
+$(ECO_LAYOUT) &: $(STAMPS)/eco_layout.md5
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(call eco_timed,FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) ECO_BASE_DB=$(ECO_BASE_DB) ECO_CHAIN_RECORD=$(CHAIN_RECORD) \
+		$(call layout_script,flow/eco_snapshot_clear.tcl,$(ECO_LOGS)/eco_snapshot_clear.log),layout)
+	@grep -v '^  eco_\|^  u_regs' $(ECO_REPORTS)/eco_snapshot_clear.rpt
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def flow/merge_gds.py
+	$(call eco_timed,$(call merge_gds,$<,$@,$(ECO_LOGS)/gds.log),gds)
+
+# Equivalence of the ECO's netlist with the patched RTL, and its failing case: the same
+# netlist with one of the ECO's AND gates left out, so that counter bit 37 is never cleared.
+ECO_EQUIV_CASE_GATE := eco_counter_next_37
+eco-equiv: $(ECO_FINAL)/$(TOP).v $(ECO_DESIGN)
+	@mkdir -p $(ECO_DIR)/equiv
+	$(call eco_timed,$(call equivalence,$(ECO_DIR)/equiv,$(TOP),$(ECO_RTL),$(ECO_FINAL)/$(TOP).v,$(SYNTH_DIR)/hints),equiv)
+
+eco-equiv-case: $(ECO_FINAL)/$(TOP).v $(ECO_DESIGN)
+	@folder=$(ECO_DIR)/equiv_case; mkdir -p $$folder; \
+	python3 tests/cases/gate_dropped.py --netlist $(ECO_FINAL)/$(TOP).v --gate $(ECO_EQUIV_CASE_GATE) --out $$folder/netlist.v || exit 1; \
+	( $(call equivalence,$$folder,$(TOP),$(ECO_RTL),$$folder/netlist.v,$(SYNTH_DIR)/hints) ) && checked=pass || checked=fail; \
+	if [ $$checked = fail ]; then \
+		echo "eco-equiv-case: the proof failed without $(ECO_EQUIV_CASE_GATE) as it must"; \
+	else \
+		echo "eco-equiv-case: the proof passed without $(ECO_EQUIV_CASE_GATE)"; exit 1; \
+	fi
+
+.PHONY: eco-layout eco-gds eco-equiv eco-equiv-case
+eco-layout: $(ECO_LAYOUT)
+eco-gds: $(ECO_FINAL)/$(TOP).gds
