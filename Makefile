@@ -215,6 +215,7 @@ ci:
 
 # Sign-off: the layout to GDS, the installed sign-off, then the project's own checks on
 # the final layout and their failing cases, and the hand-off views with their check.
+# Release 1.2, the ECO on that layout, follows with its own sign-off (eco/eco.mk).
 # Every step runs, and any miss fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
@@ -231,6 +232,7 @@ signoff: gds
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory views-check-case || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
@@ -240,3 +242,4 @@ clean:
 # Release 1.2, the ECO on this layout; it uses the stage rules above
 -include eco/eco.mk
 -include eco/checks.mk
+-include eco/bench.mk

@@ -71,3 +71,28 @@ eco-equiv-case: $(ECO_FINAL)/$(TOP).v $(ECO_DESIGN)
 .PHONY: eco-layout eco-gds eco-equiv eco-equiv-case
 eco-layout: $(ECO_LAYOUT)
 eco-gds: $(ECO_FINAL)/$(TOP).gds
+
+# The patched testbench on the patched RTL, every run with the late-synchronizer build,
+# run inside the copy, where its design file names the patched sources
+eco-bench: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(ECO_DIR))/bench FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: eco-bench
+
+# Sign-off of release 1.2: the installed sign-off on the ECO's configuration, then the
+# equivalence proof and its case, the testbench on both RTLs, the own post-layout checks
+# with their cases, and the views with their check. Every step runs, and any miss fails.
+eco-signoff: $(ECO_FINAL)/$(TOP).gds $(ECO_SYNTH_DIR)/$(TOP).v
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for target in eco-equiv eco-equiv-case eco-bench eco-bench-base-fails eco-checks eco-checks-cases \
+		eco-views eco-views-check eco-views-check-case; do \
+		$(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target failed"; status=1; }; \
+	done; \
+	echo "make eco-signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+views: eco-views
+eco-views: $(ECO_FINAL)/$(TOP).gds
+
+.PHONY: eco-signoff

@@ -62,6 +62,18 @@ proc worst_slacks {title} {
     return $worst
 }
 
+# Worst slack at the counters' D pins, over every scene
+proc counter_slacks {title flops} {
+    set setup 1e9
+    set hold 1e9
+    dict for {index flop} $flops {
+        set pin [sta_pin [$flop findITerm D]]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    say [format "  counters %s: setup %.1f ps  hold %.1f ps" $title $setup $hold]
+}
+
 # Netlist queries
 # The database keeps the brackets of register names escaped.
 proc instances_matching {pattern} {
@@ -105,12 +117,14 @@ proc source_net {net} {
 proc sta_pin {iterm} { sta::db_to_sta_pin $iterm }
 
 # Edits
-# Every new cell and net is named eco_*, and every net whose pins change is kept, so
+# Every new cell is named eco_*, and every net whose pins change is kept, so
 # that its wires can be taken up for the router.
 set new_insts {}
 set touched {}
 
+# A net may not share its name with a cell, so new nets are named eco_net_*.
 proc new_net {name} {
+    set name [regsub {^eco_} $name eco_net_]
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} { fail "net $name exists" }
     lappend ::touched $net
@@ -151,6 +165,7 @@ set snapshot_flops [instances_matching {^u_regs\.u_core\.snapshot_counters\\?\[(
 if {[dict size $counter_flops] != $counters * $counter_bits || [dict size $snapshot_flops] != $counters * $counter_bits} {
     fail "found [dict size $counter_flops] counter and [dict size $snapshot_flops] snapshot registers"
 }
+counter_slacks before $counter_flops
 set wanted [lindex [dict values [instances_matching {^u_regs\.u_ahb\.snapshot_wanted()\$}]] 0]
 set request [lindex [dict values [instances_matching {^u_regs\.u_ahb\.snapshot_request()\$}]] 0]
 if {$wanted eq "" || $request eq ""} { fail "no snapshot_wanted or snapshot_request register" }
@@ -382,6 +397,7 @@ say "antenna violations $antennas"
 # Timing after, and repair where the change broke it
 extract $reports/eco_snapshot_clear_after.spef
 set after [worst_slacks "After the ECO"]
+counter_slacks after $counter_flops
 set broken {}
 foreach scene [dict keys $before] {
     if {$scene eq "limits"} continue

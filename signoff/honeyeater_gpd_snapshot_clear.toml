@@ -120,3 +120,12 @@ reason = "scan_mode is 1 only in the shift mode, where the tester drives the res
 module = "gpd_regs_ahb"
 text = ["end else if (!pending) begin"]
 reason = "the else arm needs HREADY low at the edge after an access, but a served transfer has ahb_hreadyout high, and in its data phase HREADY is this slave's own HREADYOUT"
+
+# Snapshots with clear. The design file's bench holds the twelve runs that it may, as in
+# release 1.1, so the new runs come as an extra bench, which coverage and mutants take.
+# make eco-bench runs them with the rest on the patched RTL.
+[[extra_bench]]
+top = "honeyeater_gpd_tb"
+files = ["build/eco/src/model/gpd_model_pkg.sv", "build/eco/src/tb/honeyeater_gpd_tb.sv"]
+plusargs = ["+test=clear_intervals +seed=1", "+test=clear_intervals +seed=2", "+test=clear_edges", "+test=clear_ignored",
+            "+test=clear_reset_core", "+test=clear_reset_ahb"]
