@@ -72,3 +72,36 @@ S6    Two events of one cause in successive core cycles flip its      serious   
       (two ``PAGE_OVERFLOW`` events from one page).                             between are merged, which ``IRQ_STATUS`` allows                     at four offsets; every cause raised
                                                                                                                                                     three times without a reset)
 ====  ==============================================================  ========  ==================================================================  ======================================
+
+Release 1.2 review
+------------------
+
+The gate-level plan of the counter snapshot with clear (specification, section
+"Release 1.2: counter snapshot with clear") was reviewed before its script was
+written, by working the copy edge, a counter at its wrap, each reset in each
+handshake step, scan, the new crossing and the chain insertion through it. The
+reviewer found the clear logic itself, the crossing, the reset table, the chain
+insertion and the cell count sound.
+
+====  ==============================================================  ========  ==================================================================  ======================================
+Id    Failing case                                                    Severity  Fix                                                                 Covered by
+====  ==============================================================  ========  ==================================================================  ======================================
+E1    The copy enable cannot be found from the snapshot registers'    serious   The script traces every input of each snapshot multiplexer up       ``make eco-equiv`` (and its case
+      D through buffers alone, since each D is an AO32, and tying               through buffers and inverters, keeps the one net that all 224       with one ECO gate left out), the
+      the shared select to a constant leaves D a register output,               share, and reads its polarity with the counter bit and the          copy enable and polarity lines of
+      so case analysis alone reads X. A wrong polarity would clear              snapshot bit held at opposite values. It stops unless exactly one   the ECO report, sign-off ``equiv``
+      the counters on every edge but the copy edge.                             net and a defined polarity are found                                and ``rtl``
+E2    The signed-off database is filled, so no free site is left      minor     The ECO starts from the routed database before fill and lays fill   sign-off ``frozen`` (placement)
+      near the counters, and removing fill would fail the frozen                again at its end. The frozen check keeps ports, pins, pin order,    and the goal ``cells_moved`` = 0
+      placement check. The new register also changes the clk_ahb                outline and placement, not the clock tree or the netlist
+      tree.
+E3    The plan's timing figures were low: the AND2 costs about 35 ps  minor     Figures corrected in the specification. The ECO report gives the    ECO report (counters' worst slack
+      at SS, not 15, hold is judged at FF (44.4 ps there), and each             counters' worst setup and hold before and after                     before and after), sign-off
+      clear buffer drives 32 loads, not 33.                                                                                                         ``slack``
+E4    The new clk_ahb to clk_core path is in no crossing entry, so    minor     A qualified crossing from ``u_regs.u_ahb.snapshot_clear`` to the    sign-off ``crossings`` on the ECO
+      the crossing check would report it.                                       counters in the ECO's sign-off configuration                        configuration
+E5    ``ID`` still reads 0x47504401, so a driver cannot tell a        minor     None in release 1.2. Changing the identifier means editing          open (README)
+      release 1.1 block, which ignores ``CLEAR``, from release 1.2.             constant logic that synthesis folded into the read multiplexer.
+                                                                                The integration notes state that the chip's netlist fixes the
+                                                                                release of every instance
+====  ==============================================================  ========  ==================================================================  ======================================

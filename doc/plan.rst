@@ -804,7 +804,7 @@ Its load and hold           ``AND2`` of ``snapshot_wanted``'s ``D`` and ``QN``  
                             ``NOR2`` and ``AO21``
 Clear, active low           ``OR2`` of the inverted copy enable and the clear     1
                             register's ``QN``
-Clear fan-out               one ``BUFx4`` for each counter, 33 loads each         7
+Clear fan-out               one ``BUFx4`` for each counter, 32 loads each         7
 Counter bits 1 to 31        ``AND2`` of the old ``D`` and the active-low clear    217
 Counter bit 0               ``NOR2`` of the clear and the bit's ``QN`` (clear     14
                             and bit set), then ``XOR2`` with the old ``D``
@@ -819,8 +819,10 @@ script finds its nets by query. The counters are the registers named
 ``u_regs.u_core.counter``, and bit ``b`` of counter ``c`` is register
 ``32c + b``. The copy enable is the one net that every ``snapshot_counters``
 register reaches from its ``D`` through buffers and inverters alone. Its
-polarity comes from case analysis, by setting it and reading which value the
-snapshot register's ``D`` takes.
+polarity comes from case analysis: with the counter bit held at 1 and the
+snapshot bit at 0, the snapshot register's ``D`` shows which value of the net
+selects the copy. The script stops unless it finds exactly one such net and
+both values of it give a defined ``D``.
 
 The new register joins chain 15 at the chain register nearest to it. It takes
 over that register's successor's ``SI`` net, the successor's ``SI`` moves to the
@@ -829,12 +831,14 @@ becomes 324 registers long, and its scan output inverts once more, which the
 chain record of the ECO states. In shift mode ``SE`` selects ``SI``, so the new
 gates in front of ``D`` do not matter there.
 
-The new cells go into free sites nearest the centre of their pins, in and
-around the register block under the north edge, while every start cell is held
-in place. The added ``D`` gates cost one gate delay, about 15 ps at SS, on the
+The ECO starts from release 1.1's routed database before fill, so free sites
+are left between the cells. The new cells go into the free sites nearest the
+register they serve, or the middle of their loads, in and around the register
+block under the north edge, while every start cell is held in place. Fill is
+laid again afterwards. The added ``AND2`` costs about 35 ps at SS on the
 counters' increment paths, whose worst setup slack at SS was 76.6 ps in release
-1.1 (the flow's own extraction of its routed database), and add delay to their
-hold paths, which had 103.3 ps. The clear's fan-out path starts from the
+1.1 (the flow's own extraction of its routed database), so about 40 ps remain.
+It only adds delay to their hold paths, whose worst slack at FF was 44.4 ps. The clear's fan-out path starts from the
 synchronizer of the request and has most of a core period. The crossing path
 from the clear register is bounded by the constraint on every ``clk_ahb`` to
 ``clk_core`` path (one core period, data path only). Routing is redone on the
