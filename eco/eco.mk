@@ -51,17 +51,19 @@ $(ECO_LAYOUT) &: $(STAMPS)/eco_layout.md5
 $(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def flow/merge_gds.py
 	$(call eco_timed,$(call merge_gds,$<,$@,$(ECO_LOGS)/gds.log),gds)
 
-# Equivalence of the ECO's netlist with the patched RTL, and its failing case: the same
-# netlist with one of the ECO's AND gates left out, so that counter bit 37 is never cleared.
+# Equivalence of the ECO's netlist with the patched RTL, whose synthesis gives the hints,
+# and its failing case: the same netlist with one of the ECO's AND gates left out, so that
+# counter bit 37 is never cleared. With release 1.1's hints the proof found no relation
+# between the registers within ten minutes.
 ECO_EQUIV_CASE_GATE := eco_counter_next_37
-eco-equiv: $(ECO_FINAL)/$(TOP).v $(ECO_DESIGN)
+eco-equiv: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	@mkdir -p $(ECO_DIR)/equiv
-	$(call eco_timed,$(call equivalence,$(ECO_DIR)/equiv,$(TOP),$(ECO_RTL),$(ECO_FINAL)/$(TOP).v,$(SYNTH_DIR)/hints),equiv)
+	$(call eco_timed,$(call equivalence,$(ECO_DIR)/equiv,$(TOP),$(ECO_RTL),$(ECO_FINAL)/$(TOP).v,$(ECO_SYNTH_DIR)/hints),equiv)
 
-eco-equiv-case: $(ECO_FINAL)/$(TOP).v $(ECO_DESIGN)
+eco-equiv-case: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	@folder=$(ECO_DIR)/equiv_case; mkdir -p $$folder; \
 	python3 tests/cases/gate_dropped.py --netlist $(ECO_FINAL)/$(TOP).v --gate $(ECO_EQUIV_CASE_GATE) --out $$folder/netlist.v || exit 1; \
-	( $(call equivalence,$$folder,$(TOP),$(ECO_RTL),$$folder/netlist.v,$(SYNTH_DIR)/hints) ) && checked=pass || checked=fail; \
+	( $(call equivalence,$$folder,$(TOP),$(ECO_RTL),$$folder/netlist.v,$(ECO_SYNTH_DIR)/hints) ) && checked=pass || checked=fail; \
 	if [ $$checked = fail ]; then \
 		echo "eco-equiv-case: the proof failed without $(ECO_EQUIV_CASE_GATE) as it must"; \
 	else \
