@@ -208,10 +208,12 @@ early: $(RESULTS)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/7_detail_place.def
 
 # Continuous integration, the README's test command: sign-off's source checks, coverage and mutants, the flow
-# through placement with its own checks, equivalence, and sign-off's early checks
+# through placement with its own checks, equivalence, and sign-off's early checks; then release 1.2's
+# testbench on its patched RTL, and its new runs on release 1.1's RTL, where they must fail
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow equiv check check-case place early
+	$(MAKE) eco-bench eco-bench-base-fails
 
 # Sign-off: the layout to GDS, the installed sign-off, then the project's own checks on
 # the final layout and their failing cases, and the hand-off views with their check.

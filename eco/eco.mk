@@ -28,8 +28,11 @@ $(ECO_DESIGN): $(STAMPS)/eco_source.md5
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
 	python3 eco/design_json.py --design $(ECO_SRC)/design.json --source $(ECO_SRC) --out $@
 
-# The patched RTL synthesized afresh: the netlist that equivalence compares the ECO's with
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
+# The patched RTL synthesized afresh: the netlist that equivalence compares the ECO's with.
+# It runs again only when the patched RTL's content changes, not with each new copy.
+$(ECO_RTL): $(ECO_DESIGN) ;
+$(eval $(call stage_inputs,eco_synth,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl))
+$(ECO_SYNTH_DIR)/$(TOP).v: $(STAMPS)/eco_synth.md5
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(call eco_timed,$(call synthesize,$(TOP),$(ECO_SYNTH_DIR),$(FUNC_SDC),$(ECO_RTL)),synth)
 
@@ -98,3 +101,10 @@ views: eco-views
 eco-views: $(ECO_FINAL)/$(TOP).gds
 
 .PHONY: eco-signoff
+
+# Picture of the new cells over the block, for the run record
+$(ECO_REPORTS)/eco_cells.png: $(ECO_FINAL)/$(TOP).def eco/cells_picture.py
+	python3 eco/cells_picture.py --def $< --out $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_REPORTS)/eco_cells.png
