@@ -57,7 +57,9 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def flow/merge_gds.py
 # Equivalence of the ECO's netlist with the patched RTL, whose synthesis gives the hints,
 # and its failing case: the same netlist with one of the ECO's AND gates left out, so that
 # counter bit 37 is never cleared. With release 1.1's hints the proof found no relation
-# between the registers within ten minutes.
+# between the registers within ten minutes. Without the gate the checker ends with no
+# answer (exit 2), since it finds no port trace to the difference that its runs show
+# in the registers; only a pass would let the case fail.
 ECO_EQUIV_CASE_GATE := eco_counter_next_37
 eco-equiv: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	@mkdir -p $(ECO_DIR)/equiv
@@ -67,8 +69,9 @@ eco-equiv-case: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	@folder=$(ECO_DIR)/equiv_case; mkdir -p $$folder; \
 	python3 tests/cases/gate_dropped.py --netlist $(ECO_FINAL)/$(TOP).v --gate $(ECO_EQUIV_CASE_GATE) --out $$folder/netlist.v || exit 1; \
 	( $(call equivalence,$$folder,$(TOP),$(ECO_RTL),$$folder/netlist.v,$(ECO_SYNTH_DIR)/hints) ) && checked=pass || checked=fail; \
-	if [ $$checked = fail ]; then \
-		echo "eco-equiv-case: the proof failed without $(ECO_EQUIV_CASE_GATE) as it must"; \
+	verdict=$$(grep -o 'Verdict: [A-Z-]*' $$folder/eqcheck.log | tail -1); \
+	if [ $$checked = fail ] && [ -n "$$verdict" ]; then \
+		echo "eco-equiv-case: the proof did not pass without $(ECO_EQUIV_CASE_GATE) ($$verdict), as it must"; \
 	else \
 		echo "eco-equiv-case: the proof passed without $(ECO_EQUIV_CASE_GATE)"; exit 1; \
 	fi
