@@ -121,11 +121,12 @@ module = "gpd_regs_ahb"
 text = ["end else if (!pending) begin"]
 reason = "the else arm needs HREADY low at the edge after an access, but a served transfer has ahb_hreadyout high, and in its data phase HREADY is this slave's own HREADYOUT"
 
-# Snapshots with clear. The design file's bench holds the twelve runs that it may, as in
-# release 1.1, so the new runs come as an extra bench, which coverage and mutants take.
-# make eco-bench runs them with the rest on the patched RTL.
+# Snapshots with clear. The design file's bench may hold twelve runs, so it gives the slot
+# of random at seed 2 to one clearing run, which the bench and the gate-level runs take.
+# The other clearing runs and random at seed 2 come as an extra bench, which coverage and
+# mutants take; make eco-bench runs all of them on the patched RTL.
 [[extra_bench]]
 top = "honeyeater_gpd_tb"
 files = ["build/eco/src/model/gpd_model_pkg.sv", "build/eco/src/tb/honeyeater_gpd_tb.sv"]
-plusargs = ["+test=clear_intervals +seed=1", "+test=clear_intervals +seed=2", "+test=clear_edges", "+test=clear_ignored",
+plusargs = ["+test=random +seed=2", "+test=clear_intervals +seed=2", "+test=clear_edges", "+test=clear_ignored",
             "+test=clear_reset_core", "+test=clear_reset_ahb"]
