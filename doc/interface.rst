@@ -119,7 +119,9 @@ reset. Software reads a snapshot. A write of ``SNAPSHOT`` with ``TAKE`` set asks
 copy all seven counters at one core edge, the copy edge, and the AHB side then updates every
 counter register in the same cycle and clears ``SNAPSHOT_BUSY``. Every counter
 takes its port events two core cycles after the edge they happen at, input and
-output alike, so a snapshot holds the totals of one and the same port edge. A snapshot
+output alike, so a snapshot holds the totals of one and the same port edge. The core
+leaves reset two core edges after ``rst_core_n`` rises, through its reset synchronizer,
+so port events at those two edges are not counted. A snapshot
 taken while the core is in reset completes with zeros. The counter
 registers return to zero on an AHB reset.
 
