@@ -100,7 +100,11 @@ eco-signoff: $(ECO_FINAL)/$(TOP).gds $(ECO_SYNTH_DIR)/$(TOP).v
 	echo "make eco-signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
+# make views writes release 1.2's views as well. Its own views are written by a sub-make
+# of views with the ECO's folder in VIEWS, which must not come back here.
+ifeq ($(VIEWS),$(BUILD)/views)
 views: eco-views
+endif
 eco-views: $(ECO_FINAL)/$(TOP).gds
 
 .PHONY: eco-signoff
