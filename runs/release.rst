@@ -1,6 +1,14 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the counter snapshot with clear, made as a
+functional ECO on release 1.1's routed database. Its run ``release-1.2``
+rebuilt and signed off release 1.1 again on the way, with the figures below
+repeated, and is recorded in ``runs/eco_snapshot_clear.rst``.
+
 Release 1.1
 -----------
 
