@@ -799,9 +799,9 @@ Where                       Gates                                               
 AHB clear register          ``SDFHx1`` clocked from the net of                    1
                             ``u_regs.u_ahb.snapshot_request``'s clock pin
 Its load and hold           ``AND2`` of ``snapshot_wanted``'s ``D`` and ``QN``    3
-                            (the snapshot starts exactly where ``snapshot_wanted``
-                            rises), then ``D = load & hwdata[1] | !load & Q`` as
-                            ``NOR2`` and ``AO21``
+                            (a snapshot starts exactly where that register
+                            rises), then ``D = load & hwdata[1] | !load & Q``
+                            as ``NOR2`` and ``AO21``
 Clear, active low           ``OR2`` of the inverted copy enable and the clear     1
                             register's ``QN``
 Clear fan-out               one ``BUFx4`` for each counter, 32 loads each         7

@@ -29,6 +29,8 @@ o1                 faf7ac7     routed, ECO      +12.2     0         +12.1      0
 release-1.0        34749c0     make signoff     +20.6     0         +11.2      0         0      10,643      63,288   ``release.rst``
 e1                 99ce863     routed, ECO      +12.2     0         +12.1      0         0      -           -        ``clock_skew.rst``
 release-1.1        be6df4b     make signoff     +20.6     0         +11.2      0         0      10,644      63,288   ``release.rst``
+clear-1            d13d061     ECO sign-off     +20.6     0         +11.1      -         0      10,666      63,549   ``eco_snapshot_clear.rst``
+release-1.2        ac6a359     make signoff     +20.6     0         +11.1      0         0      10,666      63,549   ``eco_snapshot_clear.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
