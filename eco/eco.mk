@@ -68,12 +68,13 @@ eco-equiv: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 eco-equiv-case: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	@folder=$(ECO_DIR)/equiv_case; mkdir -p $$folder; \
 	python3 tests/cases/gate_dropped.py --netlist $(ECO_FINAL)/$(TOP).v --gate $(ECO_EQUIV_CASE_GATE) --out $$folder/netlist.v || exit 1; \
-	( $(call equivalence,$$folder,$(TOP),$(ECO_RTL),$$folder/netlist.v,$(ECO_SYNTH_DIR)/hints) ) && checked=pass || checked=fail; \
-	verdict=$$(grep -o 'Verdict: [A-Z-]*' $$folder/eqcheck.log | tail -1); \
+	( $(call equivalence,$$folder,$(TOP),$(ECO_RTL),$$folder/netlist.v,$(ECO_SYNTH_DIR)/hints) ) > $$folder/case.log 2>&1 \
+		&& checked=pass || checked=fail; \
+	verdict=$$(grep -o 'Verdict: [A-Z-]*' $$folder/case.log | tail -1); \
 	if [ $$checked = fail ] && [ -n "$$verdict" ]; then \
 		echo "eco-equiv-case: the proof did not pass without $(ECO_EQUIV_CASE_GATE) ($$verdict), as it must"; \
 	else \
-		echo "eco-equiv-case: the proof passed without $(ECO_EQUIV_CASE_GATE)"; exit 1; \
+		echo "eco-equiv-case: the proof without $(ECO_EQUIV_CASE_GATE) ended $$checked ($${verdict:-no verdict}), see $$folder/case.log"; exit 1; \
 	fi
 
 .PHONY: eco-layout eco-gds eco-equiv eco-equiv-case
