@@ -83,7 +83,9 @@ and printed::
     SIGNOFF PASS honeyeater_gpd-snapshot_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Commits after ``ac6a359`` change documents, run records and the recorded
-figures only.
+figures, and ``e1240c4`` has the equivalence case read the checker's verdict
+from its own log (tried with a passing, a failing and a verdict-less stand-in
+for the checker, not with a new run).
 
 =========================  ==========================  ==========================
 Slack                      Release 1.1                 Release 1.2
