@@ -201,7 +201,7 @@ check-case:
 
 equiv: $(REPORTS)/5_ci_checks.txt
 	@mkdir -p $(BUILD)/equiv
-	$(call timed,$(call equivalence,$(BUILD)/equiv,$(TOP),$(RTL),$(RESULTS)/5_scan_stitch.v,$(SYNTH_DIR)/hints),equiv)
+	$(call equivalence,$(BUILD)/equiv,$(TOP),$(RTL),$(RESULTS)/5_scan_stitch.v,$(SYNTH_DIR)/hints)
 
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/7_detail_place.odb

@@ -59,11 +59,12 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def flow/merge_gds.py
 # counter bit 37 is never cleared. With release 1.1's hints the proof found no relation
 # between the registers within ten minutes. Without the gate the checker ends with no
 # answer (exit 2), since it finds no port trace to the difference that its runs show
-# in the registers; only a pass would let the case fail.
+# in the registers; only a pass would let the case fail. The proof ends its shell with
+# the checker's status, so no stage time is written for it.
 ECO_EQUIV_CASE_GATE := eco_counter_next_37
 eco-equiv: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	@mkdir -p $(ECO_DIR)/equiv
-	$(call eco_timed,$(call equivalence,$(ECO_DIR)/equiv,$(TOP),$(ECO_RTL),$(ECO_FINAL)/$(TOP).v,$(ECO_SYNTH_DIR)/hints),equiv)
+	$(call equivalence,$(ECO_DIR)/equiv,$(TOP),$(ECO_RTL),$(ECO_FINAL)/$(TOP).v,$(ECO_SYNTH_DIR)/hints)
 
 eco-equiv-case: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	@folder=$(ECO_DIR)/equiv_case; mkdir -p $$folder; \
