@@ -14,6 +14,7 @@ LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 export FLOW_RESULTS := $(RESULTS)
+export FLOW_GRADE ?=
 export FLOW_REPORTS := $(REPORTS)
 
 include tools/tools.mk
@@ -31,16 +32,17 @@ TOP := $(call design_field,["top"])
 RTL := $(call design_field,["files"])
 FUNC_SDC := constraints/honeyeater_gpd.func.sdc
 SHIFT_SDC := constraints/honeyeater_gpd.shift.sdc
-LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl flow/rc.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl flow/rc.tcl $(FLOW_GRADE)
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/modes.tcl $(SHIFT_SDC)
 FINAL := $(BUILD)/final
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # Content stamps
 # A stage's stamp holds the sums of its inputs and is rewritten only when they change,
-# so a stage runs again when an input's content changes, not its date.
+# so a stage runs again when an input's content changes, not its date. The stamp goes to
+# the stamps folder, or to the folder given third.
 define stage_inputs
-$(STAMPS)/$(1).md5: $(2) FORCE
+$(or $(3),$(STAMPS))/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -245,3 +247,8 @@ clean:
 -include eco/eco.mk
 -include eco/checks.mk
 -include eco/bench.mk
+
+# Release 1.3, the 1,200 MHz grade, built again in its own folder by this Makefile
+ifeq ($(FLOW_GRADE),)
+-include grade/grade.mk
+endif

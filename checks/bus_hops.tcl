@@ -27,6 +27,7 @@ set stages {
     staging_buffers    instance  {^u_page_in\.g_staging_buffer\[\d+\]\.u_buffer\.}
     staging_macros     instance  {^u_page_in\.g_staging_buffer\[\d+\]\.u_buffer\.u_macro$}
     engine_queues      instance  {^u_extract\.g_engine\[\d+\]\.queue\[}
+    engine_pointers    instance  {^u_extract\.g_engine\[\d+\]\.pointer\[}
     vertex_offset      instance  {^u_extract\.vertex_offset_}
     vertex_coarse      instance  {^u_extract\.vertex_coarse_}
     vertex_fine        instance  {^u_extract\.vertex_lanes_}
@@ -58,6 +59,8 @@ set buses {
     {staging write and read data}  {head_register staging_buffers}
     {staging write and read data}  {staging_macros engine_queues}
     {head beat}                    {head_register engine_queues}
+    {engine pointers}              {engine_pointers head_register}
+    {engine pointers}              {engine_pointers staging_buffers}
     {vertex lanes}                 {vertex_offset vertex_coarse vertex_fine dequantize}
     {index lanes}                  {index_shift index_lanes index_partial index_prefix index_launch}
     {vertex bus}                   {vertex_launch vertex_station vertex_bank_side vertex_banks}
@@ -67,14 +70,20 @@ set buses {
 }
 
 # Parasitics
-# The kit's extraction rules have one corner, which both corners read.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $folder/func.spef
-write_spef $spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
-file delete $spef
+# The kit's extraction rules have one corner, which both corners read. A placed database
+# (CHECK_PARASITICS=placement) is timed on wire estimates and with ideal clocks.
+set placed [expr {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "placement"}]
+if {$placed} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $folder/func.spef
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    file delete $spef
+}
 
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$placed}]
 read_sdc $func_sdc
 
 # Stage members

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design file of the patched copy, with its sources named from the project's root."""
+"""Design file of a patched copy, with its sources named from the project's root and, for a speed grade, its clock periods."""
 import argparse
 import json
 
@@ -7,6 +7,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
 parser.add_argument("--source", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                    help="a clock's period and target in ns")
 args = parser.parse_args()
 
 with open(args.design) as handle:
@@ -17,6 +19,14 @@ prefix = args.source.rstrip("/") + "/"
 design["files"] = [prefix + name for name in design["files"]]
 design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
 design["model"] = prefix + design["model"]
+
+# Clock periods of a speed grade
+for setting in args.clock:
+    port, period = setting.split("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(clocks) != 1:
+        parser.error(f"no single clock on port {port}")
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
 
 with open(args.out, "w") as handle:
     json.dump(design, handle, indent=2)

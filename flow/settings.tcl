@@ -151,3 +151,7 @@ set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
 set clock_skew_aim 27.0
 set clock_sram_aim 12.0
 set clock_swap_flops 300
+
+# Speed grade
+# A grade's own settings follow the released ones and change only what differs.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} { source $::env(FLOW_GRADE) }
