@@ -845,3 +845,118 @@ from the clear register is bounded by the constraint on every ``clk_ahb`` to
 nets that the change touches: 224 old ``D`` nets, 243 new nets, the seven
 counters' bit 0 outputs, the clear register's inputs and its clock and scan
 nets, about 480 in all.
+
+
+Release 1.3: the 1,200 MHz grade
+--------------------------------
+
+GPUs whose LPDDR5X runs at 9,600 MT/s need the block at 1,200 MHz (833.3 ps),
+so that page data still arrives without a rate change. The grade is the same
+block as release 1.2, snapshot clear included, implemented again from its RTL
+for the shorter period. Its level is ``honeyeater_gpd_1200`` with its own
+sign-off configuration ``signoff/honeyeater_gpd_1200.toml``. The top module
+keeps its name, so the chip swaps the grade for the released block.
+
+What stays as in release 1.2: the function at the ports cycle for cycle as the
+testbench checks it (10 cycles at most from page input to the farthest vertex
+bank write, 6 from reorder buffer read to the output port, one output beat per
+cycle, 48 cycles at most for the shape-A cluster), ``ID`` and every register,
+the outline (261.7 x 133.94 um), pins and pin order, sixteen scan chains, the
+power pins, signals on M1 to M7, and a LEF byte for byte equal to release
+1.2's. The port delays are the neighbours' and stay (page 420 ps, cluster
+515 ps, AHB 1.0 ns), as do ``clk_ahb`` at 400 MHz, scan shift at 100 MHz, the
+5% derate and the uncertainty of 28 and 10 ps. The core and AHB clocks are now
+close to 3 to 1, which the crossings allow since the clocks are asynchronous.
+SLVT stays at most 35% of cells, static IR drop at most 3% per rail with each
+SRAM at 3.375 mW (3 mW at 1,066.7 MHz, scaled with the rate), the port
+registers within 30 ps of the mean clock arrival and hold at least 10 ps at FF.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The grade's sources are a copy of release 1.1's RTL, testbench, model and
+design file with the release 1.2 patch and then the grade's own patch
+(``grade/speed_1200.patch``) applied. Its design file is derived as the ECO's
+is: the copy's source paths, and ``clk_core`` at 0.83333 ns for period and
+target, so every bench, gate-level, coverage, mutant and power run of the
+grade is at 833.3 ps. ``constraints/honeyeater_gpd_1200.func.sdc`` is the
+released functional SDC with the shorter period, since every exception still
+holds for the same reason. The shift mode is the same as the released block's
+and uses its SDC. The flow is the released one, run by ``make grade-TARGET`` in
+``build/grade_1200`` with ``flow/grade_1200.tcl`` changing only the settings
+that differ. Releases 1.1 and 1.2 keep their sources and scripts.
+
+Budgets
+~~~~~~~
+
+Every hop loses 104.2 ps of period. At the ports the 420 and 515 ps are counted
+from the reference register's late clock arrival and checked at the port
+register's early one, which took about 44 ps in release 1.1 (277.3 against
+233.4 ps). About 341 ps are then left inside the block on the page inputs and
+``page_ready``, and about 246 ps on the cluster port, and hold padding for the
+0 ps minimum delays takes part of that at SS.
+
+The trial run (``runs/grade_trial.rst``) synthesized release 1.2's RTL at
+833.3 ps and placed it with the grade's constraints. Placement times paths
+with ideal clocks, so a port path there still has the 44 ps of clock terms to
+lose, and an internal one the 20 to 30 ps that the tree's spread and routing
+took in release 1.1. The aim at placement is therefore +30 ps on every internal
+hop and +70 ps on every page pin path. Release 1.2's hops scaled to the shorter
+period, and the trial's figures:
+
+=================================================  ============  ==============  =============  ===========
+Hop                                                 937.5 ps,     833.3 ps,       Trial,         Gain needed
+                                                    release 1.2   scaled          placement      at placement
+=================================================  ============  ==============  =============  ===========
+bit-pointer loop (engine to engine)                 not a hop     not a hop       -59.0          89
+engine pointers to head register and staging       +20.6         -83.6           +28.5          2
+index lanes to first prefix stage                   +12.2         -92.0           -49.6          80
+first to second prefix stage                        +39.0         -65.2           -74.6          105
+second prefix stage to index launch                 +29.0         -75.2           -2.2           32
+fine shift (E4) to dequantize (E5)                  +22.2         -82.0           -41.8          72
+page pins to input register (E0)                    +28.2         -76.0           -13.9          84
+input register to header parser                     not a hop     not a hop       -56.8          87
+header parser to width resolver                     not a hop     not a hop       -24.9          55
+index station to packer                             +65.2         -39.0           +100.1         0
+offset (E2) to coarse shift (E3)                    +70.0         -34.2           +96.9          0
+coarse (E3) to fine shift (E4)                      +82.1         -22.1           +26.4          4
+output register (R5) to east pins                   +107.5        +3.3            +92.1          0
+=================================================  ============  ==============  =============  ===========
+
+Synthesis at the shorter period recovered part of what scaling predicts, but
+not where logic is deep: the bit-pointer loop, the index prefix network and the
+header parser behind the input register. The long hops across the field keep
++275 ps or more, so the bank field, stations and SRAM reads are not the risk.
+
+Changes by class
+~~~~~~~~~~~~~~~~
+
+Neither latency path takes a stage. The page input path uses all ten of its
+cycles and the reorder buffer path uses its sixth for a beat that waits in the
+output buffer, so logic only moves between stages and is restructured.
+
+============================  ==========================================================================  ===========
+Class                         Change                                                                      Gain needed
+============================  ==========================================================================  ===========
+Bit-pointer loop              Sums and compares for both banks of multiples in parallel, the bank         89 ps
+                              selected last. The update stays in one cycle.
+Index chain                   The prefix network restructured as a parallel prefix with the carry added   217 ps over
+                              last, work moved from the lanes into the shift stage (+57.7 ps), and the    three hops
+                              range check balanced against the launch.
+Vertex chain                  Part of the component split and exponent shift moved ahead of the fine      72 ps
+                              shift register, using the offset hop's room (+96.9 ps).
+Page input                    The header width adders move behind the input register, so nothing but     84 ps
+                              wire and buffers stands between the page pins and E0.
+Header parser                 Range checks and beat sums balanced between the input register and the     87 ps
+                              parser's registers, one cluster ahead as before.
+============================  ==========================================================================  ===========
+
+The floorplan keeps the released outline and pins and is planned from the same
+data flow. The engines and the header go against the page pins, and the
+stations and fences move where the hops need them. SLVT, which the released
+block used on 12.8% of cells, is spent on the classes above up to the 35%
+limit. The clock tree follows the released plan. A port register may be
+clocked early or late where its hop needs it, within the 30 ps spread around
+the mean arrival. Routing starts only with no global-route overflow and setup
+within a few picoseconds, and the last misses are repaired on the routed
+database, as for the released block.
