@@ -14,8 +14,10 @@ LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 export FLOW_RESULTS := $(RESULTS)
-export FLOW_GRADE ?=
 export FLOW_REPORTS := $(REPORTS)
+export FLOW_GRADE ?=
+FUNC_SDC := constraints/honeyeater_gpd.func.sdc
+SHIFT_SDC := constraints/honeyeater_gpd.shift.sdc
 
 include tools/tools.mk
 -include model/model.mk
@@ -30,8 +32,6 @@ include tools/tools.mk
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
 TOP := $(call design_field,["top"])
 RTL := $(call design_field,["files"])
-FUNC_SDC := constraints/honeyeater_gpd.func.sdc
-SHIFT_SDC := constraints/honeyeater_gpd.shift.sdc
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl flow/rc.tcl $(FLOW_GRADE)
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/modes.tcl $(SHIFT_SDC)
 FINAL := $(BUILD)/final
@@ -206,8 +206,9 @@ equiv: $(REPORTS)/5_ci_checks.txt
 	$(call equivalence,$(BUILD)/equiv,$(TOP),$(RTL),$(RESULTS)/5_scan_stitch.v,$(SYNTH_DIR)/hints)
 
 # Sign-off's early checks on the placed DEF
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 early: $(RESULTS)/7_detail_place.odb
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/7_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/7_detail_place.def
 
 # Continuous integration, the README's test command: sign-off's source checks, coverage and mutants, the flow
 # through placement with its own checks, equivalence, and sign-off's early checks; then release 1.2's

@@ -57,19 +57,19 @@ eco-checks:
 # LEF equality: $(call lef_same,release 1.1's LEF,the ECO's LEF,diff)
 # Neither LEF has a line with a date or run name (the first line names the writer's
 # version and build), so no line is left out of the comparison.
-lef_same = test -f "$(1)" -a -f "$(2)" || { echo "eco-lef: no LEF '$(1)' or '$(2)'"; exit 1; }; \
+lef_same = test -f "$(1)" -a -f "$(2)" || { echo "lef: no LEF '$(1)' or '$(2)'"; exit 1; }; \
 	mkdir -p $(dir $(3)); rm -f $(3); \
 	cmp -s $(1) $(2); status=$$?; \
 	if [ $$status -eq 0 ]; then \
-		echo "eco-lef: $(2) equals $(1) byte for byte"; \
+		echo "lef: $(2) equals $(1) byte for byte"; \
 	elif [ $$status -eq 1 ]; then \
 		diff $(1) $(2) > $(3); \
 		lines=$$(grep -c '^>' $(3)); \
 		echo "MISS LEF: $(2) differs from $(1) in $$lines line$$([ $$lines -eq 1 ] || echo s), see $(3)"; \
 		grep '^[<>]' $(3) | head -6; \
-		echo "eco-lef: failed"; \
+		echo "lef: failed"; \
 	else \
-		echo "eco-lef: $(1) and $(2) could not be compared"; \
+		echo "lef: $(1) and $(2) could not be compared"; \
 	fi; \
 	test $$status -eq 0
 

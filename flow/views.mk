@@ -47,17 +47,17 @@ python3 flow/views_adder_arcs.py --model $(VIEWS_LOGS)/views_$(3)_model.lib --ta
 	--out $(VIEWS)/$(VIEWS_TOP)_$(3).lib
 endef
 
-$(VIEWS)/$(VIEWS_TOP)_%.lib $(VIEWS)/$(VIEWS_TOP)_%.spef: $(VIEWS_LAYOUT) $(VIEWS_COMMON) constraints/$(VIEWS_TOP).func.sdc \
+$(VIEWS)/$(VIEWS_TOP)_%.lib $(VIEWS)/$(VIEWS_TOP)_%.spef: $(VIEWS_LAYOUT) $(VIEWS_COMMON) $(FUNC_SDC) \
 		flow/views.tcl flow/views_adder_arcs.py
 	$(call write_model,func,$*,$*)
 
 # Shift models on the functional session's SPEF. A static pattern, so that the
 # functional rule above never takes shift_slow for a corner.
 $(VIEWS_SHIFT_MODELS): $(VIEWS)/$(VIEWS_TOP)_shift_%.lib: $(VIEWS)/$(VIEWS_TOP)_%.spef $(VIEWS_LAYOUT) $(VIEWS_COMMON) \
-		constraints/$(VIEWS_TOP).shift.sdc flow/views.tcl flow/views_adder_arcs.py
+		$(SHIFT_SDC) flow/views.tcl flow/views_adder_arcs.py
 	$(call write_model,shift,$*,shift_$*)
 
-$(VIEWS)/$(VIEWS_TOP).%.sdc: $(VIEWS_LAYOUT) $(VIEWS_COMMON) constraints/$(VIEWS_TOP).%.sdc flow/views_sdc.tcl \
+$(VIEWS)/$(VIEWS_TOP).%.sdc: $(VIEWS_LAYOUT) $(VIEWS_COMMON) $(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.tcl \
 		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(VIEWS_TOP)_$(corner).spef)
 	$(call view_session,VIEW_MODE=$*,flow/views_sdc.tcl,sdc_$*.log)
 
