@@ -82,5 +82,57 @@ edges after its write and a clearing one 11) and ``clear_intervals.1`` (7 plain
 snapshots, where the bench wants 8). Both pass at 937.5 ps; ``clear_edges``
 also fails at 800 ps and passes at 850 ps.
 
-The plan's changes by class follow from these figures (specification, section
-"Release 1.3: the 1,200 MHz grade").
+Through routing
+---------------
+
+The same trial went on through the clock tree, routing, the skew stage and the
+routed repair (run ``grade-trial-2``: ``make grade-route``, commit ``21f2bbb``,
+4 threads, 7.6 minutes from the clock tree to the final database), to see what
+the clock terms and the repairs do at the shorter period. The flow's own
+reports, on its extraction at each corner:
+
+=========================================  =============  ============  ============
+Figure                                     SS             TT            FF
+=========================================  =============  ============  ============
+Setup, functional, after the clock tree    -10.5 ps       -             +126.1 ps
+Setup, functional, routed (TNS)            -4.6 ps (-9.3) +91.2 ps      +136.2 ps
+Hold, functional, routed                   +28.3 ps       +18.7 ps      +12.1 ps
+Setup, shift, routed                       +3,703.9 ps    -             +3,817.9 ps
+Clock spread at the registers              32.1 ps        31.2 ps       32.5 ps
+=========================================  =============  ============  ============
+
+Repair after placement and after the tree recovers much of what placement
+showed: the prefix and lane hops end at +11.5 to +20.8 ps, and the fine shift
+to dequantize hop at +8.0 ps. The ports lose what review row G6
+predicts. The page pins to E0 hop goes from -13.9 ps at placement to +3.0 ps
+routed, and the output register to the east pins from +92.1 to +20.4 ps,
+because the tree puts the launching register's late clock against the
+reference register's mean. ``cluster_ready`` into the port and skid entries,
+which fans out to 534 enables, ends at +1.9 ps. The counters' increment keeps
++29.1 ps, since synthesis at the shorter period built a faster incrementer
+than release 1.2 had. The worst path at SS runs from
+``u_extract.g_engine[0].walk_buffer`` into the header's entry state (-4.6 ps).
+Global routing ended with two gcell edges two tracks over their reserve, as
+in release 1.1's first global route; the routed repair added 72 cells.
+
+Hop slacks of the routed trial (``checks/bus_hops.tcl`` on the final database):
+
+==================================================  ===========  ===========
+Hop                                                 Placement    Routed
+==================================================  ===========  ===========
+engine pointers to head register and staging        +28.5        +72.2
+index lanes to first prefix stage                   -49.6        +11.5
+first to second prefix stage                        -74.6        +20.8
+second prefix stage to index launch                 -2.2         +19.9
+fine shift (E4) to dequantize (E5)                  -41.8        +8.0
+page pins to input register (E0)                    -13.9        +3.0
+coarse (E3) to fine shift (E4)                      +26.4        +86.5
+index station to packer                             +100.1       +111.9
+output register (R5) to east pins                   +92.1        +20.4
+==================================================  ===========  ===========
+
+Release 1.2's RTL thus comes within 5 ps of the grade at SS, with every margin
+near zero, the ports thinnest. The grade's RTL changes aim at the margin that
+sign-off at every corner and the top level's flat timing need, and at the page
+port first. The plan's changes by class follow from these figures
+(specification, section "Release 1.3: the 1,200 MHz grade").
