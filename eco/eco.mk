@@ -103,8 +103,9 @@ eco-signoff: $(ECO_FINAL)/$(TOP).gds $(ECO_SYNTH_DIR)/$(TOP).v
 	exit $$status
 
 # make views writes release 1.2's views as well. Its own views are written by a sub-make
-# of views with the ECO's folder in VIEWS, which must not come back here.
-ifeq ($(VIEWS),$(BUILD)/views)
+# of views with the ECO's folder in VIEWS, and the grade's by a sub-make with the grade's
+# settings, and neither must come back here.
+ifeq ($(VIEWS)$(FLOW_GRADE),$(BUILD)/views)
 views: eco-views
 endif
 eco-views: $(ECO_FINAL)/$(TOP).gds
