@@ -16,6 +16,7 @@ SYNTH_DIR := $(BUILD)/synth
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_GRADE ?=
+export FLOW_PINS ?=
 FUNC_SDC := constraints/honeyeater_gpd.func.sdc
 SHIFT_SDC := constraints/honeyeater_gpd.shift.sdc
 
@@ -32,7 +33,7 @@ include tools/tools.mk
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
 TOP := $(call design_field,["top"])
 RTL := $(call design_field,["files"])
-LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl flow/rc.tcl $(FLOW_GRADE)
+LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl flow/rc.tcl $(FLOW_GRADE) $(FLOW_PINS)
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/modes.tcl $(SHIFT_SDC)
 FINAL := $(BUILD)/final
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -252,4 +253,5 @@ clean:
 # Release 1.3, the 1,200 MHz grade, built again in its own folder by this Makefile
 ifeq ($(FLOW_GRADE),)
 -include grade/grade.mk
+-include checks/lockstep/lockstep.mk
 endif
