@@ -108,30 +108,55 @@ foreach channel $channels {
 }
 
 # Pins
-set west_pins {}
-set east_pins {}
-set north_pins {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    switch -glob -- $name {
-        page_*    { lappend west_pins $name }
-        cluster_* { lappend east_pins $name }
-        clk_core  {}
-        default   { lappend north_pins $name }
+# A block that takes another's place keeps its pins exactly: each pin's shape is read
+# from the pin file, and the pin placer is not run.
+if {[info exists pin_file]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set tech [ord::get_db_tech]
+    set placed {}
+    set input [open $pin_file]
+    while {[gets $input line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lassign $line name layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pin file $pin_file: no port $name" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+        $bpin setPlacementStatus PLACED
+        dict set placed $name 1
     }
+    close $input
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+            error "pin file $pin_file: no shape for port [$bterm getName]"
+        }
+    }
+} else {
+    set west_pins {}
+    set east_pins {}
+    set north_pins {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        switch -glob -- $name {
+            page_*    { lappend west_pins $name }
+            cluster_* { lappend east_pins $name }
+            clk_core  {}
+            default   { lappend north_pins $name }
+        }
+    }
+    set page_low [expr {$core_margin + $staging_height + 1.0}]
+    set page_high [expr {$core_top - $staging_height - 1.0}]
+    set spine_low [expr {$south_y + $bank_height + 1.0}]
+    set spine_high [expr {$north_y - 1.0}]
+    set_io_pin_constraint -pin_names $west_pins -region left:$page_low-$page_high
+    set_io_pin_constraint -pin_names $east_pins -region right:$spine_low-$spine_high
+    set_io_pin_constraint -pin_names $north_pins -region top:[join $north_span -]
+    place_pin -pin_name clk_core -layer $north_layer -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+    place_pins -hor_layers $page_layer -ver_layers $north_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+        -exclude bottom:* -exclude left:0-$page_low -exclude left:$page_high-$die_height \
+        -exclude right:0-$spine_low -exclude right:$spine_high-$die_height
 }
-set page_low [expr {$core_margin + $staging_height + 1.0}]
-set page_high [expr {$core_top - $staging_height - 1.0}]
-set spine_low [expr {$south_y + $bank_height + 1.0}]
-set spine_high [expr {$north_y - 1.0}]
-set_io_pin_constraint -pin_names $west_pins -region left:$page_low-$page_high
-set_io_pin_constraint -pin_names $east_pins -region right:$spine_low-$spine_high
-set_io_pin_constraint -pin_names $north_pins -region top:[join $north_span -]
-place_pin -pin_name clk_core -layer $north_layer -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
-place_pins -hor_layers $page_layer -ver_layers $north_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-    -exclude bottom:* -exclude left:0-$page_low -exclude left:$page_high-$die_height \
-    -exclude right:0-$spine_low -exclude right:$spine_high-$die_height
 
 write_db $results/1_floorplan.odb
 report_design_area

@@ -152,6 +152,9 @@ set clock_skew_aim 27.0
 set clock_sram_aim 12.0
 set clock_swap_flops 300
 
+# Pins kept from another block's layout (port, layer and rectangle on each line)
+if {[info exists ::env(FLOW_PINS)] && $::env(FLOW_PINS) ne ""} { set pin_file $::env(FLOW_PINS) }
+
 # Speed grade
 # A grade's own settings follow the released ones and change only what differs.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} { source $::env(FLOW_GRADE) }

@@ -11,6 +11,7 @@ GRADE_PATCH ?= grade/speed_1200.patch
 GRADE_PERIOD_NS := 0.83333
 GRADE_FUNC_SDC := constraints/$(GRADE).func.sdc
 GRADE_SETTINGS := flow/grade_1200.tcl
+GRADE_PINS := grade/pins_1200.txt
 GRADE_BUILD := $(GRADE_DIR)/flow
 
 # Patched copy
@@ -31,9 +32,14 @@ $(GRADE_DESIGN): $(GRADE_DIR)/stamps/grade_source.md5
 # grade-route, grade-gds and so on).
 GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) \
-	FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_GRADE=$(GRADE_SETTINGS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
+	FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_GRADE=$(GRADE_SETTINGS) FLOW_PINS=$(GRADE_PINS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
-.PHONY: grade-source grade-bench
+# The grade keeps release 1.2's pins: their shapes, read from its routed DEF, are
+# committed, and the grade's floorplan places every pin from them.
+grade-pins: $(ECO_FINAL)/$(TOP).def flow/pin_file.py
+	python3 flow/pin_file.py --def $< --out $(GRADE_PINS)
+
+.PHONY: grade-source grade-bench grade-pins
 grade-source: $(GRADE_DESIGN)
 
 grade-%: $(GRADE_DESIGN) FORCE
