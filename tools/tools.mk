@@ -38,3 +38,6 @@ export ECO_REPAIR := tools/hooks/eco_repair.tcl
 
 # Layer pairs of the bus plan for the global route stage, with the layout tool's own command
 export BUS_LAYERS := tools/hooks/bus_layers.tcl
+
+# The checker's verdict in an equivalence folder: equivalent, different OUTPUTS, undecided or no verdict
+equivalence_verdict = tools/hooks/equiv_verdict.sh $(1)
