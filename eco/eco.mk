@@ -71,11 +71,11 @@ eco-equiv-case: $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v
 	python3 tests/cases/gate_dropped.py --netlist $(ECO_FINAL)/$(TOP).v --gate $(ECO_EQUIV_CASE_GATE) --out $$folder/netlist.v || exit 1; \
 	( $(call equivalence,$$folder,$(TOP),$(ECO_RTL),$$folder/netlist.v,$(ECO_SYNTH_DIR)/hints) ) > $$folder/case.log 2>&1 \
 		&& checked=pass || checked=fail; \
-	verdict=$$(grep -o 'Verdict: [A-Z-]*' $$folder/case.log | tail -1); \
-	if [ $$checked = fail ] && [ -n "$$verdict" ]; then \
+	verdict=$$($(call equivalence_verdict,$$folder)); \
+	if [ $$checked = fail ] && [[ "$$verdict" == different* || "$$verdict" == undecided* ]]; then \
 		echo "eco-equiv-case: the proof did not pass without $(ECO_EQUIV_CASE_GATE) ($$verdict), as it must"; \
 	else \
-		echo "eco-equiv-case: the proof without $(ECO_EQUIV_CASE_GATE) ended $$checked ($${verdict:-no verdict}), see $$folder/case.log"; exit 1; \
+		echo "eco-equiv-case: the proof without $(ECO_EQUIV_CASE_GATE) ended $$checked ($$verdict), see $$folder/case.log"; exit 1; \
 	fi
 
 .PHONY: eco-layout eco-gds eco-equiv eco-equiv-case

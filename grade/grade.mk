@@ -100,21 +100,20 @@ grade-lef:
 grade-lef-case:
 	@$(MAKE) --no-print-directory eco-lef-case ECO_BASE_VIEWS=$(ECO_VIEWS) ECO_VIEWS=$(GRADE_BUILD)/views ECO_CASES=$(GRADE_CASES)
 
-# Equivalence of the stitched netlist with the grade's RTL, and its case: one gate of the
-# netlist left out, which the proof must not pass
-GRADE_EQUIV_CASE_GATE ?=
+# Equivalence of the stitched netlist with the grade's RTL, and its case: the gate that
+# holds cluster_valid low in reset left out, which the proof must not pass
+GRADE_EQUIV_CASE_PORT := cluster_valid
 grade-equiv-case:
 	@folder=$(GRADE_DIR)/equiv_case; mkdir -p $$folder; \
-	test -n "$(GRADE_EQUIV_CASE_GATE)" || { echo "grade-equiv-case: no gate named"; exit 1; }; \
-	python3 tests/cases/gate_dropped.py --netlist $(GRADE_BUILD)/results/5_scan_stitch.v --gate $(GRADE_EQUIV_CASE_GATE) \
+	python3 tests/cases/gate_dropped.py --netlist $(GRADE_BUILD)/results/5_scan_stitch.v --port $(GRADE_EQUIV_CASE_PORT) \
 		--out $$folder/netlist.v || exit 1; \
 	( $(call equivalence,$$folder,$(TOP),$(addprefix $(GRADE_SRC)/,$(RTL)),$$folder/netlist.v,$(GRADE_BUILD)/synth/hints) ) \
 		> $$folder/case.log 2>&1 && checked=pass || checked=fail; \
-	verdict=$$(grep -o 'Verdict: [A-Z-]*' $$folder/case.log | tail -1); \
-	if [ $$checked = fail ] && [ -n "$$verdict" ]; then \
-		echo "grade-equiv-case: the proof did not pass without $(GRADE_EQUIV_CASE_GATE) ($$verdict), as it must"; \
+	verdict=$$($(call equivalence_verdict,$$folder)); \
+	if [ $$checked = fail ] && [ "$$verdict" = "different $(GRADE_EQUIV_CASE_PORT)" ]; then \
+		echo "grade-equiv-case: the proof found $(GRADE_EQUIV_CASE_PORT) different without its gate, as it must"; \
 	else \
-		echo "grade-equiv-case: the proof without $(GRADE_EQUIV_CASE_GATE) ended $$checked ($${verdict:-no verdict}), see $$folder/case.log"; exit 1; \
+		echo "grade-equiv-case: the proof without the gate in front of $(GRADE_EQUIV_CASE_PORT) ended $$checked ($$verdict), see $$folder"; exit 1; \
 	fi
 
 # The installed sign-off on the grade's configuration, then the testbench on the grade's
