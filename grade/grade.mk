@@ -45,10 +45,13 @@ grade-source: $(GRADE_DESIGN)
 grade-%: $(GRADE_DESIGN) FORCE
 	$(GRADE_MAKE) $*
 
-# The locked testbench on the grade's RTL at the grade's period, with the late-synchronizer build
+# The locked testbench on the grade's RTL at the grade's period, with the late-synchronizer
+# build. Two runs fail on release 1.2's RTL at this period for reasons of the bench's own
+# (tb/README.rst, "At 833.3 ps"), and stay in as listed misses, which must still fail.
+GRADE_BENCH_MISSES := clear_edges clear_intervals.1
 grade-bench: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory -C $(GRADE_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(GRADE_DIR))/bench \
-		BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) FLOW_HOME=$(FLOW_HOME)
+		BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) BENCH_MISSES="$(GRADE_BENCH_MISSES)" FLOW_HOME=$(FLOW_HOME)
 
 # Continuous integration of the grade: sign-off's source checks on its configuration, its
 # flow through placement with the CI checks and the floorplan check, equivalence of the
