@@ -27,7 +27,6 @@ set stages {
     staging_buffers    instance  {^u_page_in\.g_staging_buffer\[\d+\]\.u_buffer\.}
     staging_macros     instance  {^u_page_in\.g_staging_buffer\[\d+\]\.u_buffer\.u_macro$}
     engine_queues      instance  {^u_extract\.g_engine\[\d+\]\.queue\[}
-    engine_pointers    instance  {^u_extract\.g_engine\[\d+\]\.pointer\[}
     vertex_offset      instance  {^u_extract\.vertex_offset_}
     vertex_coarse      instance  {^u_extract\.vertex_coarse_}
     vertex_fine        instance  {^u_extract\.vertex_lanes_}
@@ -59,8 +58,6 @@ set buses {
     {staging write and read data}  {head_register staging_buffers}
     {staging write and read data}  {staging_macros engine_queues}
     {head beat}                    {head_register engine_queues}
-    {engine pointers}              {engine_pointers head_register}
-    {engine pointers}              {engine_pointers staging_buffers}
     {vertex lanes}                 {vertex_offset vertex_coarse vertex_fine dequantize}
     {index lanes}                  {index_shift index_lanes index_partial index_prefix index_launch}
     {vertex bus}                   {vertex_launch vertex_station vertex_bank_side vertex_banks}
