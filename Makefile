@@ -213,15 +213,18 @@ early: $(RESULTS)/7_detail_place.odb
 
 # Continuous integration, the README's test command: sign-off's source checks, coverage and mutants, the flow
 # through placement with its own checks, equivalence, and sign-off's early checks; then release 1.2's
-# testbench on its patched RTL, and its new runs on release 1.1's RTL, where they must fail
+# testbench on its patched RTL, and its new runs on release 1.1's RTL, where they must fail; then the
+# same for the 1,200 MHz grade (grade/grade.mk)
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow equiv check check-case place early
 	$(MAKE) eco-bench eco-bench-base-fails
+	$(MAKE) grade-ci
 
 # Sign-off: the layout to GDS, the installed sign-off, then the project's own checks on
 # the final layout and their failing cases, and the hand-off views with their check.
-# Release 1.2, the ECO on that layout, follows with its own sign-off (eco/eco.mk).
+# Release 1.2, the ECO on that layout, follows with its own sign-off (eco/eco.mk), and then
+# release 1.3, the 1,200 MHz grade, built again in its own folder (grade/grade.mk).
 # Every step runs, and any miss fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
@@ -239,6 +242,7 @@ signoff: gds
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory views-check-case || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 

@@ -120,13 +120,13 @@ grade-equiv-case:
 	fi
 
 # The installed sign-off on the grade's configuration, then the testbench on the grade's
-# RTL, equivalence and its case, the own post-layout checks with their cases, the views
+# RTL, the lock-step check against release 1.2's RTL and its case, equivalence and its case, the own post-layout checks with their cases, the views
 # with their check and the LEF against release 1.2's. Every step runs, and any miss fails.
 grade-signoff: grade-gds
 	@status=0; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for target in grade-bench grade-equiv grade-equiv-case grade-checks grade-views grade-lef grade-checks-cases \
-		grade-views-check grade-views-check-case; do \
+	for target in grade-bench grade-lockstep grade-lockstep-case grade-equiv grade-equiv-case grade-checks grade-views \
+		grade-lef grade-checks-cases grade-views-check grade-views-check-case; do \
 		$(MAKE) --no-print-directory $$target || { echo "grade-signoff: $$target failed"; status=1; }; \
 	done; \
 	echo "make grade-signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
