@@ -105,3 +105,93 @@ E5    ``ID`` still reads 0x47504401, so a driver cannot tell a        minor     
                                                                                 The integration notes state that the chip's netlist fixes the
                                                                                 release of every instance
 ====  ==============================================================  ========  ==================================================================  ======================================
+
+Release 1.3 review
+------------------
+
+The grade's section of the specification ("Release 1.3: the 1,200 MHz grade")
+and its locked limits were reviewed against the budgets of the shorter period
+and release 1.2's measured slacks (rows G1 to G5). Once the trial run had
+placed release 1.2's RTL at 833.3 ps, the plan was read again against the
+specification and the interface by a reviewer who had seen neither the RTL
+nor the trial's paths, with the budgets recomputed, the latency bounds, the
+resets and the core to AHB ratio of about 3 to 1 worked through each planned
+change (rows G6 to G17). The reviewer confirmed the port budgets, the scaled
+hop column, the 30 ps window of the port registers, the SRAM power of
+3.375 mW, the shift and AHB budgets, and the interrupt toggles and reset
+reloads at the new ratio.
+
+====  ==============================================================  ========  ==================================================================  ======================================
+Id    Failing case                                                    Severity  Fix                                                                 Covered by
+====  ==============================================================  ========  ==================================================================  ======================================
+G1    At 833.3 ps the page pins to E0 hop, which had +28.2 ps and     serious   Budgets net of the clock terms (341 and 246 ps) are in the          ``grade_trial.rst`` (placed and routed
+      passes through the header's width adders, reads -76 ps. The               specification. Nothing but wire and buffers stands between the      port hops), sign-off ``slack`` on the
+      420 ps start at the reference register's late clock (277.3 ps)            page pins and E0: the width adders move behind it. The port delays  grade, ``make grade-signoff`` bus hops
+      and are checked at the port register's early clock (233.4 ps),            stay, since they are the neighbours'.
+      so about 341 ps remain, not 385, and hold padding for the 0 ps
+      minimum takes part of them.
+G2    The released design file gives ``clk_core`` 0.9375 ns, and      serious   The grade has its own design file, derived from release 1.2's by    sign-off ``design``, ``bench`` and
+      sign-off takes every bench period from it, so the grade's                 ``eco/design_json.py`` with ``clk_core`` at 0.83333 ns and the      ``power`` on ``honeyeater_gpd_1200``
+      bench, gate-level, coverage, mutant and power runs would run              copy's source paths.
+      at 937.5 ps and the power check would find the workload's
+      clock 12.5% off the SDC's.
+G3    The long bus hops are not the risk at 833.3 ps. The hops that   serious   The hop table at 833.3 ps is in the specification, beside the       ``grade_trial.rst`` (every hop at
+      fail are inside the units: index lanes to the first prefix                trial's placed figures. Logic moves towards the hops with room,     placement and routed, before any RTL
+      stage, fine shift to dequantize, the prefix stages and the                the prefix network is restructured, and a stage in the index path   change), ``make grade-signoff`` bus
+      engine pointers. The vertex chain E2 to E5 is short by about              is allowed only if the locked testbench passes.                     hops on the routed grade
+      138 ps and the index chain by about 232 ps when release 1.2's
+      slacks are scaled.
+G4    A beat that waits one cycle in the output buffer already        serious   Neither latency path takes a stage.                                 the testbench's latency checks on the
+      reaches the port in the sixth cycle after its bank read, so a                                                                                 grade's RTL and netlists (sign-off
+      station on the reorder buffer path would make it seven, over                                                                                  ``bench``, ``gatesim``)
+      the bound.
+G5    The locked limits bound only the die area, so a die of 265.0 x  minor     The grade's configuration freezes ports, pins, pin order and        sign-off ``frozen`` on the grade,
+      132.2 um passes, and the 10 ps hold margin at FF is not                   outline against release 1.2's routed layout, and its LEF is         ``make grade-lef`` and its case, the
+      locked.                                                                   compared with release 1.2's byte for byte. The hold margin stays    flow's hold margin
+                                                                                the project's own aim.
+G6    The +70 ps aim at the page pins is too small. The output        serious   The width adders move behind E0, so that only the skid multiplexer  ``grade_trial.rst`` (routed port
+      register to the east pins, a flop and wire, went from +92.1 ps            lies between the page pins and E0 (+115.3 ps at placement after     paths), the grade's run record, sign-
+      at placement to +20.4 ps routed in the trial, so a page pin               the change, against -6.6 ps). Every port path is read out after     off ``slack``
+      path placed at +70 ps would end below zero. ``page_ready`` and            routing, with hold at FF.
+      ``cluster_ready`` had no row, and ``cluster_ready`` into the
+      534 port and skid enables ended at +1.9 ps.
+G7    Page input and header parser share the two stages ahead of the  serious   The chain is budgeted as one. The parser keeps its cycle count,     ``input_latency_cycles`` of 10 at most
+      width resolver, and a cluster whose first data beat follows               and its sums are restructured instead: one data-end sum per record  in every run of ``make grade-bench``
+      its record beat has no cycle to spare, so moving the adders               with the start in its top bits, a look-ahead overrun compare, the   and the lock-step check (every port at
+      behind E0 only moves their delay onto E0 to the parser.                   vertex end computed in the later stage, a registered visible state  every edge equal to release 1.2's)
+                                                                                and a one-hot pick.
+G8    The vertex chain cannot close by moving work into the coarse    serious   Logic is shortened rather than moved: each dequantize add is split  the grade's placed and routed hop
+      to fine shift hop, which has no room, and even perfect                    at bit 11 with the carry registered and added at launch (E6), E2    slacks (run record), the lock-step
+      balancing over E2 to E5 falls 8.5 ps short of three aims of 30            registers the exponent bias and the summed widths, and E3           check
+      ps.                                                                       registers a one-hot block select for E4.
+G9    The index chain's room is 27.7 ps, not 57.7 ps, so the prefix   minor     The sums are cut to 10 bits and kept in carry-save form through     the grade's placed and routed hop
+      restructure must find 189 ps, and the launch hop has no room              the partial and prefix stages, the carry joins in the last two      slacks, the lock-step check,
+      for the range check.                                                      rows, the launch stage does an 8-bit add per lane, and the error    ``malformed`` and ``limits``
+                                                                                flags become logic after the launch register, in the same cycle as  (``INDEX_RANGE``)
+                                                                                before.
+G10   The counters' increment and clear are missing from the hop      serious   None needed: synthesis at the shorter period built a faster         ``grade_trial.rst`` (routed counters),
+      table. Release 1.2's 41.6 ps would be -62.6 ps at 833.3 ps.               incrementer, and the routed trial kept +29.1 ps on the counters.    sign-off ``slack``
+G11   The +30 ps aim is thin for hops that cross clock branches or    minor     Such hops are read after routing rather than at placement. The      ``grade_trial.rst``, the clock tree
+      end at an SRAM pin, which can lose 34 ps to the clock alone.              engine pointers to the staging addresses kept +72.2 ps routed in    check's SRAM pin figure, sign-off
+                                                                                the trial.                                                          ``slack``
+G12   Placement with ideal clocks hides the lead of a gate's clock    minor     Gating checks are judged after the clock tree, where the flow and   the flow's timing after the clock tree
+      pin on its clock-gating check (about 135 ps for a coarse                  sign-off time them with the real leads.                             and routed, sign-off ``slack``
+      gate).
+G13   The testbench checks bounds only, so a retimed change that      minor     A lock-step check runs the locked testbench on release 1.2's RTL    ``make grade-lockstep``, and its case
+      delays a publish by one cycle passes it.                                  and on the grade's with the same seeds and compares every port at   with ``irq`` one register late, which
+                                                                                every edge of its clock (``checks/lockstep``).                      fails on ``irq`` at the expected edge
+G14   At 833.3 ps, 10 ns of reset is 12.0 core cycles, not 10.7, and  minor     The specification states the grade's reset length in core cycles    ``reset_core``, ``reset_ahb`` and
+      the core's release delay is 0.83 to 1.67 ns, not 1.9 ns. The              and the corrected release delay.                                    ``reset_both`` at 833.3 ps, on both
+      10 ns minimum still holds (worst case 9.17 ns), but a reset of                                                                                builds
+      11 core cycles is not 10 ns.
+G15   At 833.3 ps against 2.5 ns the simulated clocks are close to 3  minor     The simulator rounds the period to 834 ps, so the phase drifts 2    the reset, protocol and clearing runs,
+      to 1, so each run sees few phases, and the core synchronizers             ps an AHB cycle and sweeps a core period every 417 AHB cycles       which sweep the phase, and the late-
+      have 104.2 ps less to resolve.                                            (about 1 us), within every run. The kit gives no metastability      synchronizer build
+                                                                                data, so no MTBF is stated.
+G16   The IR drop is not projected, and SLVT cells and the rate add   minor     Release 1.2's static drop was 0.79% and 1.24% per rail, so 12.5%    sign-off ``ir`` on the grade
+      current.                                                                  more current leaves it near 1.4%, under 3%.
+G17   A LEF equal byte for byte could conflict with new cells behind  minor     The abstract carries no antenna figures and covers whole layers.    ``make grade-lef`` and its case
+      the pins if the LEF carried antenna areas or routed                       With the pins placed from release 1.2's pin shapes
+      obstructions.                                                             (``grade/pins_1200.txt``), the grade's LEF equals release 1.2's
+                                                                                byte for byte.
+====  ==============================================================  ========  ==================================================================  ======================================

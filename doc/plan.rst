@@ -935,28 +935,48 @@ Neither latency path takes a stage. The page input path uses all ten of its
 cycles and the reorder buffer path uses its sixth for a beat that waits in the
 output buffer, so logic only moves between stages and is restructured.
 
-============================  ==========================================================================  ===========
-Class                         Change                                                                      Gain needed
-============================  ==========================================================================  ===========
-Bit-pointer loop              Sums and compares for both banks of multiples in parallel, the bank         89 ps
-                              selected last. The update stays in one cycle.
-Index chain                   The prefix network restructured as a parallel prefix with the carry added   217 ps over
-                              last, work moved from the lanes into the shift stage (+57.7 ps), and the    three hops
-                              range check balanced against the launch.
-Vertex chain                  Part of the component split and exponent shift moved ahead of the fine      72 ps
-                              shift register, using the offset hop's room (+96.9 ps).
-Page input                    The header width adders move behind the input register, so nothing but     84 ps
-                              wire and buffers stands between the page pins and E0.
-Header parser                 Range checks and beat sums balanced between the input register and the     87 ps
-                              parser's registers, one cluster ahead as before.
-============================  ==========================================================================  ===========
+================  ==============================================================================  ============
+Class             Change                                                                          Gain needed
+================  ==============================================================================  ============
+Bit-pointer loop  The multiples and limits of the current and next section are registers that     89 ps
+                  move on a promotion, so the loop reads them without a bank select. Each lane
+                  has its own sum, the window shift and turn come straight from the lanes that
+                  fit, and a stale beat is reused or dropped without waiting for the turn. The
+                  update stays in one cycle.
+Index chain       Sums cut to 10 bits, which are exact while every earlier index of the cluster   217 ps over
+                  is in range, and kept in carry-save form through the partial and prefix         three hops
+                  stages, with the carry joining in the last two rows. The launch stage adds 8
+                  bits a lane for the bus, and the range check takes two sign bits. The error
+                  flags become logic after the launch register, in the same cycle as before.
+Vertex chain      Each dequantize add split at bit 11, with the low carry registered and added    72 ps
+                  at launch (E6). E2 registers the exponent bias and the summed widths, and E3 a
+                  one-hot block select for E4.
+Page input        The width adders move behind the input register, so only the skid multiplexer   84 ps
+                  stands between the page pins and E0.
+Header parser     One data-end sum per record with the start in its top bits and a look-ahead     87 ps
+                  overrun compare, the vertex end computed in the later stage, a registered
+                  visible state and a one-hot pick, in the same cycles as before.
+================  ==============================================================================  ============
 
-The floorplan keeps the released outline and pins and is planned from the same
-data flow. The engines and the header go against the page pins, and the
-stations and fences move where the hops need them. SLVT, which the released
-block used on 12.8% of cells, is spent on the classes above up to the 35%
-limit. The clock tree follows the released plan. A port register may be
-clocked early or late where its hop needs it, within the 30 ps spread around
-the mean arrival. Routing starts only with no global-route overflow and setup
-within a few picoseconds, and the last misses are repaired on the routed
+The floorplan, stations, fences, layer pairs and clock tree are the released
+ones, since the trial left every hop across the field with +275 ps or more.
+The pins are placed from release 1.2's routed pin shapes
+(``grade/pins_1200.txt``, written by ``flow/pin_file.py`` with ``make
+grade-pins``), because the pin placer moved the north pins once the netlist
+changed. Repair aims 10 ps past the clock at every stage, so that sign-off at
+each corner and the top level's flat timing find margin. Routing starts only
+with no global-route overflow, and the last misses are repaired on the routed
 database, as for the released block.
+
+Resets and clocks at 833.3 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum reset length stays 10 ns, which is 12.0 core cycles at 833.3 ps
+(10.7 at 937.5 ps). The core leaves reset 0.83 to 1.67 ns after
+``rst_core_n`` rises, so the AHB side's worst case is 7.5 + 2.5 - 0.83 =
+9.17 ns, still inside 10 ns. A reset held for 11 core cycles is shorter than
+the rule. The simulator rounds the grade's period to 834 ps (417 ps half
+periods), so the clocks run 2 ps an AHB cycle off 3 to 1 and their phase
+sweeps a whole core period every 417 AHB cycles, about 1 us, within every
+run. The core's synchronizers have 104.2 ps less to resolve in. The kit gives
+no metastability data, so no failure rate is stated.

@@ -26,24 +26,24 @@ released hops predicts, but not where the logic is deep. Grouped by start and
 end register, every class below +10 ps at placement (``find_timing_paths``,
 worst endpoint of each class, number of failing endpoints):
 
-=====================================================  =========  =========
-Class                                                  Worst      Endpoints
-=====================================================  =========  =========
-``u_index_delta.partial`` to ``prefix``                -74.6 ps   24
-``u_extract.g_engine`` to ``g_engine`` (pointer loop)  -59.0 ps   303
-``u_page_in.head_record_steps`` to ``u_header``        -56.8 ps   4
-``u_extract.index_lanes_data`` to ``partial``          -49.6 ps   11
-``u_page_in.head_record_widths`` to ``u_header``       -47.8 ps   13
-``u_extract.vertex_lanes_data`` to ``u_dequant.sum``   -41.8 ps   39
-``u_header.entry_overrun`` to ``resolve_last_beat``    -24.9 ps   3
-``page_data`` pins to ``u_page_in.head_record_widths`` -13.9 ps   4
-``u_header.entry_broken`` to staging buffer pins       -13.4 ps   3
-``u_header.entry_broken`` to ``u_extract.g_engine``    -10.6 ps   2
-``u_index_delta.prefix_first`` to ``cluster_error``    -2.2 ps    1
-``u_page_in.next_buffer`` to ``u_header.entry_broken`` -0.6 ps    2
-``u_extract.g_engine`` to clock gate enables           +2.5 ps    10
-``page_data`` pins to ``u_page_in.spare_widths``       +5.3 ps    1
-=====================================================  =========  =========
+================================================  =========  =========
+Class                                             Worst      Endpoints
+================================================  =========  =========
+u_index_delta.partial to prefix                   -74.6 ps   24
+u_extract.g_engine to g_engine (pointer loop)     -59.0 ps   303
+u_page_in.head_record_steps to u_header           -56.8 ps   4
+u_extract.index_lanes_data to partial             -49.6 ps   11
+u_page_in.head_record_widths to u_header          -47.8 ps   13
+u_extract.vertex_lanes_data to u_dequant.sum      -41.8 ps   39
+u_header.entry_overrun to resolve_last_beat       -24.9 ps   3
+page_data pins to u_page_in.head_record_widths    -13.9 ps   4
+u_header.entry_broken to staging buffer pins      -13.4 ps   3
+u_header.entry_broken to u_extract.g_engine       -10.6 ps   2
+u_index_delta.prefix_first to cluster_error       -2.2 ps    1
+u_page_in.next_buffer to u_header.entry_broken    -0.6 ps    2
+u_extract.g_engine to clock gate enables          +2.5 ps    10
+page_data pins to u_page_in.spare_widths          +5.3 ps    1
+================================================  =========  =========
 
 The worst path of the pointer loop runs from ``current_bank`` through the
 selection of the bank's multiples into a ripple of six full adders (about
@@ -91,15 +91,15 @@ routed repair (run ``grade-trial-2``: ``make grade-route``, commit ``21f2bbb``,
 the clock terms and the repairs do at the shorter period. The flow's own
 reports, on its extraction at each corner:
 
-=========================================  =============  ============  ============
-Figure                                     SS             TT            FF
-=========================================  =============  ============  ============
-Setup, functional, after the clock tree    -10.5 ps       -             +126.1 ps
-Setup, functional, routed (TNS)            -4.6 ps (-9.3) +91.2 ps      +136.2 ps
-Hold, functional, routed                   +28.3 ps       +18.7 ps      +12.1 ps
-Setup, shift, routed                       +3,703.9 ps    -             +3,817.9 ps
-Clock spread at the registers              32.1 ps        31.2 ps       32.5 ps
-=========================================  =============  ============  ============
+========================================  ===============  ==========  ============
+Figure                                    SS               TT          FF
+========================================  ===============  ==========  ============
+Setup, functional, after the clock tree   -10.5 ps         -           +126.1 ps
+Setup, functional, routed (TNS)           -4.6 ps (-9.3)   +91.2 ps    +136.2 ps
+Hold, functional, routed                  +28.3 ps         +18.7 ps    +12.1 ps
+Setup, shift, routed                      +3,703.9 ps      -           +3,817.9 ps
+Clock spread at the registers             32.1 ps          31.2 ps     32.5 ps
+========================================  ===============  ==========  ============
 
 Repair after placement and after the tree recovers much of what placement
 showed: the prefix and lane hops end at +11.5 to +20.8 ps, and the fine shift
