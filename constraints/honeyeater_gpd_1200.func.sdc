@@ -1,6 +1,6 @@
 # Honeyeater-GPD 1,200 MHz grade, functional mode (times in ps, loads in fF)
 
-set core_period 833.333
+set core_period 833.33
 set ahb_period 2500.0
 
 # Clocks

@@ -9,6 +9,7 @@ parser.add_argument("--source", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                     help="a clock's period and target in ns")
+parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints, in place of the copy's")
 args = parser.parse_args()
 
 with open(args.design) as handle:
@@ -20,7 +21,9 @@ design["files"] = [prefix + name for name in design["files"]]
 design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
 design["model"] = prefix + design["model"]
 
-# Clock periods of a speed grade
+# Clock periods and constraints of a speed grade
+if args.sdc:
+    design["flow"]["sdc"] = args.sdc
 for setting in args.clock:
     port, period = setting.split("=")
     clocks = [clock for clock in design["clocks"] if clock["port"] == port]

@@ -17,7 +17,7 @@ GRADE_BUILD := $(GRADE_DIR)/flow
 # Patched copy
 # An empty grade patch leaves release 1.2's RTL as it is. The copy's stamp is kept in the
 # grade's folder, so that trial folders (GRADE_DIR, GRADE_PATCH) each keep their own.
-$(eval $(call stage_inputs,grade_source,$(ECO_PATCH) $(wildcard $(GRADE_PATCH)) $(ECO_COPIED_FILES) eco/design_json.py,$(GRADE_DIR)/stamps))
+$(eval $(call stage_inputs,grade_source,$(ECO_PATCH) $(wildcard $(GRADE_PATCH)) $(ECO_COPIED_FILES) eco/design_json.py grade/grade.mk,$(GRADE_DIR)/stamps))
 $(GRADE_DESIGN): $(GRADE_DIR)/stamps/grade_source.md5
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
@@ -25,7 +25,7 @@ $(GRADE_DESIGN): $(GRADE_DIR)/stamps/grade_source.md5
 	patch -p1 -s -d $(GRADE_SRC) < $(ECO_PATCH)
 	if [ -s $(GRADE_PATCH) ]; then patch -p1 -s -d $(GRADE_SRC) < $(GRADE_PATCH); fi
 	python3 eco/design_json.py --design $(GRADE_SRC)/design.json --source $(GRADE_SRC) \
-		--clock clk_core=$(GRADE_PERIOD_NS) --out $@
+		--clock clk_core=$(GRADE_PERIOD_NS) --sdc $(GRADE_FUNC_SDC) --out $@
 
 # The grade's flow: the released stages with the grade's folder, design file, constraints
 # and settings. grade-TARGET makes TARGET of the released Makefile there (grade-place,
