@@ -31,6 +31,13 @@ e1                 99ce863     routed, ECO      +12.2     0         +12.1      0
 release-1.1        be6df4b     make signoff     +20.6     0         +11.2      0         0      10,644      63,288   ``release.rst``
 clear-1            d13d061     ECO sign-off     +20.6     0         +11.1      -         0      10,666      63,549   ``eco_snapshot_clear.rst``
 release-1.2        ac6a359     make signoff     +20.6     0         +11.1      0         0      10,666      63,549   ``eco_snapshot_clear.rst``
+grade-trial-1      21f2bbb     detailed place   -74.6     -2.70     -          -         -      19,054      59,150   ``grade_trial.rst``
+grade-trial-2      21f2bbb     routed, ECO      -4.6      -0.009    +12.1      2         -      -           -        ``grade_trial.rst``
+grade-trial-3      7c089df     routed, ECO      -0.7      -0.001    +9.1       -         -      -           -        ``grade_rtl.rst``
+grade-int-0        5588b2a     routed, ECO      -84.1     -93.6     +12.1      -         -      -           -        ``grade_rtl.rst``
+grade-int-1        5588b2a     routed, ECO      +18.4     0         +11.6      -         -      -           -        ``grade_rtl.rst``
+grade-so-1         5588b2a     whole sign-off   +25.7     0         +9.4       -         0      11,172      66,443   ``grade_signoff.rst``
+grade-so-2         f846f82     whole sign-off   +33.3     0         +7.5       14        0      11,153      66,926   ``grade_signoff.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -47,3 +54,7 @@ the RTL of ``ea041bb``. Rows marked "routed, ECO" give the flow's own
 reading of the final database, and the sign-off rows sign-off's. Overflow is the number of gcell
 edges over the 20% reserve at the end of global routing, not read for the
 runs with a dash.
+The grade rows are at 833.3 ps. grade-int-0 is the merge of the page input,
+header, index and vertex changes without the pointer loop's, from the
+patches that went into ``5588b2a``; grade-int-1 is that commit's patch at 6
+threads, and grade-so-1 the same at 8 threads.

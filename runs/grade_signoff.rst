@@ -1,0 +1,94 @@
+Sign-off of the 1,200 MHz grade
+===============================
+
+.. image:: pictures/grade_routed.png
+   :width: 600
+   :alt: the grade's routed block, the same floorplan as the released one
+
+The grade was built from its RTL to GDS with ``make grade-gds`` (8 threads)
+and signed off with ``signoff run signoff/honeyeater_gpd_1200.toml``, then
+checked with the project's own post-layout checks (``make grade-checks``).
+
+First run
+---------
+
+Run ``grade-so-1`` (commit ``5588b2a``, repair aimed 10 ps past the clock)
+failed three checks besides the testbench's run that stays open:
+
+* ``sdc``: the constraints set the core period to 833.333 ps, above the
+  specification's 0.83333 ns, and the grade's design file still named the
+  released functional SDC as the flow's. The period is now 833.33 ps, and
+  ``eco/design_json.py --sdc`` names the grade's SDC.
+* ``rtl``: 496 registers of the final netlist differed from the RTL as
+  sign-off reads it, all in the index decoder. Its carry registers were
+  declared ``[9:1]``, which sign-off's reader numbers from 0, so every bit was
+  paired with its neighbour. The equivalence checker proved the same final
+  netlist equal to the RTL. The registers are now declared ``[8:0]`` with the
+  same contents.
+* ``gatesim``: the final netlist's run of ``clear_intervals`` seed 1 fails as
+  the synthesized one does, and now has its own pending row.
+
+Hold at FF read +9.4 ps in sign-off against +12.1 ps in the flow, so the
+grade's hold repair now aims at 15 ps.
+
+Second run
+----------
+
+Run ``grade-so-2`` (commit ``f846f82``, build at 8 threads, 26.7 minutes of
+sign-off) printed::
+
+    PASS  sdc          21 of 21 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        45 of 45 items passed
+    OPEN  bench        15 of 16 items passed
+            fail run/test=clear_intervals,seed=1: BENCH FAIL: 1 errors, after: ERROR at 10432.800 ns,
+            core edge 12509: bench: only 34 clearing and 7 plain snapshots were taken
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+    OPEN  gatesim      22 of 24 items passed
+    SIGNOFF OPEN honeyeater_gpd_1200 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+=========================================  ============================  ===================
+Figure                                     SS / TT / FF                  Flow's own reading
+=========================================  ============================  ===================
+Setup, functional (ps)                     +33.3 / +106.7 / +144.4       +23.6 / +95.8 / +133.8
+Hold, functional (ps)                      +31.9 / +19.7 / +7.5          +34.4 / +22.8 / +15.1
+Setup, shift, SS and FF (ps)               +3,755.0, +3,856.2            +3,706.2, +3,827.4
+Clock insertion, core (ps)                 247.5 / 189.9 / 159.4         -
+=========================================  ============================  ===================
+
+The worst hold path at FF runs from ``scan_in[6]`` into the scan input of
+``u_regs.u_core.counter[167]``, whose clock arrives 20.7 ps after the
+register that sign-off takes as the port reference at FF alone. The flow
+picks its reference over both corners and repaired that path to more than
+15 ps. Power on the workload is 138.0 mW (103.8 mW of it the SRAMs'), static
+IR drop 1.39% (9.8 mV) on the worse rail, 53,689 cells after synthesis and
+66,926 standard cells placed, 12.5% of them SLVT. DRC found no marker outside
+the kit's stock rules, and the router none. Global routing ended with 14
+gcell edges one track over the 20% reserve.
+
+The project's own checks on the same layout (``make grade-checks``):
+
+::
+
+    FLOORPLAN CHECK PASSED (grid stage, 56.59% utilization; stitched stage)
+    SHIFT PASS 16 chains, 2970 shifts
+    XPROP PASS 12 control outputs known for 400 clk_core and 160 clk_ahb cycles
+    cells: SLVT 12.5% of standard cells (limit 35%)
+    port-clock func fast clk_core: 833 port registers, worst 14.8 ps from the mean, limit 30 ps
+    MISS bus vertex lanes: 1.7 um in the vertex pair 0 south channel, which it is not planned to cross
+    MISS clk_core: skew 34.4 ps over 30 ps (u_extract.index_shift_data[4] at 234.9 ps, u_rob.slot_free[4] at 269.3 ps)
+    MISS clk_core: SRAM clock pin u_rob.g_vertex_bank[14].u_bank.u_macro/rclk +22.0 ps from the flops of branch south
+    CLOCK TREE FAIL slow: 6 misses
+    CLOCK TREE FAIL fast: 1 misses
+
+The clock tree left the routing stages with 40.1 ps of spread at SS, and the
+skew stage took it to 34.4 ps but found no cell on the way to the root of
+either end that a flavour swap could move. In run ``grade-int-1``, with the
+same RTL before the hold and constraint changes, the spread after the skew
+stage was 28.3 ps, so the tree's quality moved with the placement. The bus
+plan miss is one net of the vertex lanes, which the router takes freely. The
+hold margin, the clock tree, the bus plan and the global route are open in
+``signoff/pending``.
