@@ -427,3 +427,40 @@ Because ``ID`` is unchanged, a driver cannot read which release an instance
 holds. The chip's netlist fixes it, and a driver that needs interval counts
 must be built for a chip that carries release 1.2. ``make views`` writes release
 1.2's views into ``build/eco/views`` beside release 1.1's.
+
+Release 1.3: the 1,200 MHz grade
+--------------------------------
+
+The grade ``honeyeater_gpd_1200`` is the same block for a core clock of
+1,200 MHz (833.3 ps), built again from release 1.2's RTL with the grade's
+changes (``README.rst``, Release 1.3). Its top module is still
+``honeyeater_gpd``, and for the chip it takes the released block's place:
+
+=====================  ==================================================================
+Item                   The grade against release 1.2
+=====================  ==================================================================
+Function, registers    the same at every port, cycle for cycle in the lock-step check;
+                       ``ID`` still reads 0x47504401
+Pins, outline          unchanged. The pins are placed from release 1.2's pin shapes, and
+                       the LEF is byte for byte release 1.2's
+Clocks                 ``clk_core`` at 833.3 ps, ``clk_ahb`` at 2.5 ns and both at 10 ns in
+                       shift as before. The core's insertion at SS is 247.5 ps
+Port budgets           the neighbours' delays are unchanged (page 420 ps, cluster
+                       515 ps, AHB 1.0 ns), so the block keeps 833.3 - 420 ps on the
+                       page inputs less the clock terms
+Resets                 at least 10 ns, which is 12 core cycles
+Scan                   sixteen chains on the same ports, 0 to 14 with 990 flops each and
+                       15 with 324. The chain record is
+                       ``build/grade_1200/flow/reports/5_scan_chains.txt``
+Constraints            ``constraints/honeyeater_gpd_1200.func.sdc`` (the released one at
+                       833.33 ps) and the released shift SDC
+Power                  138.0 mW on the workload at TT, 103.8 mW of it the SRAMs' at
+                       3.375 mW each; static drop 1.39% on the worse rail
+Views                  a full set from the grade's layout, in
+                       ``build/grade_1200/flow/views`` (``make grade-views``)
+=====================  ==================================================================
+
+The grade keeps +7.5 ps of hold at FF in sign-off, on the path from
+``scan_in[6]`` into its chain, which is less than the 10 ps the released block
+keeps for the chip's flat timing. A chip that times the grade flat should
+read that path first.
