@@ -131,3 +131,8 @@ grade-signoff: grade-gds
 	done; \
 	echo "make grade-signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
+
+# make views writes the grade's views as well, in $(GRADE_BUILD)/views
+ifeq ($(VIEWS),$(BUILD)/views)
+views: grade-views
+endif
