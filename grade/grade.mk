@@ -120,8 +120,9 @@ grade-equiv-case:
 	fi
 
 # The installed sign-off on the grade's configuration, then the testbench on the grade's
-# RTL, the lock-step check against release 1.2's RTL and its case, equivalence and its case, the own post-layout checks with their cases, the views
-# with their check and the LEF against release 1.2's. Every step runs, and any miss fails.
+# RTL, the lock-step check against release 1.2's RTL and its case, equivalence and its
+# case, the own post-layout checks with their cases, the views with their check and the
+# LEF against release 1.2's. Every step runs, and any miss fails.
 grade-signoff: grade-gds
 	@status=0; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
