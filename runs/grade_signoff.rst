@@ -92,3 +92,21 @@ stage was 28.3 ps, so the tree's quality moved with the placement. The bus
 plan miss is one net of the vertex lanes, which the router takes freely. The
 hold margin, the clock tree, the bus plan and the global route are open in
 ``signoff/pending``.
+
+The rest of ``make grade-signoff``, run target by target on the same layout:
+
+::
+
+    grade-lockstep: 18 runs on each side; traces: 18 same, 0 differ, 0 missing
+    grade-lockstep-case: passed (the late irq found in the runs where it shows)
+    grade-equiv: Verdict EQUIVALENT on the stitched netlist
+    grade-equiv-case: the proof found cluster_valid different without its gate, as it must
+    lef: build/grade_1200/flow/views/honeyeater_gpd.lef equals build/eco/views/honeyeater_gpd.lef byte for byte
+    VIEWS CHECK PASS
+    views-check-case carry_arc_changed: failed on its fault as it must (and the four other views cases)
+    signoff-checks-cases: failed: signoff-bus-plan-case signoff-clock-tree-case
+    eco-lef-case: failed on page_data[17] as it must
+
+The cases of the bus plan check and the clock tree check cannot show on the
+grade's layout that each check fails on its own fault alone, because both
+checks already miss there. Every other case failed its check as it must.
