@@ -98,7 +98,7 @@ The rest of ``make grade-signoff``, run target by target on the same layout:
 ::
 
     grade-lockstep: 18 runs on each side; traces: 18 same, 0 differ, 0 missing
-    grade-lockstep-case: passed (the late irq found in the runs where it shows)
+    grade-lockstep-case: the check failed on the late ahb:irq, at its first changed edge, as it must (4 runs differ)
     grade-equiv: Verdict EQUIVALENT on the stitched netlist
     grade-equiv-case: the proof found cluster_valid different without its gate, as it must
     lef: build/grade_1200/flow/views/honeyeater_gpd.lef equals build/eco/views/honeyeater_gpd.lef byte for byte
