@@ -458,6 +458,12 @@ Power                  138.0 mW on the workload at TT, 103.8 mW of it the SRAMs'
                        3.375 mW each; static drop 1.39% on the worse rail
 Views                  a full set from the grade's layout, in
                        ``build/grade_1200/flow/views`` (``make grade-views``)
+Liberty                the same 657 pins and arcs in every model. At SS the page data
+                       inputs' setup falls by up to 245 ps, since only the skid
+                       multiplexer stands behind them, and the largest rise is
+                       ``cluster_data[29]``'s clock-to-output at the table's largest
+                       load (92 fF), +518 ps. ``eco/liberty_changes.py`` lists every pin
+                       against release 1.2's models
 =====================  ==================================================================
 
 The grade keeps +7.5 ps of hold at FF in sign-off, on the path from
