@@ -110,3 +110,36 @@ The rest of ``make grade-signoff``, run target by target on the same layout:
 The cases of the bus plan check and the clock tree check cannot show on the
 grade's layout that each check fails on its own fault alone, because both
 checks already miss there. Every other case failed its check as it must.
+
+From a clean clone
+------------------
+
+Run ``release-1.3``: a clean clone of commit ``46fbb7f`` with an empty build
+folder, ``make signoff SIGNOFF_ARGS=--record`` at the default 8 threads, took
+157.8 minutes for the three releases. It printed::
+
+    SIGNOFF PASS honeyeater_gpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-checks: all passed
+    signoff-checks-cases: every case failed its check as it must
+    VIEWS CHECK PASS
+    SIGNOFF PASS honeyeater_gpd-snapshot_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco-equiv-case: the proof did not pass without eco_counter_next_37 (undecided (INCONCLUSIVE)), as it must
+    eco-checks: all passed
+    eco-checks-cases: every case failed its check as it must
+    make eco-signoff: passed
+    SIGNOFF OPEN honeyeater_gpd_1200 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+    grade-lockstep: passed in 17 s
+    grade-lockstep-case: the check failed on the late ahb:irq, at its first changed edge, as it must
+    grade-equiv-case: the proof found cluster_valid different without its gate, as it must
+    signoff-checks: failed: signoff-bus-plan signoff-clock-tree
+    lef: build/grade_1200/flow/views/honeyeater_gpd.lef equals build/eco/views/honeyeater_gpd.lef byte for byte
+    signoff-checks-cases: failed: signoff-bus-plan-case signoff-clock-tree-case
+    VIEWS CHECK PASS
+    make grade-signoff: failed
+    make signoff: failed
+
+The figures it recorded in ``runs/signoff.csv`` equal the committed ones for
+all three releases line for line, so the grade's layout and sign-off are those
+of run ``grade-so-2``, and releases 1.1 and 1.2 rebuild as recorded. ``make
+signoff`` fails only on the grade's own clock tree and bus plan checks and
+their cases, as listed above and in ``signoff/pending``.

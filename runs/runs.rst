@@ -38,6 +38,7 @@ grade-int-0        5588b2a     routed, ECO      -84.1     -93.6     +12.1      -
 grade-int-1        5588b2a     routed, ECO      +18.4     0         +11.6      -         -      -           -        ``grade_rtl.rst``
 grade-so-1         5588b2a     whole sign-off   +25.7     0         +9.4       -         0      11,172      66,443   ``grade_signoff.rst``
 grade-so-2         f846f82     whole sign-off   +33.3     0         +7.5       14        0      11,153      66,926   ``grade_signoff.rst``
+release-1.3        46fbb7f     make signoff     +33.3     0         +7.5       14        0      11,153      66,926   ``grade_signoff.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
