@@ -11,9 +11,10 @@
 # latest register and the earliest in turn, and walks up from its clock pin to the root.
 # The first cell on the way that has a faster (for the latest) or slower (for the
 # earliest) flavour, and at most clock_swap_flops registers behind it, is swapped. A
-# swap stays only if the spread does not grow, no SRAM clock pin moves past its aim, and
-# the cell's own registers moved the right way. SRAM clock pins far from their branch's
-# flops are then handled alike. It stops at the aim or when neither end can move.
+# swap stays only if the spread grows by no more than a tolerance, no SRAM clock pin
+# moves past its aim, and the cell's own registers moved the right way. SRAM clock pins
+# far from their branch's flops are then handled alike. It stops at the aim or when
+# neither end can move.
 
 source flow/settings.tcl
 set corners {slow}
@@ -120,9 +121,17 @@ proc span_behind {cell} {
 
 # One swap toward the aim: $cell to its next flavour; kept only if it helped
 # what: late, early, or an SRAM pin's index
+# A swap that moves its own end by 0.2 ps may widen the spread by the tolerance: the
+# flavour's input capacitance moves the cell's siblings too, and the next register at
+# the end often lies within a few hundredths of a picosecond (clock_skew_tolerance, in
+# a grade's settings; releases 1.1 and 1.2 were built with 0.001 ps). A cell that was
+# swapped one way is never swapped back.
+set tolerance [expr {[info exists clock_skew_tolerance] ? $clock_skew_tolerance : 0.001}]
 set swaps {}
 set refused {}
+set swapped [dict create]
 proc try_swap {cell direction what before} {
+    if {[dict exists $::swapped $cell] && [dict get $::swapped $cell] ne $direction} { lappend ::refused $cell; return 0 }
     set master [flavour $cell $direction]
     if {$master eq ""} { lappend ::refused $cell; return 0 }
     set old [get_property [get_cells $cell] ref_name]
@@ -130,7 +139,7 @@ proc try_swap {cell direction what before} {
     replace_cell [get_cells $cell] $master
     set after [figures]
     lassign [span_behind $cell] new_first new_last
-    set keep [expr {[spread $after] <= [spread $before] + 0.001}]
+    set keep [expr {[spread $after] <= [spread $before] + $::tolerance}]
     if {[worst_sram $after] > max($::clock_sram_aim, [worst_sram $before]) + 0.001} { set keep 0 }
     switch -- $what {
         late { if {$new_last > $old_last - 0.2} { set keep 0 } }
@@ -146,6 +155,7 @@ proc try_swap {cell direction what before} {
         return 0
     }
     lappend ::swaps [list $cell $old [get_name $master] $what]
+    dict set ::swapped $cell $direction
     return 1
 }
 
@@ -190,16 +200,30 @@ while {1} {
 }
 
 # SRAM clock pins
+# A pin that no cell on its own way can move is brought nearer its branch's flops from
+# their side: the branch's registers furthest from it, a few at a time, are moved toward
+# it, and each swap stays only if the pin's offset shrinks by 0.2 ps.
+proc move_branch {branch offset index before} {
+    set direction [expr {$offset > 0 ? "slower" : "faster"}]
+    set timed [lmap row $::flops {
+        expr {[lindex $row 1] eq $branch ? [list [lindex $row 0] [arrival [lindex $row 0]]] : [continue]}
+    }]
+    set order [expr {$offset > 0 ? "-increasing" : "-decreasing"}]
+    foreach entry [lrange [lsort -real $order -index 1 $timed] 0 19] {
+        if {[move [lindex $entry 0] $direction $index $before]} { return 1 }
+    }
+    return 0
+}
 set index 0
 foreach row $srams {
     while {1} {
         set now [figures]
         set offset [lindex [dict get $now offsets] $index]
         if {abs($offset) <= $clock_sram_aim} break
-        if {![move [lindex $row 0] [expr {$offset > 0 ? "faster" : "slower"}] $index $now]} {
-            say [format "SRAM clock pin %s stays at %+.1f ps" [get_full_name [lindex $row 0]] $offset]
-            break
-        }
+        if {[move [lindex $row 0] [expr {$offset > 0 ? "faster" : "slower"}] $index $now]} continue
+        if {[move_branch [lindex $row 1] $offset $index $now]} continue
+        say [format "SRAM clock pin %s stays at %+.1f ps" [get_full_name [lindex $row 0]] $offset]
+        break
     }
     incr index
 }

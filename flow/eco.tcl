@@ -38,6 +38,20 @@ proc misses {title} {
 }
 
 extract $results/11_eco_before.spef
+
+# Port references
+# The constraints count port delays from the register nearest the mean clock arrival,
+# which they pick when read: above, before the wires were extracted. Sign-off picks it on
+# extracted wires, and a port's hold at FF read up to 10 ps better here than there. With
+# eco_constraints_after_extraction set (a grade's settings), both modes read their
+# constraints again now. Releases 1.1 and 1.2 leave it unset and keep their layouts.
+if {[info exists eco_constraints_after_extraction] && $eco_constraints_after_extraction} {
+    foreach mode {func shift} {
+        set_mode $mode
+        read_sdc -mode $mode [set ${mode}_sdc]
+    }
+    set_mode func
+}
 lassign [misses "before"] before_text worst_setup worst_hold limit_misses
 set out [open $report w]
 puts $out $before_text
