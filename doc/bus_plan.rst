@@ -253,40 +253,41 @@ The 1,200 MHz grade
 
 The grade keeps the bus plan: the same stations, fences, layer ranges and
 channels, in the same outline. Its hops at 833.3 ps were read by
-``checks/bus_hops.tcl`` on the final database of run ``grade-so-2`` (commit
-``f846f82``), beside release 1.1's setup at 937.5 ps from the table above.
-Every hop keeps +54 ps or more of setup at SS and +15 ps of hold at FF. The
+``checks/bus_hops.tcl`` on the final database of run ``grade-so-3`` (commit
+``e25312d``), beside release 1.1's setup at 937.5 ps from the table above.
+Every hop keeps +51 ps or more of setup at SS and +15 ps of hold at FF. The
 page pins, which lost the width adders in front of E0, went from +28.2 to
-+97.4 ps in spite of the shorter period.
++93.5 ps in spite of the shorter period.
 
 ============================  ====================================  ================  ==============  ============
 Bus                           Hop                                   Setup SS, 1.1     Setup SS        Hold FF
 ============================  ====================================  ================  ==============  ============
-page input                    pins to input register (E0)           +28.2 ps          +97.4 ps        +15.0 ps
-staging write and read data   input register to buffers             +341.9 ps         +302.7 ps       +22.9 ps
-staging write and read data   buffers to engine queues              +436.8 ps         +372.9 ps       +182.3 ps
-head beat                     head register to engine queues        +263.9 ps         +200.3 ps       +63.8 ps
-vertex lanes                  offset (E2) to coarse shift (E3)      +70.0 ps          +78.2 ps        +15.9 ps
-vertex lanes                  coarse (E3) to fine shift (E4)        +82.1 ps          +88.5 ps        +16.3 ps
-vertex lanes                  fine shift (E4) to dequantize (E5)    +22.2 ps          +84.7 ps        +17.5 ps
-index lanes                   shift to lanes                        +211.0 ps         +115.2 ps       +18.1 ps
-index lanes                   lanes to first prefix stage           +12.2 ps          +99.1 ps        +19.5 ps
-index lanes                   first to second prefix stage          +39.0 ps          +119.0 ps       +17.6 ps
-index lanes                   second prefix stage to launch         +29.0 ps          +96.7 ps        +17.1 ps
-vertex bus                    launch (E6) to station (E7)           +589.9 ps         +435.1 ps       +26.9 ps
-vertex bus                    station (E7) to bank side (E8)        +431.1 ps         +341.4 ps       +28.8 ps
-vertex bus                    bank side (E8) to banks (E9)          +384.3 ps         +282.6 ps       +18.0 ps
-index bus                     launch to station                     +509.5 ps         +396.0 ps       +28.6 ps
-index bus                     station to packer                     +65.2 ps          +104.0 ps       +32.8 ps
-index bus                     packer to banks                       +420.2 ps         +330.7 ps       +27.5 ps
-bank read data                banks to bank-side capture (R1)       +388.1 ps         +286.2 ps       +172.0 ps
-bank read data                capture (R1) to select (R2)           +571.1 ps         +456.8 ps       +17.4 ps
-output beat                   select (R2) to spine station (R3)     +582.1 ps         +441.2 ps       +16.6 ps
-output beat                   spine station (R3) to buffer (R4)     +590.5 ps         +506.8 ps       +29.7 ps
-output beat                   buffer (R4) to output register (R5)   +558.7 ps         +441.3 ps       +15.3 ps
-output beat                   output register (R5) to east pins     +107.5 ps         +54.0 ps        +24.5 ps
+page input                    pins to input register (E0)           +28.2 ps          +93.5 ps        +21.2 ps
+staging write and read data   input register to buffers             +341.9 ps         +298.0 ps       +23.2 ps
+staging write and read data   buffers to engine queues              +436.8 ps         +375.9 ps       +180.4 ps
+head beat                     head register to engine queues        +263.9 ps         +199.5 ps       +61.8 ps
+vertex lanes                  offset (E2) to coarse shift (E3)      +70.0 ps          +75.6 ps        +17.5 ps
+vertex lanes                  coarse (E3) to fine shift (E4)        +82.1 ps          +77.0 ps        +15.4 ps
+vertex lanes                  fine shift (E4) to dequantize (E5)    +22.2 ps          +62.1 ps        +20.4 ps
+index lanes                   shift to lanes                        +211.0 ps         +111.7 ps       +15.2 ps
+index lanes                   lanes to first prefix stage           +12.2 ps          +75.2 ps        +18.5 ps
+index lanes                   first to second prefix stage          +39.0 ps          +106.3 ps       +18.4 ps
+index lanes                   second prefix stage to launch         +29.0 ps          +97.4 ps        +16.7 ps
+vertex bus                    launch (E6) to station (E7)           +589.9 ps         +433.8 ps       +24.8 ps
+vertex bus                    station (E7) to bank side (E8)        +431.1 ps         +307.8 ps       +30.3 ps
+vertex bus                    bank side (E8) to banks (E9)          +384.3 ps         +280.8 ps       +15.8 ps
+index bus                     launch to station                     +509.5 ps         +385.9 ps       +31.0 ps
+index bus                     station to packer                     +65.2 ps          +51.2 ps        +36.9 ps
+index bus                     packer to banks                       +420.2 ps         +318.9 ps       +24.5 ps
+bank read data                banks to bank-side capture (R1)       +388.1 ps         +288.7 ps       +174.6 ps
+bank read data                capture (R1) to select (R2)           +571.1 ps         +455.5 ps       +15.8 ps
+output beat                   select (R2) to spine station (R3)     +582.1 ps         +443.0 ps       +17.1 ps
+output beat                   spine station (R3) to buffer (R4)     +590.5 ps         +499.4 ps       +30.8 ps
+output beat                   buffer (R4) to output register (R5)   +558.7 ps         +445.7 ps       +15.3 ps
+output beat                   output register (R5) to east pins     +107.5 ps         +62.9 ps        +27.1 ps
 ============================  ====================================  ================  ==============  ============
 
-The bus plan check failed on one net of the vertex lanes, a bus left to the
-router, which runs 1.7 um into the south pin channel of vertex pair 0
-(``runs/grade_signoff.rst``).
+The bus plan check fails on two nets of the vertex lanes, a bus left to the
+router, which run 5.1 um into the south pin channel of vertex pair 0: both
+are driven from the centre below the spine's south edge, and one crosses the
+channel on M4 between the banks' pins (``runs/grade_signoff.rst``).

@@ -434,7 +434,8 @@ Release 1.3: the 1,200 MHz grade
 The grade ``honeyeater_gpd_1200`` is the same block for a core clock of
 1,200 MHz (833.3 ps), built again from release 1.2's RTL with the grade's
 changes (``README.rst``, Release 1.3). Its top module is still
-``honeyeater_gpd``, and for the chip it takes the released block's place:
+``honeyeater_gpd``, and for the chip it takes the released block's place
+(figures from run ``grade-so-3``, ``runs/grade_signoff.rst``):
 
 =====================  ==================================================================
 Item                   The grade against release 1.2
@@ -444,7 +445,7 @@ Function, registers    the same at every port, cycle for cycle in the lock-step 
 Pins, outline          unchanged. The pins are placed from release 1.2's pin shapes, and
                        the LEF is byte for byte release 1.2's
 Clocks                 ``clk_core`` at 833.3 ps, ``clk_ahb`` at 2.5 ns and both at 10 ns in
-                       shift as before. The core's insertion at SS is 247.5 ps
+                       shift as before. The core's insertion at SS is 249.1 ps
 Port budgets           the neighbours' delays are unchanged (page 420 ps, cluster
                        515 ps, AHB 1.0 ns), so the block keeps 833.3 - 420 ps on the
                        page inputs less the clock terms
@@ -454,19 +455,18 @@ Scan                   sixteen chains on the same ports, 0 to 14 with 990 flops 
                        ``build/grade_1200/flow/reports/5_scan_chains.txt``
 Constraints            ``constraints/honeyeater_gpd_1200.func.sdc`` (the released one at
                        833.33 ps) and the released shift SDC
-Power                  138.0 mW on the workload at TT, 103.8 mW of it the SRAMs' at
+Power                  137.9 mW on the workload at TT, 103.8 mW of it the SRAMs' at
                        3.375 mW each; static drop 1.39% on the worse rail
 Views                  a full set from the grade's layout, in
                        ``build/grade_1200/flow/views`` (``make grade-views``)
 Liberty                the same 657 pins and arcs in every model. At SS the page data
-                       inputs' setup falls by up to 245 ps, since only the skid
+                       inputs' setup falls by up to 248 ps, since only the skid
                        multiplexer stands behind them, and the largest rise is
-                       ``cluster_data[29]``'s clock-to-output at the table's largest
-                       load (92 fF), +518 ps. ``eco/liberty_changes.py`` lists every pin
-                       against release 1.2's models
+                       ``rst_ahb_n``'s setup to ``clk_ahb`` at the table's slowest
+                       input edge (318 ps), +220 ps. ``eco/liberty_changes.py`` lists
+                       every pin against release 1.2's models
 =====================  ==================================================================
 
-The grade keeps +7.5 ps of hold at FF in sign-off, on the path from
-``scan_in[6]`` into its chain, which is less than the 10 ps the released block
-keeps for the chip's flat timing. A chip that times the grade flat should
-read that path first.
+The grade keeps +12.5 ps of hold at FF in sign-off (run ``grade-so-3``), on
+the path from ``cluster_ready`` into the output register, and so the 10 ps
+that the released block keeps for the chip's flat timing.

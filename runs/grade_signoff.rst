@@ -111,6 +111,130 @@ The cases of the bus plan check and the clock tree check cannot show on the
 grade's layout that each check fails on its own fault alone, because both
 checks already miss there. Every other case failed its check as it must.
 
+Third run
+---------
+
+Run ``grade-so-2`` left four of the project's own aims missed. Each was read
+on its layout before any change, and three changes went into commit
+``e25312d``, all of them grade settings (``flow/grade_1200.tcl``):
+
+* Hold at FF. The ECO stage read its constraints before it extracted the
+  routed wires, and so picked the register that they take as the port
+  reference (the one nearest the mean clock arrival) without them:
+  ``u_rob.current_beat[0]``, whose clock arrives 9.5 ps later at FF than
+  that of the register sign-off picks. The ECO stage read the path from ``scan_in[6]`` at +18.2 ps where sign-off read
+  +7.5 ps. Read again after extraction, the same database gave +8.4 ps on
+  that path. The grade's ECO now reads its constraints again after
+  extraction. Run ``grade-hold-1`` (that change alone, from the RTL, 8
+  threads) ended the ECO with hold at FF +15.1 ps in the flow's reading and
+  +13.8 ps in sign-off's timing checks (``--only timing``), setup at SS
+  +19.8 ps.
+* Clock tree. On run ``grade-so-2``'s layout the placed tree spread over
+  25.8 ps at SS and the routed one over 40.1 ps: after routing and the skew
+  stage, the median of the extraction unit's registers lay 9.3 ps earlier
+  than placed, and the reorder buffer's 0.1 ps. The skew stage swapped 48
+  cells and then refused the three swaps left at the early end, because the
+  spread grew by 0.02 to 0.06 ps: the next register at that end lay within
+  hundredths of a picosecond, and a flavour's input capacitance moves the
+  cell's siblings. Trials of the stage on ``grade-so-2``'s routed database:
+  with up to 16,000 registers behind a swapped cell, 28.8 ps and SRAM pins
+  within 16.3 ps; with a tolerance of 0.1 ps on the spread for a swap that
+  moves its own end by 0.2 ps, 27.0 ps and 14.3 ps. The layout tool's own
+  repair of routed trees, timing-driven and not, undid its rounds on the core
+  clock and left its spread at 40.1 ps. The stage now takes the tolerance,
+  never swaps a cell back, and brings an SRAM clock pin that nothing on its
+  own way can move nearer its branch's flops from their side.
+* Global routing. 47% of the clock wire lay on M2 and M3, since the layer
+  range for clock nets holds only the nets between clock cells. Held to M4
+  to M7 as well, the leaf nets left 8 gcell edges over the reserve after the
+  first passes and 2 after repair, against 23 and 14 (a trial from
+  ``grade-so-2``'s tree); the routed spread before the skew stage was 39.3
+  against 40.1 ps. More rounds of overflow removal gave the same 23 edges.
+* Bus plan. The lane nets in the channel are driven from the centre below
+  the spine's south edge and reach the spine over vertex pair 0. Held to
+  their pair M5-M6, they took three nets into the channel on M5 and 6 gcell
+  edges over the reserve (run ``grade-lanes-1``). A reroute of such nets with
+  obstructions over the channels left 1,519 bank pins reachable only through
+  the obstructions, and the router's violations rose to 81,421 before it was
+  stopped. Neither was kept.
+
+Run ``grade-so-3`` (commit ``e25312d``, build at 8 threads, ``make
+grade-signoff SIGNOFF_ARGS=--record``, 41.5 minutes in all) printed the same
+open items as before, all from the locked testbench's run::
+
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    OPEN  bench        15 of 16 items passed
+            fail run/test=clear_intervals,seed=1: BENCH FAIL: 1 errors, after: ERROR at 10432.800 ns,
+            core edge 12509: bench: only 34 clearing and 7 plain snapshots were taken
+    SIGNOFF OPEN honeyeater_gpd_1200 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+=========================================  ============================  ===================
+Figure                                     SS / TT / FF                  Flow's own reading
+=========================================  ============================  ===================
+Setup, functional (ps)                     +22.5 / +104.9 / +146.6       +14.2 / +102.5 / +144.5
+Hold, functional (ps)                      +34.0 / +22.5 / +12.5         +36.1 / +24.4 / +14.3
+Setup, shift, SS and FF (ps)               +3,751.7, +3,846.1            +3,698.8, +3,815.5
+Clock insertion, core (ps)                 249.1 at SS                   249.3 / 190.5 / 159.4
+=========================================  ============================  ===================
+
+The worst hold path at FF now runs from ``cluster_ready`` into the output
+register, and the worst setup path at SS inside the header. Setup at SS fell
+from +33.3 ps: in run ``grade-hold-1`` the ECO change alone took it to
++19.8 ps, and in this run the skew stage's swaps, which delay the early
+registers, took the flow's reading at SS from +22.8 to +14.2 ps before the
+ECO. Power on the workload is 137.9 mW (103.8 mW of it the SRAMs'), static
+IR drop 1.39% (9.8 mV) on the worse rail, 53,689 cells after synthesis and
+66,640 standard cells placed, 12.1% of them SLVT.
+Global routing ended with 2 gcell edges one track over the reserve, in the
+spine below the bank capture fence; detailed routing with no violation.
+
+The project's own checks on the same layout, line by line as printed:
+
+::
+
+    utilization 56.59% (target 56%); a 2:1 outline at the target is about 268 x 134 um
+    FLOORPLAN CHECK PASSED
+    SHIFT PASS 16 chains, 2970 shifts
+    XPROP PASS 12 control outputs known for 400 clk_core and 160 clk_ahb cycles
+    cells: SLVT 12.1% of standard cells (limit 35%), 9.5% with the physical cells
+    port-clock func slow clk_core: 833 port registers, worst 11.8 ps from the mean (u_rob.u_output.port[139]$_DFFE_PP_ at 261.1 ps), limit 30 ps
+    port-clock func fast clk_core: 833 port registers, worst 12.8 ps from the mean (u_rob.u_output.cluster_valid$_DFFE_PP_ at 172.2 ps), limit 30 ps
+    clock-tree slow: build/grade_1200/flow/final/honeyeater_gpd.odb
+    clk_core all      14852     42    240.4    249.3    267.4    27.0     7-8
+    clk_core: 42 SRAM clock pins at -5.7 to +12.1 ps from the flops of their branch
+    CLOCK TREE PASS slow
+    clock-tree fast: build/grade_1200/flow/final/honeyeater_gpd.odb
+    clk_core all      14852     42    147.3    159.4    176.1    28.8     7-8
+    clk_core: 42 SRAM clock pins at -1.2 to +11.9 ps from the flops of their branch
+    CLOCK TREE PASS fast
+    BUS HOPS PASS
+    MISS bus vertex lanes: 5.1 um in the vertex pair 0 south channel, which it is not planned to cross
+    BUS PLAN FAIL: 1 misses
+
+and the rest of ``make grade-signoff``:
+
+::
+
+    grade-lockstep: passed in 15 s
+    grade-lockstep-case: the check failed on the late ahb:irq, at its first changed edge, as it must
+    grade-equiv-case: the proof found cluster_valid different without its gate, as it must
+    signoff-checks: failed: signoff-bus-plan
+    lef: build/grade_1200/flow/views/honeyeater_gpd.lef equals build/eco/views/honeyeater_gpd.lef byte for byte
+    signoff-clock-tree-case: failed on skew at every corner as it must
+    signoff-checks-cases: failed: signoff-bus-plan-case
+    eco-lef-case: failed on page_data[17] as it must
+    VIEWS CHECK PASS
+    views-check-case reset_arc_changed: failed on its fault as it must (and the four other views cases)
+    make grade-signoff: failed
+
+The clock tree check now passes, and its case fails on skew alone as it
+must. Hold at FF keeps the block's 10 ps. The bus plan check still misses,
+on two lane nets (5.1 um) where run ``grade-so-2`` had one (1.7 um), so its
+case still cannot show a single fault on this layout. The bus plan and the
+two remaining gcell edges stay in ``signoff/pending``.
+
 From a clean clone
 ------------------
 

@@ -39,6 +39,9 @@ grade-int-1        5588b2a     routed, ECO      +18.4     0         +11.6      -
 grade-so-1         5588b2a     whole sign-off   +25.7     0         +9.4       -         0      11,172      66,443   ``grade_signoff.rst``
 grade-so-2         f846f82     whole sign-off   +33.3     0         +7.5       14        0      11,153      66,926   ``grade_signoff.rst``
 release-1.3        46fbb7f     make signoff     +33.3     0         +7.5       14        0      11,153      66,926   ``grade_signoff.rst``
+grade-hold-1       e25312d     timing sign-off  +19.8     0         +13.8      14        -      -           -        ``grade_signoff.rst``
+grade-lanes-1      e25312d     routed, ECO      +16.0     0         +15.1      6         -      -           -        ``grade_signoff.rst``
+grade-so-3         e25312d     whole sign-off   +22.5     0         +12.5      2         0      11,121      66,640   ``grade_signoff.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -58,4 +61,7 @@ runs with a dash.
 The grade rows are at 833.3 ps. grade-int-0 is the merge of the page input,
 header, index and vertex changes without the pointer loop's, from the
 patches that went into ``5588b2a``; grade-int-1 is that commit's patch at 6
-threads, and grade-so-1 the same at 8 threads.
+threads, and grade-so-1 the same at 8 threads. grade-hold-1 is the grade with
+only the ECO change of ``e25312d`` (constraints read again after extraction),
+timed by sign-off's timing checks alone; grade-lanes-1 is ``e25312d`` with the
+vertex lanes held to M5-M6, a trial that was not kept.
