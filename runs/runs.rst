@@ -42,6 +42,7 @@ release-1.3        46fbb7f     make signoff     +33.3     0         +7.5       1
 grade-hold-1       e25312d     timing sign-off  +19.8     0         +13.8      14        -      -           -        ``grade_signoff.rst``
 grade-lanes-1      e25312d     routed, ECO      +16.0     0         +15.1      6         -      -           -        ``grade_signoff.rst``
 grade-so-3         e25312d     whole sign-off   +22.5     0         +12.5      2         0      11,121      66,640   ``grade_signoff.rst``
+grade-lanes-2      868c873     routed, ECO      +15.9     0         +15.1      4         -      -           -        ``grade_signoff.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -64,4 +65,5 @@ patches that went into ``5588b2a``; grade-int-1 is that commit's patch at 6
 threads, and grade-so-1 the same at 8 threads. grade-hold-1 is the grade with
 only the ECO change of ``e25312d`` (constraints read again after extraction),
 timed by sign-off's timing checks alone; grade-lanes-1 is ``e25312d`` with the
-vertex lanes held to M5-M6, a trial that was not kept.
+vertex lanes held to M5-M6, and grade-lanes-2 ``868c873`` with the lane registers
+fenced west of the bank field; neither was kept.
