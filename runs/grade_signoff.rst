@@ -158,9 +158,9 @@ on its layout before any change, and three changes went into commit
   the obstructions, and the router's violations rose to 81,421 before it was
   stopped. Neither was kept. After run ``grade-so-3``, a third trial (run
   ``grade-lanes-2``, commit ``868c873`` with a trial fence in the bus plan
-script, not committed) held the 458 lane
-  registers in a fence from 20 um west of the bank field to the first vertex
-  column, between the south bank-side band and the capture. The bus plan
+  script, not committed) held the 458 lane registers in a fence from 20 um
+  west of the bank field to the first vertex column, between the south
+  bank-side band and the capture. The bus plan
   check then passed, with no lane wire in any channel, but the tree came out
   one level deeper in places (7 to 9 levels): mean insertion 265.3 ps at SS
   against the plan's 250 ps, which the clock tree check failed, and 4 gcell
