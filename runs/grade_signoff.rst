@@ -161,8 +161,9 @@ on its layout before any change, and three changes went into commit
   script, not committed) held the 458 lane registers in a fence from 20 um
   west of the bank field to the first vertex column, between the south
   bank-side band and the capture. The bus plan
-  check then passed, with no lane wire in any channel, but the tree came out
-  one level deeper in places (7 to 9 levels): mean insertion 265.3 ps at SS
+  check then passed, with no lane wire in any channel, but the tree builder
+  put one more buffer level at the root, over all 14,852 registers (20.5 ps
+  later at the placed median, 7 to 9 levels): mean insertion 265.3 ps at SS
   against the plan's 250 ps, which the clock tree check failed, and 4 gcell
   edges over the reserve. It was not kept either; the fence with a tree that
   keeps its depth is the next step for the channel.
