@@ -26,3 +26,13 @@ set clock_net_layers M4-M7
 # (a trial on run grade-so-2's routed tree: spread 27.0 ps and SRAM pins within 14.3 ps
 # against 34.4 and 22.0 ps with 0.001).
 set clock_skew_tolerance 0.1
+
+# Pin channels
+# On run grade-so-3's layout two nets of the vertex lanes, from drivers west of the bank
+# field below the spine's south edge to loads in the spine, ran 5.1 um into the south
+# channel of vertex pair 0. The ECO splits such nets of the two lane buses at the spine's
+# west mouth and routes both halves again (flow/channel_clear.tcl); a trial on that
+# layout (run grade-chan-1) left no lane wire in any channel and the ECO's slacks as they were.
+set eco_channel_clear {{vertex lanes} {index lanes}}
+set channel_buffer_cell BUFx6f_ASAP7_75t_SL
+set channel_buffer_offset 1.0
