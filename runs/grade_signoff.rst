@@ -245,6 +245,135 @@ on two lane nets (5.1 um) where run ``grade-so-2`` had one (1.7 um), so its
 case still cannot show a single fault on this layout. The bus plan and the
 two remaining gcell edges stay in ``signoff/pending``.
 
+Fourth run
+----------
+
+Run ``grade-so-3`` left one of the project's checks missed on its layout, the
+bus plan. A probe of the routed database listed the two lane nets in the
+south channel of vertex pair 0 with their pins:
+
+* ``u_extract.vertex_lanes_origin[33]``, at (89.4, 33.2) um in the centre
+  logic below the spine's south edge (35.8 um), drives the scan input of the
+  next register of its chain beside it, two adders and a repair buffer at
+  (148.4 to 149.5, 41.3 to 42.4) um, in the spine. The router ran the net
+  east on M6 at y 34.0 um, over the pair's west bank, and rose on M7 at
+  x 145.1 um from 1.8 um inside the channel's mouth.
+* A repair buffer at (125.7, 29.4) um, behind
+  ``u_extract.vertex_lanes_origin[28]``, feeds six adders at (157.0 to 157.6,
+  42.1 to 48.3) um, and its net ran on M6 at y 30.1 um over both banks of the
+  pair and dropped to M4 for the 3.2 um between them.
+
+Both nets reach loads in the spine from drivers west of the bank field and
+lower than the south banks' top edge, and a route that rises in the centre
+logic first is no longer. Two more trials were made before any change, both
+from commit ``327b160``:
+
+* Run ``grade-lanes-3``: the 458 lane registers held in a wide box, from
+  60 um west of the bank field to the second vertex column and between the
+  two bank-side bands, in place of run ``grade-lanes-2``'s narrow fence. The
+  placement moved as a whole (the dequantizer's registers 36 um east at the
+  median), and the tree came out with 55.7 ps of skew at the tree stage
+  against 26.6 ps, 706 clock buffers against 465 and setup 14.6 ps against
+  23.0 ps in the flow's reading. Not kept.
+* Run ``grade-lanes-2``'s fence was built again to the tree stage and read
+  branch by branch: the tree stood 20 ps later (266.9 to 293.3 ps of latency
+  against 246.8 to 273.3 ps), with 475 leaf buffers against 416, and the
+  reorder buffer's, the registers' and the extraction unit's gated
+  branches each one level deeper; the header's kept their depth.
+
+So the change went to the ECO stage on the routed database, where it touches
+only the nets that the router took into a channel: ``flow/channel_clear.tcl``
+(a grade setting, ``eco_channel_clear``, for the two lane buses) finds a lane
+net with wire between the banks of a pair, and where its driver lies west of
+the bank field and some loads in the spine, puts a BUFx6f buffer 1 um west of
+the spine's west mouth at the height of the lowest of those loads, has it
+drive them, legalises it alone and routes both halves again ahead of the
+ECO's timing repair, which keeps the buffer. Run ``grade-chan-1`` (commit
+``327b160`` with the scripts of ``3a59aaf``) split the two nets above, and
+both halves of each routed in no channel; the ECO's readings before and after
+its repair equal run ``grade-so-3``'s, and the project's post-layout checks
+all passed on the result, the bus plan check among them.
+
+Run ``grade-so-4`` is the grade's part of ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit ``3a59aaf`` (below),
+and its layout is run ``grade-chan-1``'s: the two DEFs are the same file
+(md5 ``698c4d80``). The ECO's step printed::
+
+    channel clear: _007614_ (vertex lanes) in pair 0 south: channel_clear20496 at (126.70 41.45) drives 3 of its loads in the spine
+    channel clear: net3378 (vertex lanes) in pair 0 south: channel_clear20497 at (126.70 42.26) drives 6 of its loads in the spine
+    channel clear: _007614_ routed again, in no channel
+    channel clear: channel_clear18795 routed again, in no channel
+    channel clear: net3378 routed again, in no channel
+    channel clear: channel_clear18796 routed again, in no channel
+    channel clear: 2 buffers, 0 nets left as they are
+
+and its detailed routing ended with no violation. Sign-off printed the same
+open items as before, all from the locked testbench's run::
+
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  bench        15 of 16 items passed
+            fail run/test=clear_intervals,seed=1: BENCH FAIL: 1 errors, after: ERROR at 10432.800 ns,
+            core edge 12509: bench: only 34 clearing and 7 plain snapshots were taken
+    SIGNOFF OPEN honeyeater_gpd_1200 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+=========================================  ============================  ===================
+Figure                                     SS / TT / FF                  Flow's own reading
+=========================================  ============================  ===================
+Setup, functional (ps)                     +22.5 / +104.9 / +148.0       +14.2 / +104.5 / +146.0
+Hold, functional (ps)                      +34.0 / +22.5 / +13.6         +38.2 / +24.7 / +15.1
+Setup, shift, SS and FF (ps)               +3,751.7, +3,846.1            +3,703.3, +3,818.3
+Clock insertion, core (ps)                 249.1 at SS                   249.3 / 190.5 / 159.4
+=========================================  ============================  ===================
+
+The worst hold path at FF now runs from the bank-side register
+``u_rob.vertex_write_data[490]`` into vertex bank 7; ``cluster_ready`` into
+the output register, the worst in run ``grade-so-3``, is no longer the
+worst. Setup at SS and its path in the header are as in run ``grade-so-3``.
+Power on the workload is 137.9 mW, static IR drop 1.39% (9.76 mV) on VSS,
+66,645 standard cells placed (two more buffers than in run ``grade-so-3``,
+and three repair cells more), 12.1% of them SLVT, cell area 11,121.4 um2.
+Global routing ended with the same 2 gcell edges one track over the reserve.
+
+The project's own checks on the same layout, in excerpt as printed (the
+floorplan check's two stages on one line, and the bus plan check's verdict from
+its report, ``build/grade_1200/checks/signoff/bus_plan/bus_plan.txt``, since
+``make`` shows only the lines above it):
+
+::
+
+    FLOORPLAN CHECK PASSED (grid stage 56.59% utilization, stitched stage 57.48%)
+    SHIFT PASS 16 chains, 2970 shifts
+    XPROP PASS 12 control outputs known for 400 clk_core and 160 clk_ahb cycles
+    cells: SLVT 12.1% of standard cells (limit 35%), 9.5% with the physical cells
+    port-clock func slow clk_core: 833 port registers, worst 11.8 ps from the mean (u_rob.u_output.port[139]$_DFFE_PP_ at 261.1 ps), limit 30 ps
+    port-clock func fast clk_core: 833 port registers, worst 12.8 ps from the mean (u_rob.u_output.cluster_valid$_DFFE_PP_ at 172.2 ps), limit 30 ps
+    bus-plan vertex lanes: 771 nets, 8675 um, 34.6% on M5-M6, left to the router (M2 20%, M3 14%, M4 30%, M5 4%, M6 31%, M7 1%)
+    bus-plan vertex lanes crosses no channel
+    bus-plan index lanes crosses no channel
+    BUS PLAN PASS
+    clk_core all      14852     42    240.3    249.3    267.4    27.1     7-8
+    clk_core: 42 SRAM clock pins at -5.7 to +12.1 ps from the flops of their branch
+    CLOCK TREE PASS slow
+    clk_core all      14852     42    147.3    159.4    176.1    28.8     7-8
+    CLOCK TREE PASS fast
+    signoff-checks: all passed
+    grade-checks: all passed
+
+and every case of them failed its check as it must, the bus plan's on the
+moved index station alone::
+
+    signoff-bus-plan-case: failed on the moved index_station as it must
+    signoff-clock-tree-case: failed on skew at every corner as it must
+    signoff-checks-cases: every case failed its check as it must
+    grade-checks-cases: every case failed its check as it must
+
+Every hop of the bus plan kept the setup and hold of run ``grade-so-3``
+(``doc/bus_plan.rst``). Of the project's own aims on the grade's layout only
+the two gcell edges over the reserve remain (``signoff/pending``).
+
 From a clean clone
 ------------------
 
@@ -277,3 +406,46 @@ all three releases line for line, so the grade's layout and sign-off are those
 of run ``grade-so-2``, and releases 1.1 and 1.2 rebuild as recorded. ``make
 signoff`` fails only on the grade's own clock tree and bus plan checks and
 their cases, as listed above and in ``signoff/pending``.
+
+Run ``grade-so-4``: a clean clone of commit ``3a59aaf`` with an empty build
+folder, ``make signoff SIGNOFF_ARGS=--record`` at the default 8 threads, took
+181 minutes for the three releases, on a machine that had just been
+replaced, with two trial builds of the grade (runs ``grade-lanes-3`` and
+``grade-chan-1``) beside it in its first minutes. It printed::
+
+    SIGNOFF PASS honeyeater_gpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-checks: all passed
+    signoff-checks-cases: every case failed its check as it must
+    VIEWS CHECK PASS
+    SIGNOFF PASS honeyeater_gpd-snapshot_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco-equiv-case: the proof did not pass without eco_counter_next_37 (undecided (INCONCLUSIVE)), as it must
+    eco-checks: all passed
+    eco-checks-cases: every case failed its check as it must
+    VIEWS CHECK PASS
+    make eco-signoff: passed
+    SIGNOFF OPEN honeyeater_gpd_1200 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+    grade-lockstep: passed in 17 s
+    grade-lockstep-case: the check failed on the late ahb:irq, at its first changed edge, as it must
+    grade-equiv-case: the proof found cluster_valid different without its gate, as it must
+    signoff-checks: all passed
+    grade-checks: all passed
+    lef: build/grade_1200/flow/views/honeyeater_gpd.lef equals build/eco/views/honeyeater_gpd.lef byte for byte
+    signoff-checks-cases: every case failed its check as it must
+    eco-lef-case: failed on page_data[17] as it must
+    grade-checks-cases: every case failed its check as it must
+    VIEWS CHECK PASS
+    make grade-signoff: passed
+    make signoff: passed
+
+Release 1.1's final DEF and netlist are byte for byte those of the earlier
+runs (md5 ``53e420ac`` and ``9f7f11c8``), although the ECO stage's script
+changed: the step that clears the channels runs only with the grade's
+setting. The figures it recorded in ``runs/signoff.csv`` equal the committed
+ones for releases 1.1 and 1.2 line for line; for the grade, hold went from
++12.5 to +13.6 ps, cell area from 11,120.9 to 11,121.4 um2 and wire length
+from 688,613 to 688,617 um. ``make signoff`` passes: the grade's sign-off
+stands open only on the locked testbench's rows in ``signoff/pending``, which
+the target accepts, and on all three layouts every own check in the target
+passes and each of its cases fails as it must. The two gcell edges over the
+reserve, which no check in the target reads, stay in ``signoff/pending``, and
+the grade is still not signed off.

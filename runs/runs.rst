@@ -43,6 +43,9 @@ grade-hold-1       e25312d     timing sign-off  +19.8     0         +13.8      1
 grade-lanes-1      e25312d     routed, ECO      +16.0     0         +15.1      6         -      -           -        ``grade_signoff.rst``
 grade-so-3         e25312d     whole sign-off   +22.5     0         +12.5      2         0      11,121      66,640   ``grade_signoff.rst``
 grade-lanes-2      868c873     routed, ECO      +15.9     0         +15.1      4         -      -           -        ``grade_signoff.rst``
+grade-lanes-3      327b160     clock tree       +14.6     0         +1.7       -         -      -           -        ``grade_signoff.rst``
+grade-chan-1       327b160     routed, ECO      +14.2     0         +15.1      2         -      -           -        ``grade_signoff.rst``
+grade-so-4         3a59aaf     make signoff     +22.5     0         +13.6      2         0      11,121      66,645   ``grade_signoff.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -66,4 +69,8 @@ threads, and grade-so-1 the same at 8 threads. grade-hold-1 is the grade with
 only the ECO change of ``e25312d`` (constraints read again after extraction),
 timed by sign-off's timing checks alone; grade-lanes-1 is ``e25312d`` with the
 vertex lanes held to M5-M6, and grade-lanes-2 ``868c873`` with the lane registers
-fenced west of the bank field; neither was kept.
+fenced west of the bank field; neither was kept. grade-lanes-3 is ``327b160``
+with the lane registers held in a wide box (not kept; the flow's worst
+slacks after the tree stage's repair), and grade-chan-1 the same commit with the scripts of
+``3a59aaf``, the ECO's split of lane nets in a pin channel. grade-so-4 is the
+grade's part of ``make signoff`` from a clean clone of ``3a59aaf``.

@@ -48,16 +48,16 @@ honeyeater_gpd_1200,bench_rob_latency_cycles,5
 honeyeater_gpd_1200,bench_shape_a_cycles,48
 honeyeater_gpd_1200,bench_vertex_gap_cycles,1
 honeyeater_gpd_1200,bench_vertex_step_peak,6
-honeyeater_gpd_1200,cell_area_um2,11120.9
+honeyeater_gpd_1200,cell_area_um2,11121.4
 honeyeater_gpd_1200,core_area_um2,33354.4
 honeyeater_gpd_1200,die_area_um2,35052.1
 honeyeater_gpd_1200,excepted_endpoints,3924
 honeyeater_gpd_1200,exceptions,15
-honeyeater_gpd_1200,hold_slack_ns,0.012492
+honeyeater_gpd_1200,hold_slack_ns,0.013609
 honeyeater_gpd_1200,max_delays_ns,13.3333
 honeyeater_gpd_1200,period_ns,0.83333
 honeyeater_gpd_1200,power_mw,137.899
 honeyeater_gpd_1200,setup_slack_ns,0.022493
 honeyeater_gpd_1200,synth_cells,53689
 honeyeater_gpd_1200,timed_endpoints,69838
-honeyeater_gpd_1200,wire_length_um,688613
+honeyeater_gpd_1200,wire_length_um,688617
