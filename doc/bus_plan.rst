@@ -253,8 +253,9 @@ The 1,200 MHz grade
 
 The grade keeps the bus plan: the same stations, fences, layer ranges and
 channels, in the same outline. Its hops at 833.3 ps were read by
-``checks/bus_hops.tcl`` on the final database of run ``grade-so-3`` (commit
-``e25312d``), beside release 1.1's setup at 937.5 ps from the table above.
+``checks/bus_hops.tcl`` on the final database of run ``grade-so-4`` (commit
+``3a59aaf``), beside release 1.1's setup at 937.5 ps from the table above;
+run ``grade-so-3`` read every hop the same but two, by 0.1 ps.
 Every hop keeps +51 ps or more of setup at SS and +15 ps of hold at FF. The
 page pins, which lost the width adders in front of E0, went from +28.2 to
 +93.5 ps in spite of the shorter period.
@@ -279,15 +280,22 @@ vertex bus                    bank side (E8) to banks (E9)          +384.3 ps   
 index bus                     launch to station                     +509.5 ps         +385.9 ps       +31.0 ps
 index bus                     station to packer                     +65.2 ps          +51.2 ps        +36.9 ps
 index bus                     packer to banks                       +420.2 ps         +318.9 ps       +24.5 ps
-bank read data                banks to bank-side capture (R1)       +388.1 ps         +288.7 ps       +174.6 ps
+bank read data                banks to bank-side capture (R1)       +388.1 ps         +288.8 ps       +174.6 ps
 bank read data                capture (R1) to select (R2)           +571.1 ps         +455.5 ps       +15.8 ps
 output beat                   select (R2) to spine station (R3)     +582.1 ps         +443.0 ps       +17.1 ps
 output beat                   spine station (R3) to buffer (R4)     +590.5 ps         +499.4 ps       +30.8 ps
-output beat                   buffer (R4) to output register (R5)   +558.7 ps         +445.7 ps       +15.3 ps
+output beat                   buffer (R4) to output register (R5)   +558.7 ps         +445.7 ps       +15.4 ps
 output beat                   output register (R5) to east pins     +107.5 ps         +62.9 ps        +27.1 ps
 ============================  ====================================  ================  ==============  ============
 
-The bus plan check fails on two nets of the vertex lanes, a bus left to the
-router, which run 5.1 um into the south pin channel of vertex pair 0: both
-are driven from the centre below the spine's south edge, and one crosses the
-channel on M4 between the banks' pins (``runs/grade_signoff.rst``).
+The lane buses are left to the router, which took two nets of the vertex
+lanes 5.1 um into the south pin channel of vertex pair 0 in run
+``grade-so-3``: both ran from drivers in the centre logic, below the south
+banks' top edge, to loads in the spine. The grade's ECO stage therefore
+splits any lane net with wire in a pin channel whose driver lies west of the
+bank field: a buffer just west of the spine's west mouth drives the net's
+loads in the spine, and both halves are routed again
+(``flow/channel_clear.tcl``, set by ``eco_channel_clear`` in
+``flow/grade_1200.tcl``). In run ``grade-so-4`` it split those two nets, no
+lane wire lies in any channel, and the bus plan check passes
+(``runs/grade_signoff.rst``, Fourth run).

@@ -435,7 +435,7 @@ The grade ``honeyeater_gpd_1200`` is the same block for a core clock of
 1,200 MHz (833.3 ps), built again from release 1.2's RTL with the grade's
 changes (``README.rst``, Release 1.3). Its top module is still
 ``honeyeater_gpd``, and for the chip it takes the released block's place
-(figures from run ``grade-so-3``, ``runs/grade_signoff.rst``):
+(figures from run ``grade-so-4``, ``runs/grade_signoff.rst``):
 
 =====================  ==================================================================
 Item                   The grade against release 1.2
@@ -467,6 +467,7 @@ Liberty                the same 657 pins and arcs in every model. At SS the page
                        every pin against release 1.2's models
 =====================  ==================================================================
 
-The grade keeps +12.5 ps of hold at FF in sign-off (run ``grade-so-3``), on
-the path from ``cluster_ready`` into the output register, and so the 10 ps
+The grade keeps +13.6 ps of hold at FF in sign-off (run ``grade-so-4``), on
+the path from the bank-side register ``u_rob.vertex_write_data[490]`` into
+vertex bank 7, and so the 10 ps
 that the released block keeps for the chip's flat timing.

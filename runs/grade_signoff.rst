@@ -370,8 +370,8 @@ moved index station alone::
     signoff-checks-cases: every case failed its check as it must
     grade-checks-cases: every case failed its check as it must
 
-Every hop of the bus plan kept the setup and hold of run ``grade-so-3``
-(``doc/bus_plan.rst``). Of the project's own aims on the grade's layout only
+Every hop of the bus plan kept the setup and hold of run ``grade-so-3`` but
+two, which moved by 0.1 ps (``doc/bus_plan.rst``). Of the project's own aims on the grade's layout only
 the two gcell edges over the reserve remain (``signoff/pending``).
 
 From a clean clone
