@@ -58,10 +58,10 @@ $(eval $(call stage_inputs,scan_stitch,$(RESULTS)/4_global_place.odb $(LAYOUT_CO
 $(eval $(call stage_inputs,repair,$(RESULTS)/5_scan_stitch.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/repair.tcl))
 $(eval $(call stage_inputs,detail_place,$(RESULTS)/6_repair.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/detail_place.tcl))
 $(eval $(call stage_inputs,cts,$(RESULTS)/7_detail_place.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/cts.tcl tools/tools.mk))
-$(eval $(call stage_inputs,global_route,$(RESULTS)/8_cts.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/global_route.tcl flow/bank_field.tcl flow/bus_layers.tcl $(BUS_LAYERS)))
+$(eval $(call stage_inputs,global_route,$(RESULTS)/8_cts.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/global_route.tcl flow/bank_field.tcl flow/bus_layers.tcl flow/bus_nets.tcl $(BUS_LAYERS)))
 $(eval $(call stage_inputs,detail_route,$(RESULTS)/9_global_route.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/detail_route.tcl))
 $(eval $(call stage_inputs,clock_skew,$(RESULTS)/10_detail_route.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/clock_skew.tcl flow/clock_branches.tcl))
-$(eval $(call stage_inputs,eco,$(RESULTS)/10_1_clock_skew.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/eco.tcl flow/channel_clear.tcl $(ECO_REPAIR)))
+$(eval $(call stage_inputs,eco,$(RESULTS)/10_1_clock_skew.odb $(FUNC_SDC) $(ROUTE_COMMON) flow/eco.tcl flow/channel_clear.tcl flow/bus_nets.tcl $(ECO_REPAIR)))
 $(eval $(call stage_inputs,final,$(RESULTS)/11_eco.odb $(LAYOUT_COMMON) flow/final.tcl))
 
 # Stages

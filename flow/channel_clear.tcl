@@ -8,6 +8,7 @@
 # Nets of any other shape are listed and left as they are.
 
 source flow/bank_field.tcl
+source flow/bus_nets.tcl
 set rows [bank_rows $block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [spine_edges $rows] spine_south spine_north
@@ -27,34 +28,6 @@ foreach row {north south} {
             [expr {[lindex $east 1] + $channel_reach}] [lindex $west 4]]
         incr column
     }
-}
-
-# Nets of a bus: those its drivers' outputs drive, followed through buffers and inverters
-proc channel_bus_nets {drivers} {
-    set queue {}
-    foreach {kind pattern} $drivers {
-        if {$kind ne "instance"} { error "channel clear: drivers of kind $kind are not handled" }
-        foreach inst [$::block getInsts] {
-            if {![regexp -- $pattern [string map {\\ {}} [$inst getName]]]} continue
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} { lappend queue [$iterm getNet] }
-            }
-        }
-    }
-    set nets {}
-    while {[llength $queue]} {
-        set net [lindex $queue end]
-        set queue [lrange $queue 0 end-1]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} continue
-        dict set nets [$net getName] $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || ![regexp {^(BUFx|INVx|HB[1-4]x)} [[[$iterm getInst] getMaster] getName]]} continue
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal]} { lappend queue [$output getNet] }
-            }
-        }
-    }
-    return [dict values $nets]
 }
 
 # Channels that a net's routed segments lie in, with the length in each
@@ -90,7 +63,8 @@ set new_buffers {}
 set left {}
 foreach {bus pair drivers} $bus_layer_plan {
     if {$bus ni $eco_channel_clear} continue
-    foreach net [channel_bus_nets $drivers] {
+    foreach name [bus_nets $drivers] {
+        set net [$block findNet $name]
         set inside [channel_lengths $net]
         if {![dict size $inside]} continue
         set where [join [dict keys $inside] ", "]
