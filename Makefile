@@ -218,7 +218,7 @@ early: $(RESULTS)/7_detail_place.odb
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow equiv check check-case place early
-	$(MAKE) eco-bench eco-bench-base-fails
+	$(MAKE) eco-bench eco-bench-base-fails eco-bench-cases
 	$(MAKE) grade-ci
 
 # Sign-off: the layout to GDS, the installed sign-off, then the project's own checks on

@@ -95,7 +95,7 @@ eco-bench: $(ECO_DESIGN)
 eco-signoff: $(ECO_FINAL)/$(TOP).gds $(ECO_SYNTH_DIR)/$(TOP).v
 	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for target in eco-equiv eco-equiv-case eco-bench eco-bench-base-fails eco-checks eco-views \
+	for target in eco-equiv eco-equiv-case eco-bench eco-bench-base-fails eco-bench-cases eco-checks eco-views \
 		eco-checks-cases eco-views-check eco-views-check-case; do \
 		$(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target failed"; status=1; }; \
 	done; \

@@ -45,10 +45,8 @@ grade-source: $(GRADE_DESIGN)
 grade-%: $(GRADE_DESIGN) FORCE
 	$(GRADE_MAKE) $*
 
-# The locked testbench on the grade's RTL at the grade's period, with the late-synchronizer
-# build. Two runs fail on release 1.2's RTL at this period for reasons of the bench's own
-# (tb/README.rst, "At 833.3 ps"), and stay in as listed misses, which must still fail.
-GRADE_BENCH_MISSES := clear_edges clear_intervals.1
+# The testbench on the grade's RTL at the grade's period, with the late-synchronizer build
+GRADE_BENCH_MISSES :=
 grade-bench: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory -C $(GRADE_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(GRADE_DIR))/bench \
 		BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) BENCH_MISSES="$(GRADE_BENCH_MISSES)" FLOW_HOME=$(FLOW_HOME)

@@ -13,9 +13,8 @@ LOCKSTEP_ONLY ?=
 LOCKSTEP_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LOCKSTEP_BIN := obj/Vhoneyeater_gpd_tb
 
-# Both runs of these fail the bench at 833.3 ps on release 1.2's RTL itself. They stay
-# listed misses, which still need equal traces, until the RTL passes them.
-LOCKSTEP_MISSES ?= clear_edges clear_intervals.1
+# Runs that fail the bench on release 1.2's RTL at this period, which still need equal traces
+LOCKSTEP_MISSES ?=
 
 # Bench build of one copy's RTL
 # The testbench, model and memory models come from the reference copy for every build,

@@ -1,0 +1,26 @@
+--- a/rtl/gpd_regs_core.sv
++++ b/rtl/gpd_regs_core.sv
+@@ -118,7 +118,13 @@
+   // Counters
+   // A clearing snapshot restarts every counter at the copy edge from that edge's own event,
+   // so that no event is lost or counted twice between two intervals.
+-  assign snapshot_copy = rst_n && !ahb_reset_seen && snapshot_request_seen && !snapshot_ack;
++  logic snapshot_request_late;
++
++  always_ff @(posedge gated_clk)
++    snapshot_request_late <= snapshot_request_seen;
++
++  assign snapshot_copy = rst_n && !ahb_reset_seen && snapshot_request_seen && (!snapshot_clear || snapshot_request_late)
++                         && !snapshot_ack;
+   assign counter_clear = snapshot_copy && snapshot_clear;
+ 
+   always_ff @(posedge gated_clk) begin
+@@ -179,7 +185,7 @@
+       snapshot_ack <= 1'b0;
+     end else if (ahb_reset_seen) begin
+       snapshot_ack <= 1'b0;
+-    end else if (snapshot_request_seen && !snapshot_ack) begin
++    end else if (snapshot_request_seen && !snapshot_ack && (!snapshot_clear || snapshot_request_late)) begin
+       snapshot_ack <= 1'b1;
+     end else if (!snapshot_request_seen) begin
+       snapshot_ack <= 1'b0;
