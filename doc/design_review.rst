@@ -195,3 +195,37 @@ G17   A LEF equal byte for byte could conflict with new cells behind  minor     
       obstructions.                                                             (``grade/pins_1200.txt``), the grade's LEF equals release 1.2's
                                                                                 byte for byte.
 ====  ==============================================================  ========  ==================================================================  ======================================
+
+Testbench review at 833.3 ps
+----------------------------
+
+The grade's sign-off stood open on two snapshot runs of the testbench at
+833.3 ps. Reading the bench against the interface specification found the
+faults below, all of them the bench's (``tb/README.rst``, "At 833.3 ps").
+None of the fixes changes what a check accepts, and each mended check fails
+on a committed bad input (``make eco-bench-cases``). The covering runs are
+those of run grade-so-5 (``runs/grade_signoff.rst``).
+
+====  ==============================================================  ========  ==================================================================  ======================================
+Id    Failing case                                                    Severity  Fix                                                                 Covered by
+====  ==============================================================  ========  ==================================================================  ======================================
+T1    ``clear_edges`` counts a write's edges at the falling           serious   The count is taken at the rising edge that ``ahb_align`` places,    ``clear_edges`` at both periods and
+      ``clk_ahb`` edge, 1.499 core periods after the rising edge at             and the bench fails with ``bench:`` where the edge it counts from   in the late build, case
+      833.3 ps, so at phase 1 it lands within 85 ps of a core edge              lies under 40 ps from a core edge. The reset runs' references       ``+demo_fail=edge_clearance``
+      and two snapshots that copy at the same edge split one edge               check the same clearance.
+      apart.
+T2    ``clear_intervals`` spaces snapshots in AHB cycles and drains   minor     More pages, in rounds of 12, until both floors are met. The floors  ``clear_intervals`` seeds 1 to 50 at
+      pages in core cycles, so seed 1 at 833.3 ps takes 7 plain                 stay at 30 and 8, and the runs at 937.5 ps keep their 120 pages.    both periods, case
+      snapshots where the floor is 8.                                                                                                               ``+demo_fail=snapshot_loop``
+T3    The reorder check pairs a beat with the newest read of its      minor     Each read belongs to the cluster that held its slot when it was     ``clear_intervals`` seed 46 at 833.3
+      slot, kind and beat, and takes a new cluster's reads for an               made, and a beat takes its own cluster's oldest unpublished read,   ps, seeds 7 and 42 in the late build,
+      old one whose last beats wait under a long stall while the                which must be of its kind and number.                               case ``triangle_beats_swapped``
+      slot is taken again.
+T4    The late-synchronizer build fails ``clear_edges``,              serious   The bench's, not the design's. The late model records its input     ``late/clear_edges``,
+      ``clear_reset_ahb`` and ``clear_reset_core`` at every period.             changes and hold-backs. A request held back is expected exactly     ``late/clear_reset_core`` and
+      A request held back at the core's synchronizer copies one                 one edge later, the reset runs take A's and B's splits from the     ``late/clear_reset_ahb`` in ``make
+      edge late, and a late acknowledge keeps ``SNAPSHOT_BUSY`` high            request crossing, and a B that found ``SNAPSHOT_BUSY`` high is      bench`` (seeds 1 to 4), case
+      one AHB cycle longer, so B is ignored, while the bench                    checked as A's handshake and tried again. No snapshot was lost or   ``clear_copy_late`` in the nominal
+      predicted both from an on-time reference.                                 doubled and no counter cleared twice, so release 1.2 has no defect  build
+                                                                                here.
+====  ==============================================================  ========  ==================================================================  ======================================
