@@ -62,7 +62,7 @@ eco-bench-base-fails: $(ECO_BASE_BIN)
 # plusargs, and the message that the check must fail with.
 ECO_CASE_DIR := build/eco/cases
 ECO_CASE_PATCHES := $(wildcard eco/cases/*.patch)
-ECO_CASES := clear_copy_late:clear_edges::0.9375,0.83333:a~plain~snapshot~holds~the~events~up~to \
+ECO_BENCH_CASES := clear_copy_late:clear_edges::0.9375,0.83333:a~plain~snapshot~holds~the~events~up~to \
              triangle_beats_swapped:workload::0.9375:oldest~bank~read~not~yet~published \
              :clear_intervals.1:+demo_fail=snapshot_loop:0.9375,0.83333:bench:~only \
              :clear_edges:+demo_fail=edge_clearance:0.83333:under~the~40~ps~clearance
@@ -83,7 +83,7 @@ eco-bench-cases: $(foreach patch,$(ECO_CASE_PATCHES),$(ECO_CASE_DIR)/$(basename 
 	  BENCH_JOBS=$(ECO_BASE_JOBS) FLOW_HOME=$(FLOW_HOME)
 	@mkdir -p $(ECO_CASE_DIR)/logs
 	@status=0; \
-	for entry in $(ECO_CASES); do \
+	for entry in $(ECO_BENCH_CASES); do \
 	  design=$$(echo $$entry | cut -d: -f1); run=$$(echo $$entry | cut -d: -f2); \
 	  plusargs=$$(echo $$entry | cut -d: -f3); periods=$$(echo $$entry | cut -d: -f4 | tr , ' '); \
 	  message=$$(echo $$entry | cut -d: -f5- | tr '~' ' '); \
