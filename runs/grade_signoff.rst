@@ -449,3 +449,85 @@ the target accepts, and on all three layouts every own check in the target
 passes and each of its cases fails as it must. The two gcell edges over the
 reserve, which no check in the target reads, stay in ``signoff/pending``, and
 the grade is still not signed off.
+
+With the mended testbench
+-------------------------
+
+The testbench was mended for the 3 to 1 clock ratio, for slot reuse and for
+the late-synchronizer build (``tb/README.rst``, "At 833.3 ps", review rows T1
+to T4). Nothing in the RTL, constraints or flow changed. Run ``grade-so-5``:
+a clean clone of commit ``03a7f47`` with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--record`` at the default 8 threads, with CI beside it twice.
+It took 224 minutes and printed, among the rest::
+
+    SIGNOFF PASS honeyeater_gpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-checks: all passed
+    signoff-checks-cases: every case failed its check as it must
+    VIEWS CHECK PASS
+    SIGNOFF PASS honeyeater_gpd-snapshot_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco-equiv-case: the proof did not pass without eco_counter_next_37 (undecided (INCONCLUSIVE)), as it must
+    eco-checks: all passed
+    eco-checks-cases: failed: scan-shift-case xprop-case signoff-checks-cases eco-liberty-case
+    VIEWS CHECK FAIL: 1 misses
+    make eco-signoff: failed
+    SIGNOFF PASS honeyeater_gpd_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    grade-lockstep: passed in 19 s
+    grade-lockstep-case: the check failed on the late ahb:irq, at its first changed edge, as it must
+    grade-equiv-case: the proof found cluster_valid different without its gate, as it must
+    grade-checks: all passed
+    lef: build/grade_1200/flow/views/honeyeater_gpd.lef equals build/eco/views/honeyeater_gpd.lef byte for byte
+    grade-checks-cases: every case failed its check as it must
+    VIEWS CHECK PASS
+    make grade-signoff: passed
+    make signoff: failed
+
+All three layouts are byte for byte those of run ``grade-so-4`` (final DEF
+md5 ``53e420ac``, ``c766d7ac`` and ``698c4d80``, release 1.1's netlist
+``9f7f11c8``). The figures it recorded in ``runs/signoff.csv`` equal the
+committed ones line for line, except for figures that are new because the
+runs now pass or print them: ``bench_interval_pages`` 120 for release 1.2,
+and for the grade ``bench_interval_pages`` 156, ``bench_clearing_snapshots``
+47 and ``bench_plain_snapshots`` 9 (``clear_intervals`` seed 1, which now
+needs three more rounds of pages at 833.3 ps). The grade's sign-off:
+
+==================================  ================================================
+Check                               Grade, run ``grade-so-5``
+==================================  ================================================
+bench                               16 of 16 items, every run passing at 833.3 ps
+gatesim                             24 of 24 (12 runs on the synthesized and the
+                                    final netlists)
+coverage                            100% of lines, 99.8% of branches
+mutants                             27 of 30 (90%), control 18 of 20 (90%; 85% by
+                                    the design's own bench alone)
+every other check                   as in run ``grade-so-4``
+==================================  ================================================
+
+The five surviving mutants were run on the mutated design and each is
+explained in ``tb/README.rst`` ("Coverage and mutants on the grade").
+
+``make eco-signoff`` failed in this run, and so did ``make signoff``. The
+table of the testbench's new cases in ``eco/bench.mk`` was named
+``ECO_CASES``, the name ``eco/checks.mk`` already gives the folder of the
+ECO's own check cases. The check cases then got the table's words as their
+folder, the LEF and Liberty cases wrote into a folder ``views`` at the file
+system's root, and the Liberty case's copy of the SS model went through the
+LEF case's link onto ``build/eco/views/honeyeater_gpd_slow.lib`` and emptied
+it, so ``eco-views-check`` and its case could not read the model. CI does not
+run these targets, so it passed. Commit ``6fe2398`` renames the table
+``ECO_BENCH_CASES``. With it, on the same build folder, ``make eco-views``
+wrote the ECO's views again, and ``make eco-checks-cases`` printed ``every
+case failed its check as it must`` and ``make eco-views-check`` ``VIEWS CHECK
+PASS``. ``make eco-views-check-case`` failed on each of its five faults as
+it must, and ``make eco-bench-cases`` failed every case as it must (18
+minutes for the five targets).
+
+The release run of sign-off on the grade, ``signoff run
+signoff/honeyeater_gpd_1200.toml --release -j 6`` in the same folder after
+the grade's sign-off (47 minutes, beside the end of ``make signoff`` and the
+reruns above), printed::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS honeyeater_gpd_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2's release run was not repeated with the changed bench, and
+``make signoff`` has still to pass once from a clean clone.

@@ -46,6 +46,7 @@ grade-lanes-2      868c873     routed, ECO      +15.9     0         +15.1      4
 grade-lanes-3      327b160     clock tree       +14.6     0         +1.7       -         -      -           -        ``grade_signoff.rst``
 grade-chan-1       327b160     routed, ECO      +14.2     0         +15.1      2         -      -           -        ``grade_signoff.rst``
 grade-so-4         3a59aaf     make signoff     +22.5     0         +13.6      2         0      11,121      66,645   ``grade_signoff.rst``
+grade-so-5         03a7f47     make signoff     +22.5     0         +13.6      2         0      11,121      66,645   ``grade_signoff.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -73,4 +74,6 @@ fenced west of the bank field; neither was kept. grade-lanes-3 is ``327b160``
 with the lane registers held in a wide box (not kept; the flow's worst
 slacks after the tree stage's repair), and grade-chan-1 the same commit with the scripts of
 ``3a59aaf``, the ECO's split of lane nets in a pin channel. grade-so-4 is the
-grade's part of ``make signoff`` from a clean clone of ``3a59aaf``.
+grade's part of ``make signoff`` from a clean clone of ``3a59aaf``, and
+grade-so-5 the same from ``03a7f47``, with the mended testbench and the same
+layout byte for byte.

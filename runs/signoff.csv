@@ -22,6 +22,7 @@ honeyeater_gpd,wire_length_um,668824
 honeyeater_gpd-snapshot_clear,bench_clearing_snapshots,33
 honeyeater_gpd-snapshot_clear,bench_cycles,5467
 honeyeater_gpd-snapshot_clear,bench_input_latency_cycles,9
+honeyeater_gpd-snapshot_clear,bench_interval_pages,120
 honeyeater_gpd-snapshot_clear,bench_output_beats_per_cycle,1
 honeyeater_gpd-snapshot_clear,bench_plain_snapshots,17
 honeyeater_gpd-snapshot_clear,bench_rob_latency_cycles,5
@@ -41,9 +42,12 @@ honeyeater_gpd-snapshot_clear,setup_slack_ns,0.020632
 honeyeater_gpd-snapshot_clear,synth_cells,51914
 honeyeater_gpd-snapshot_clear,timed_endpoints,68582
 honeyeater_gpd-snapshot_clear,wire_length_um,669448
+honeyeater_gpd_1200,bench_clearing_snapshots,47
 honeyeater_gpd_1200,bench_cycles,5477
 honeyeater_gpd_1200,bench_input_latency_cycles,9
+honeyeater_gpd_1200,bench_interval_pages,156
 honeyeater_gpd_1200,bench_output_beats_per_cycle,1
+honeyeater_gpd_1200,bench_plain_snapshots,9
 honeyeater_gpd_1200,bench_rob_latency_cycles,5
 honeyeater_gpd_1200,bench_shape_a_cycles,48
 honeyeater_gpd_1200,bench_vertex_gap_cycles,1
