@@ -151,12 +151,13 @@ module gpd_regs_ahb (
   assign write_snapshot = access && pending_write && !pending_bad && pending_address == ADDRESS_SNAPSHOT;
 
   // Read data
+  // CTRL_PENDING is raised by the reset indication itself, since ctrl_dirty follows it one edge late.
   always_comb begin
     read_data = 32'd0;
     case (pending_address)
       ADDRESS_ID:         read_data = IDENTIFIER;
       ADDRESS_CTRL:       read_data = {31'd0, ctrl_enable};
-      ADDRESS_STATUS:     read_data = {29'd0, snapshot_busy, ctrl_dirty || ctrl_request, core_reset_seen};
+      ADDRESS_STATUS:     read_data = {29'd0, snapshot_busy, ctrl_dirty || ctrl_request || core_reset_seen, core_reset_seen};
       ADDRESS_IRQ_STATUS: read_data = {26'd0, irq_status};
       ADDRESS_IRQ_ENABLE: read_data = {26'd0, irq_enable};
       default: begin

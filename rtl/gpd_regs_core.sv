@@ -175,8 +175,10 @@ module gpd_regs_core (
     end
   end
 
+  // No reset term in the copy enable: these registers have no reset, and a core reset
+  // asserted next to the copy edge would otherwise copy some bits and not others.
   always_ff @(posedge gated_clk) begin
-    if (rst_n && !ahb_reset_seen && snapshot_request_seen && !snapshot_ack)
+    if (!ahb_reset_seen && snapshot_request_seen && !snapshot_ack)
       snapshot_counters <= counter;
   end
 
