@@ -17,6 +17,7 @@ export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_GRADE ?=
 export FLOW_PINS ?=
+FLOW_RELEASE ?=
 FUNC_SDC := constraints/honeyeater_gpd.func.sdc
 SHIFT_SDC := constraints/honeyeater_gpd.shift.sdc
 
@@ -223,8 +224,8 @@ ci:
 
 # Sign-off: the layout to GDS, the installed sign-off, then the project's own checks on
 # the final layout and their failing cases, and the hand-off views with their check.
-# Release 1.2, the ECO on that layout, follows with its own sign-off (eco/eco.mk), and then
-# release 1.3, the 1,200 MHz grade, built again in its own folder (grade/grade.mk).
+# Release 1.2 follows with its own layout and sign-off (eco/eco.mk), and then release 1.3,
+# the 1,200 MHz grade (grade/grade.mk), each built again in its own folder.
 # Every step runs, and any miss fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
@@ -249,13 +250,14 @@ signoff: gds
 clean:
 	rm -rf $(BUILD)
 
-# Release 1.2, the ECO on this layout; it uses the stage rules above
+# Releases 1.2 and 1.3, the 1,200 MHz grade, each built again in its own folder by a
+# sub-make of this Makefile. Such a sub-make names its release (FLOW_RELEASE) or grade
+# (FLOW_GRADE) and reads neither release's rules, because their views targets would
+# otherwise call it back.
+ifeq ($(FLOW_RELEASE)$(FLOW_GRADE),)
 -include eco/eco.mk
 -include eco/checks.mk
 -include eco/bench.mk
-
-# Release 1.3, the 1,200 MHz grade, built again in its own folder by this Makefile
-ifeq ($(FLOW_GRADE),)
 -include grade/grade.mk
 -include checks/lockstep/lockstep.mk
 endif

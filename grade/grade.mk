@@ -34,8 +34,9 @@ GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) \
 	FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_GRADE=$(GRADE_SETTINGS) FLOW_PINS=$(GRADE_PINS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
-# The grade keeps release 1.2's pins: their shapes, read from its routed DEF, are
-# committed, and the grade's floorplan places every pin from them.
+# Release 1.2 and the grade keep release 1.1's pins. Their shapes are committed in the
+# pin file, and both floorplans place every pin from it; grade-pins writes the file again
+# from release 1.2's routed DEF.
 grade-pins: $(ECO_FINAL)/$(TOP).def flow/pin_file.py
 	python3 flow/pin_file.py --def $< --out $(GRADE_PINS)
 
