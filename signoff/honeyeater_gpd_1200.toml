@@ -5,7 +5,6 @@ design = "build/grade_1200/design.json"
 patience = 3
 
 [files]
-# The patched RTL synthesized afresh, which the ECO's netlist must equal
 synth = "build/grade_1200/flow/synth/honeyeater_gpd.v"
 def = "build/grade_1200/flow/final/honeyeater_gpd.def"
 gds = "build/grade_1200/flow/final/honeyeater_gpd.gds"
@@ -43,14 +42,10 @@ names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ah
          "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the widest writable register field is six bits (IRQ_ENABLE), and NONSEQ and SEQ transfers are served alike, so HTRANS[0] is not needed"
 
-# What the ECO keeps of release 1.1
-# The netlist and logic change by design (243 gates and one register), the new register
-# is a sink of the clk_ahb tree, and its cells take free sites, so neither the clock tree
-# nor the base layers can be kept.
 # The grade drops into release 1.2's place: ports, pins, their order and the outline are
 # kept from its routed layout. Everything inside is built again for the shorter period.
 [frozen]
-start = "build/eco/final/honeyeater_gpd.def"
+start = "build/eco/flow/final/honeyeater_gpd.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[crossing]]

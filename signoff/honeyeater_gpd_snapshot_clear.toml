@@ -1,15 +1,14 @@
-# Sign-off configuration of release 1.2: the counter snapshot with clear, as an ECO on
-# release 1.1's routed database. The limits are the block's, unchanged.
+# Sign-off configuration of release 1.2: the counter snapshot with clear, a new layout of
+# release 1.2's RTL in release 1.1's outline and pins. The limits are the block's, unchanged.
 include = ["signoff/honeyeater_gpd.limits.toml", "signoff/honeyeater_gpd.power.toml"]
 name = "honeyeater_gpd-snapshot_clear"
 design = "build/eco/design.json"
 patience = 3
 
 [files]
-# The patched RTL synthesized afresh, which the ECO's netlist must equal
-synth = "build/eco/synth/honeyeater_gpd.v"
-def = "build/eco/final/honeyeater_gpd.def"
-gds = "build/eco/final/honeyeater_gpd.gds"
+synth = "build/eco/flow/synth/honeyeater_gpd.v"
+def = "build/eco/flow/final/honeyeater_gpd.def"
+gds = "build/eco/flow/final/honeyeater_gpd.gds"
 
 [[mode]]
 name = "func"
@@ -44,24 +43,11 @@ names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ah
          "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the widest writable register field is six bits (IRQ_ENABLE), and NONSEQ and SEQ transfers are served alike, so HTRANS[0] is not needed"
 
-# What the ECO keeps of release 1.1
-# The netlist and logic change by design (243 gates and one register), the new register
-# is a sink of the clk_ahb tree, and its cells take free sites, so neither the clock tree
-# nor the base layers can be kept.
+# Release 1.2 drops into release 1.1's place: ports, pins, their order and the outline
+# are kept from its routed layout. Everything inside is built again from the RTL.
 [frozen]
-start = "build/eco/results/release_1_1_routed.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# The ECO's own targets, from the plan's estimate of 243 cells and about 480 nets
-[[goal]]
-figure = "cells_added"
-max = 300
-[[goal]]
-figure = "cells_moved"
-max = 0
-[[goal]]
-figure = "nets_rerouted"
-max = 600
+start = "build/flow/final/honeyeater_gpd.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Crossings
 [[crossing]]
