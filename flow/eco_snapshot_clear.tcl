@@ -1,4 +1,5 @@
 # Release 1.2 on release 1.1's routed database: counter snapshot with clear
+# It built release 1.2 up to commit 97ebf02, and no make rule runs it since.
 
 source flow/settings.tcl
 set corners {slow typical fast}
