@@ -151,13 +151,17 @@ if {$stage eq "legal"} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
+        set entered {}
         foreach keepout $keepouts {
             if {[inside [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $keepout]} {
-                if {[incr intruders] <= 5} { puts "  [$inst getName] lies in the keep-out of [lindex $keepout 0]" }
+                lappend entered [lindex $keepout 0]
             }
         }
+        if {[llength $entered] && [incr intruders] <= 5} {
+            miss "cell [$inst getName] lies in the keep-out of [join $entered {, }]"
+        }
     }
-    if {$intruders} { miss "$intruders cells in macro keep-outs" }
+    if {$intruders > 5} { miss "[expr {$intruders - 5}] more cells lie in macro keep-outs" }
 }
 
 # Pins: side and layer
