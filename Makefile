@@ -170,15 +170,13 @@ $(REPORTS)/11_final_channel.png: $(FINAL)/$(TOP).def flow/picture.tcl
 $(REPORTS)/9_congestion.png: $(RESULTS)/9_global_route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_global_route.def PICTURE_HEATMAP=RUDY PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_congestion.log 2>&1
 
-.PHONY: synth floorplan place cts route gds signoff views power-sources ci-flow equiv early picture congestion check check-case report clean ci FORCE
+.PHONY: synth floorplan place cts route gds signoff views power-sources ci-flow equiv early picture congestion check check-case \
+	check-legal report clean ci FORCE
 FORCE:
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/3_power_grid.odb
 place: $(RESULTS)/7_detail_place.odb $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_floorplan_check.txt
-
-$(REPORTS)/7_floorplan_check.txt: $(RESULTS)/7_detail_place.odb checks/floorplan.tcl
-	-$(call floorplan_check,legal,$(RESULTS)/7_detail_place.def,$@)
 report: $(REPORTS)/7_timing_func.rpt
 cts: $(RESULTS)/8_cts.odb $(CTS_REPORTS)
 route: $(FINAL)/$(TOP).odb $(CTS_REPORTS) $(ROUTE_REPORTS) $(REPORTS)/9_congestion.png $(REPORTS)/11_final.png $(REPORTS)/11_final_channel.png
@@ -190,7 +188,7 @@ picture: $(REPORTS)/4_global_place.png $(REPORTS)/5_scan_stitch.png $(REPORTS)/7
 # Floorplan targets on the grid stage, where utilization is as after the scan swap, and
 # the chains on the stitched stage
 floorplan_check = (CHECK_STAGE=$(1) CHECK_DEF=$(2) $(OPENROAD) -no_splash -exit checks/floorplan.tcl > $(3) 2>&1; \
-	status=$$?; grep -E 'MISS|utilization|chains|CHECK' $(3); exit $$status)
+	status=$$?; grep -E 'MISS|utilization|chains|CHECK' $(3); grep -q '^FLOORPLAN CHECK PASSED' $(3) || status=1; exit $$status)
 check: $(RESULTS)/5_scan_stitch.odb
 	@status=0; \
 	$(call floorplan_check,floorplan,$(RESULTS)/3_power_grid.def,$(REPORTS)/3_floorplan_check.txt) || status=1; \
@@ -202,6 +200,17 @@ check-case:
 	@mkdir -p $(BUILD)
 	CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_misplaced.def $(OPENROAD) -no_splash -exit checks/floorplan.tcl > $(BUILD)/check_case.txt 2>&1; \
 		status=$$?; grep -E 'MISS|CHECK' $(BUILD)/check_case.txt; test $$status -ne 0
+
+# Legal stage: no cell in a macro keep-out, on the placed and the final layout
+# The check writes a log, which becomes the report only when the check passes, so a
+# failed check leaves no report and runs again.
+$(REPORTS)/7_floorplan_check.txt: $(RESULTS)/7_detail_place.odb checks/floorplan.tcl
+	@mkdir -p $(@D)
+	$(call floorplan_check,legal,$(RESULTS)/7_detail_place.def,$(basename $@).log) && mv $(basename $@).log $@
+$(REPORTS)/11_floorplan_check.txt: $(FINAL)/$(TOP).def checks/floorplan.tcl
+	@mkdir -p $(@D)
+	$(call floorplan_check,legal,$<,$(basename $@).log) && mv $(basename $@).log $@
+check-legal: $(REPORTS)/7_floorplan_check.txt $(REPORTS)/11_floorplan_check.txt
 
 equiv: $(REPORTS)/5_ci_checks.txt
 	@mkdir -p $(BUILD)/equiv
@@ -234,6 +243,7 @@ signoff: gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory check-legal || status=1; \
 	for target in scan-shift xprop scan-shift-case xprop-case; do \
 		$(MAKE) --no-print-directory $$target CHECK_NETLIST=$(FINAL)/$(TOP).v || status=1; \
 	done; \

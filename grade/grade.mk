@@ -70,12 +70,14 @@ grade_layout = SIGNOFF_DB=$(GRADE_FINAL)/$(TOP).odb SIGNOFF_GRID_DEF=$(GRADE_BUI
 
 .PHONY: grade-signoff grade-checks grade-checks-cases grade-lef grade-lef-case grade-equiv-case
 
-# The released block's own checks on the grade's layout: floorplan and scan targets,
-# scan shift, unknowns after reset, cells, utilization, port clock, bus hops, bus plan
-# and clock tree. Every check runs, and any miss fails the target.
+# The released block's own checks on the grade's layout: floorplan and scan targets, no
+# cell in a keep-out after placement and at the end, scan shift, unknowns after reset,
+# cells, utilization, port clock, bus hops, bus plan and clock tree. Every check runs,
+# and any miss fails the target.
 grade-checks:
 	@failed=""; \
 	$(GRADE_MAKE) check || failed="$$failed check"; \
+	$(GRADE_MAKE) check-legal || failed="$$failed check-legal"; \
 	for check in scan-shift xprop; do \
 		$(GRADE_MAKE) $$check $(grade_netlist) CHECKS_DIR=$(GRADE_CHECKS) || failed="$$failed $$check"; \
 	done; \
