@@ -171,7 +171,7 @@ $(REPORTS)/9_congestion.png: $(RESULTS)/9_global_route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_global_route.def PICTURE_HEATMAP=RUDY PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_congestion.log 2>&1
 
 .PHONY: synth floorplan place cts route gds signoff views power-sources ci-flow equiv early picture congestion check check-case \
-	check-legal report clean ci FORCE
+	check-legal check-keepout-case check-keepout-case-final report clean ci FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -212,6 +212,27 @@ $(REPORTS)/11_floorplan_check.txt: $(FINAL)/$(TOP).def checks/floorplan.tcl
 	$(call floorplan_check,legal,$<,$(basename $@).log) && mv $(basename $@).log $@
 check-legal: $(REPORTS)/7_floorplan_check.txt $(REPORTS)/11_floorplan_check.txt
 
+# Failing case of the legal stage: $(call keepout_case,DEF,folder,target)
+# One standard cell of the layout is moved against the pin edge of a bank, into its halo,
+# and the check must fail on that cell alone. The case DEF is as large as the layout, so
+# it is kept only when the case does not fail as it must.
+KEEPOUT_CASE_BANK ?= vertex_bank[0]
+keepout_case = rm -rf $(2) && mkdir -p $(2) && \
+	python3 tests/cases/keepout_intruder.py --def $(1) $(addprefix --lef ,$(GDS_LEFS)) --bank '$(KEEPOUT_CASE_BANK)' \
+		--out $(2)/intruder.def --moved $(2)/moved.txt || { echo "$(3): no case made from $(1)"; exit 1; }; \
+	read -r cell bank < $(2)/moved.txt; \
+	$(call floorplan_check,legal,$(2)/intruder.def,$(2)/floorplan_check.txt) && checked=pass || checked=fail; \
+	if [ $$checked = fail ] && [ "$$(grep -c '^MISS' $(2)/floorplan_check.txt)" -eq 1 ] \
+		&& grep -qxF "MISS cell $$cell lies in the keep-out of $$bank" $(2)/floorplan_check.txt; then \
+		echo "$(3): failed on $$cell as it must"; rm $(2)/intruder.def; \
+	else \
+		echo "$(3): the legal stage did not fail on $$cell alone, see $(2)"; exit 1; \
+	fi
+check-keepout-case: $(RESULTS)/7_detail_place.odb
+	@$(call keepout_case,$(RESULTS)/7_detail_place.def,$(BUILD)/keepout_case/placed,$@)
+check-keepout-case-final: $(FINAL)/$(TOP).def
+	@$(call keepout_case,$<,$(BUILD)/keepout_case/final,$@)
+
 equiv: $(REPORTS)/5_ci_checks.txt
 	@mkdir -p $(BUILD)/equiv
 	$(call equivalence,$(BUILD)/equiv,$(TOP),$(RTL),$(RESULTS)/5_scan_stitch.v,$(SYNTH_DIR)/hints)
@@ -227,7 +248,7 @@ early: $(RESULTS)/7_detail_place.odb
 # same for the 1,200 MHz grade (grade/grade.mk)
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) ci-flow equiv check check-case place early
+	$(MAKE) ci-flow equiv check check-case place check-keepout-case early
 	$(MAKE) eco-bench eco-bench-base-fails eco-bench-cases
 	$(MAKE) grade-ci
 
@@ -244,6 +265,7 @@ signoff: gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory check-legal || status=1; \
+	$(MAKE) --no-print-directory check-keepout-case-final || status=1; \
 	for target in scan-shift xprop scan-shift-case xprop-case; do \
 		$(MAKE) --no-print-directory $$target CHECK_NETLIST=$(FINAL)/$(TOP).v || status=1; \
 	done; \

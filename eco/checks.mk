@@ -23,7 +23,7 @@ ECO_BASE_VIEWS ?= $(ECO_BASE)/views
 eco_netlist = CHECK_NETLIST=$(ECO_FINAL_NETLIST) CHAIN_RECORD=$(ECO_CHAINS)
 eco_layout = SIGNOFF_DB=$(ECO_FINAL_DB) SIGNOFF_GRID_DEF=$(ECO_GRID_DEF)
 
-.PHONY: eco-checks eco-checks-cases eco-legal eco-lef-case eco-liberty-case eco-views eco-views-check eco-views-check-case
+.PHONY: eco-checks eco-checks-cases eco-legal eco-legal-case eco-lef-case eco-liberty-case eco-views eco-views-check eco-views-check-case
 
 # Floorplan and scan targets
 # The released floorplan check runs on the grid and stitched stages, and the final DEF
@@ -35,6 +35,11 @@ eco-legal:
 	@echo "eco-legal: $(ECO_FINAL_DEF) at the legal stage"
 	@( $(call floorplan_check,legal,$(ECO_FINAL_DEF),$(ECO_CHECKS)/floorplan/floorplan_check.txt) ) \
 		&& grep -q '^FLOORPLAN CHECK PASSED' $(ECO_CHECKS)/floorplan/floorplan_check.txt
+
+# The final DEF with one cell in a bank's halo, which must fail on that cell alone
+eco-legal-case:
+	@test -f $(ECO_FINAL_DEF) || { echo "$@: no final DEF '$(ECO_FINAL_DEF)'"; exit 1; }
+	@$(call keepout_case,$(ECO_FINAL_DEF),$(ECO_CASES)/keepout,$@)
 
 # The released block's own checks on release 1.2's layout: floorplan and scan targets,
 # scan shift, unknowns after reset, cells, utilization, port clock, bus hops, bus plan
@@ -101,7 +106,7 @@ eco-checks-cases:
 	done; \
 	$(ECO_MAKE) signoff-checks-cases $(eco_layout) CHECKS_DIR=$(ECO_CASES) SIGNOFF_CASE_DIR=$(ECO_CASES) \
 		|| failed="$$failed signoff-checks-cases"; \
-	for case in eco-lef-case eco-liberty-case; do \
+	for case in eco-legal-case eco-lef-case eco-liberty-case; do \
 		$(MAKE) --no-print-directory $$case || failed="$$failed $$case"; \
 	done; \
 	echo "eco-checks-cases: $${failed:+failed:}$${failed:-every case failed its check as it must}"; \

@@ -53,11 +53,11 @@ grade-bench: $(GRADE_DESIGN)
 		BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) BENCH_MISSES="$(GRADE_BENCH_MISSES)" FLOW_HOME=$(FLOW_HOME)
 
 # Continuous integration of the grade: sign-off's source checks on its configuration, its
-# flow through placement with the CI checks and the floorplan check, equivalence of the
-# stitched netlist, and sign-off's early checks
+# flow through placement with the CI checks and the floorplan check and its keep-out case,
+# equivalence of the stitched netlist, and sign-off's early checks
 grade-ci: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(GRADE_MAKE) ci-flow equiv check place early
+	$(GRADE_MAKE) ci-flow equiv check place check-keepout-case early
 
 .PHONY: grade-ci
 
@@ -87,6 +87,7 @@ grade-checks:
 
 grade-checks-cases:
 	@failed=""; \
+	$(GRADE_MAKE) check-keepout-case-final || failed="$$failed check-keepout-case-final"; \
 	for case in scan-shift-case xprop-case; do \
 		$(GRADE_MAKE) $$case $(grade_netlist) CHECKS_DIR=$(GRADE_CASES) CASE_DIR=$(GRADE_CASES) || failed="$$failed $$case"; \
 	done; \
