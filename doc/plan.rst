@@ -118,7 +118,8 @@ With ``n`` clusters and ``S`` beats in the segment:
 4. the data ends past the segment: ``256*START_BEAT + VERTICES*W +
    3*TRIANGLES*INDEX_WIDTH > 256*S``;
 5. the data ends past the next cluster's ``START_BEAT`` (for ``i < n-1``,
-   when record ``i+1`` lies within the segment);
+   when record ``i+1`` lies within the segment), whether or not cluster
+   ``i+1`` is malformed itself;
 6. the record lies past the end of the segment (``S < 2 + i/2``).
 
 A cluster whose decoded index lies outside ``0`` to ``VERTICES-1`` is also
@@ -179,10 +180,12 @@ Tags, sequence and slots
 gets a reorder slot, with the page's tag, its sequence number within the page
 (0 to 3, in arrival order, dropped clusters included) and a flag for the
 page's last cluster. The flag is only known at the last beat of a segment,
-when ``page_last`` is seen or not, so the header parser reserves the slot at
-the header and allocates it at the segment's last beat. Until then the
-engines hold back the cluster's completion (the last index beat and the
-vertex completion flag), while its vertex writes go ahead.
+when ``page_last`` is seen or not, so the header parser reserves the slot of
+a segment's last cluster at its header and allocates it at the segment's last
+beat, and allocates the other clusters at once. Until then the engines hold
+back that cluster's completion (the last index beat and the vertex completion
+flag), while its vertex writes go ahead. A page's fourth cluster always ends
+the page, so it is allocated at once too.
 After a core reset the expected tag is 0. The reorder buffer publishes the
 slot that holds the expected tag and sequence number once that slot is
 complete. After the page's last cluster it moves to the next tag modulo 16.
@@ -199,9 +202,10 @@ may be allocated again from the next cycle.
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-These break the requester's rules. Each raises an interrupt cause. The block
-keeps running, but the order of later clusters is no longer defined, and
-software is expected to reset the core.
+These break the requester's rules. Each raises an interrupt cause, and the
+block keeps running. After ``FRAMING`` the page and later clusters decode as
+if the flag were absent. After the other three the order of later clusters is
+no longer defined, and software is expected to reset the core.
 
 ==================  ==================================================================
 Cause               What happens
@@ -220,7 +224,9 @@ Flow control at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both streams are valid/ready. A beat moves on an edge where valid and ready
-are both high. ``page_ready`` is low while the input skid buffer is full,
+are both high. The L2 slice holds ``page_valid`` and the beat until
+``page_ready`` takes it.
+``page_ready`` is low while the input skid buffer is full,
 while the staging buffer for the next segment is still in use (input may not
 start segment ``s+2`` until both engines have left segment ``s``; up to two
 beats of it, the segment header and the first record beat, may be taken
@@ -504,7 +510,9 @@ Clock crossings
 
 * Control values go from ``clk_ahb`` to ``clk_core`` through a request and
   acknowledge handshake, with the data held stable while the request is
-  out. The core applies a new ``CTRL.ENABLE`` at a page boundary.
+  out. The core takes a new ``CTRL.ENABLE`` at once, and ``page_ready``
+  follows it two core edges later. A 0 lets the current page finish at half
+  rate and takes no beat of a new page.
 * Counters go the other way as a snapshot through the same kind of
   handshake.
 * Interrupt events cross as toggles through ``gpd_sync``, one toggle for
