@@ -58,7 +58,9 @@ Only word transfers are served. A transfer with ``ahb_hsize`` other than
 response and has no effect. ``SEQ`` is taken like ``NONSEQ``. Every OKAY
 transfer has exactly one wait state, because read data leaves from a flop.
 Unmapped addresses read as zero and ignore writes, with OKAY. Writes to
-read-only registers are ignored.
+read-only registers are ignored. Out of reset, ``ahb_hreadyout`` is high
+except in the wait state of a transfer to the block or the first cycle of its
+ERROR response.
 
 The address phase is captured whenever ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high, also while the block's internal AHB reset is still
@@ -66,6 +68,10 @@ active after ``rst_ahb_n`` has risen. Such a transfer is held with
 ``ahb_hreadyout`` low until the internal reset ends, and is then carried
 out. The fabric must drive ``IDLE`` while ``rst_ahb_n`` is low, as AHB
 requires, so the capture register needs no reset of its own.
+The internal reset ends at the second ``clk_ahb`` edge after ``rst_ahb_n``
+rises, and ``ahb_hreadyout`` rises at the third at the earliest, so an
+``IDLE`` or ``BUSY`` transfer whose data phase falls before that also gets
+wait states.
 
 Registers
 ---------
@@ -90,11 +96,16 @@ Offset   Name                    Access  Reset        Contents
 0x038    ``INPUT_STALLS``        RO      0            core cycles with ``page_valid`` high and ``page_ready`` low
 =======  ======================  ======  ===========  =====================================================
 
+Bits that the table names no field for read as zero and ignore writes.
+
 ``STATUS.CORE_RESET`` is 1 while the core is in reset, as seen through a
 synchronizer. ``STATUS.CTRL_PENDING`` is 1 from a write of ``CTRL`` until
 the core has taken the value, and also while the core is in reset and after
 either reset until the core has taken the value sent again. ``STATUS.SNAPSHOT_BUSY`` is 1 from a write of
 ``SNAPSHOT`` until the counters have been copied.
+Without a reset in between, ``CTRL_PENDING`` falls within 15 ``clk_ahb``
+cycles of the last write of ``CTRL`` or of the end of either reset, and
+``SNAPSHOT_BUSY`` within 9 of its write, also when synchronizers resolve late.
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A cause's bit is set within six
 ``clk_ahb`` cycles of its event (seven when a synchronizer resolves late), and events of one cause that
@@ -110,6 +121,15 @@ Bit    Cause                Set when
 4      ``PAGE_OVERFLOW``    a page has more than four clusters
 5      ``FRAMING``          ``page_last`` is set on a beat that does not end a segment
 =====  ===================  ==========================================================
+
+A protocol error's event follows within 10 core cycles the acceptance of the beat that shows
+it: the cluster's record beat for ``NO_SLOT`` and ``PAGE_OVERFLOW`` (the next record beat for
+the second cluster of a segment of three or four clusters), the page's first beat for
+``DUPLICATE_TAG``, the flagged beat for ``FRAMING``. ``DUPLICATE_TAG`` and ``FRAMING`` follow
+after one cycle, ``NO_SLOT`` and ``PAGE_OVERFLOW`` once the header parser has picked the
+record. Time that the beat waits in the skid buffer adds to this. A segment's first two beats
+wait there until both engines have left the segment two before, and any beat waits while it
+loses its staging buffer to an engine's read (specification, Staging buffers).
 
 Counters
 ~~~~~~~~
