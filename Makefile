@@ -16,7 +16,8 @@ SYNTH_DIR := $(BUILD)/synth
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_GRADE ?=
-export FLOW_PINS ?=
+# Every layout places its pins from the released block's pin file, so pins and LEF never move
+export FLOW_PINS ?= flow/pins.txt
 FLOW_RELEASE ?=
 FUNC_SDC := constraints/honeyeater_gpd.func.sdc
 SHIFT_SDC := constraints/honeyeater_gpd.shift.sdc
@@ -141,6 +142,11 @@ $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt: $(RESULTS)/7_detail_
 	FLOW_MODE=func $(call layout_script,flow/report.tcl,$(LOGS)/report_func.log)
 	FLOW_MODE=shift $(call layout_script,flow/report.tcl,$(LOGS)/report_shift.log)
 
+# The released block's pin shapes, written again from release 1.2's routed DEF; since that
+# layout places its pins from the same file, the file comes back unchanged.
+pins: build/eco/flow/final/$(TOP).def flow/pin_file.py
+	python3 flow/pin_file.py --def $< --out flow/pins.txt
+
 # Sign-off's supply feed points, from the grid stage; the result is committed.
 power-sources: $(RESULTS)/3_power_grid.odb flow/power_sources.py
 	python3 flow/power_sources.py --grid-def $(RESULTS)/3_power_grid.def --out signoff/$(TOP).power.toml
@@ -170,7 +176,7 @@ $(REPORTS)/11_final_channel.png: $(FINAL)/$(TOP).def flow/picture.tcl
 $(REPORTS)/9_congestion.png: $(RESULTS)/9_global_route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/9_global_route.def PICTURE_HEATMAP=RUDY PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/picture_congestion.log 2>&1
 
-.PHONY: synth floorplan place cts route gds signoff views power-sources ci-flow equiv early picture congestion check check-case \
+.PHONY: pins synth floorplan place cts route gds signoff views power-sources ci-flow equiv early picture congestion check check-case \
 	check-legal check-keepout-case check-keepout-case-final report clean ci FORCE
 FORCE:
 

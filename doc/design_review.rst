@@ -192,7 +192,7 @@ G16   The IR drop is not projected, and SLVT cells and the rate add   minor     
       current.                                                                  more current leaves it near 1.4%, under 3%.
 G17   A LEF equal byte for byte could conflict with new cells behind  minor     The abstract carries no antenna figures and covers whole layers.    ``make grade-lef`` and its case
       the pins if the LEF carried antenna areas or routed                       With the pins placed from release 1.2's pin shapes
-      obstructions.                                                             (``grade/pins_1200.txt``), the grade's LEF equals release 1.2's
+      obstructions.                                                             (``flow/pins.txt``), the grade's LEF equals release 1.2's
                                                                                 byte for byte.
 ====  ==============================================================  ========  ==================================================================  ======================================
 

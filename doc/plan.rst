@@ -968,10 +968,9 @@ Header parser     One data-end sum per record with the start in its top bits and
 
 The floorplan, stations, fences, layer pairs and clock tree are the released
 ones, since the trial left every hop across the field with +275 ps or more.
-The pins are placed from release 1.2's routed pin shapes
-(``grade/pins_1200.txt``, written by ``flow/pin_file.py`` with ``make
-grade-pins``), because the pin placer moved the north pins once the netlist
-changed. Repair aims 10 ps past the clock at every stage, so that sign-off at
+Every layout places its pins from the released block's pin shapes
+(``flow/pins.txt``, written by ``flow/pin_file.py`` with ``make pins``),
+because the pin placer moves the north pins whenever the netlist changes. Repair aims 10 ps past the clock at every stage, so that sign-off at
 each corner and the top level's flat timing find margin. Routing starts only
 with no global-route overflow, and the last misses are repaired on the routed
 database, as for the released block.

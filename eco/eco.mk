@@ -30,7 +30,7 @@ eco-source: $(ECO_DESIGN)
 # and so on).
 ECO_BUILD := $(ECO_DIR)/flow
 ECO_FINAL := $(ECO_BUILD)/final
-ECO_PINS := grade/pins_1200.txt
+ECO_PINS := flow/pins.txt
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) FLOW_RELEASE=1.2 \
 	FLOW_PINS=$(ECO_PINS) SIGNOFF_CONFIG=$(ECO_CONFIG)
 

@@ -11,7 +11,7 @@ GRADE_PATCH ?= grade/speed_1200.patch
 GRADE_PERIOD_NS := 0.83333
 GRADE_FUNC_SDC := constraints/$(GRADE).func.sdc
 GRADE_SETTINGS := flow/grade_1200.tcl
-GRADE_PINS := grade/pins_1200.txt
+GRADE_PINS := flow/pins.txt
 GRADE_BUILD := $(GRADE_DIR)/flow
 
 # Patched copy
@@ -34,13 +34,7 @@ GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) \
 	FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_GRADE=$(GRADE_SETTINGS) FLOW_PINS=$(GRADE_PINS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
-# Release 1.2 and the grade keep release 1.1's pins. Their shapes are committed in the
-# pin file, and both floorplans place every pin from it; grade-pins writes the file again
-# from release 1.2's routed DEF.
-grade-pins: $(ECO_FINAL)/$(TOP).def flow/pin_file.py
-	python3 flow/pin_file.py --def $< --out $(GRADE_PINS)
-
-.PHONY: grade-source grade-bench grade-pins
+.PHONY: grade-source grade-bench
 grade-source: $(GRADE_DESIGN)
 
 grade-%: $(GRADE_DESIGN) FORCE
