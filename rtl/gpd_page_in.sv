@@ -150,10 +150,13 @@ module gpd_page_in (
   // engine waits for, index read, then any other write. An index read only
   // holds a write back while no new beat can land behind it, because that beat
   // would wait in the spare and could be the one the vertex engine needs next.
+  // An index read that loses to a write drops page_ready for a cycle instead, so
+  // the port is free for it within two cycles even while the input streams.
   logic [1:0] vertex_read_here;
   logic [1:0] index_read_here;
   logic [1:0] write_here;
   logic [1:0] index_read_served;
+  logic       index_read_waits;
 
   for (genvar b = 0; b < 2; b++) begin : g_arbiter
     assign vertex_read_here[b] = vertex_read_valid & (vertex_read_buffer == 1'(b));
@@ -163,6 +166,7 @@ module gpd_page_in (
   end
 
   assign head_write = |write_here;
+  assign index_read_waits = |(index_read_here & write_here);
   assign vertex_read_grant = vertex_read_valid;
   assign index_read_grant = |index_read_served;
 
@@ -275,7 +279,7 @@ module gpd_page_in (
       end
       enable_held <= ctrl_enable;
       configured_held <= ctrl_configured;
-      page_ready <= configured_held & (occupancy_next <= 2'd1) & (enable_held | (~accept & arrival_page_next));
+      page_ready <= configured_held & ~index_read_waits & (occupancy_next <= 2'd1) & (enable_held | (~accept & arrival_page_next));
       input_beat <= accept;
       input_stall <= page_valid & ~page_ready;
     end
