@@ -1,8 +1,9 @@
 // Reorder buffer: holds up to eight clusters in the vertex and triangle banks and publishes them
-// in request order. A slot is complete once its banks have captured the last vertex and triangle
-// writes, and the sequencer takes the complete slot with the expected tag and sequence number in
-// the cycle that the previous cluster issues its last read, so clusters follow each other without
-// a gap. Reads are issued only while the output buffer can take every beat in flight.
+// in request order. A slot is complete once its bank has captured the last vertex write and its
+// last indices have reached the triangle packer, and the sequencer takes the complete slot with
+// the expected tag and sequence number in the cycle that the previous cluster issues its last
+// read, so clusters follow each other without a gap. Reads are issued only while the output
+// buffer can take every beat in flight.
 module gpd_rob (
   input  logic         clk,
   input  logic         rst_n,
@@ -86,9 +87,7 @@ module gpd_rob (
   logic [3:0]       triangle_write;
   logic [27:0]      triangle_write_address;
   logic [191:0]     triangle_write_indices;
-  logic             triangle_section_done;
-  logic [2:0]       triangle_section_slot;
-  logic             triangle_section_error;
+  logic [7:0]       triangles_ending;
   logic             packer_active;
 
   // Publish sequencer
@@ -171,7 +170,8 @@ module gpd_rob (
       allocate[s] = alloc_valid && alloc_slot == 3'(s);
       release_slot[s] = finish && current_slot == 3'(s);
       free_next[s] = (slot_free[s] || release_slot[s]) && !allocate[s];
-      complete[s] = !slot_free[s] && (slot_malformed[s] || (slot_vertices_written[s] && slot_triangles_written[s]));
+      triangles_ending[s] = index_valid && index_done && index_slot == 3'(s);
+      complete[s] = !slot_free[s] && (slot_malformed[s] || (slot_vertices_written[s] && (slot_triangles_written[s] || triangles_ending[s])));
       match[s] = complete[s] && slot_tag[s] == expected_tag && slot_sequence[s] == expected_sequence;
     end
   end
@@ -197,20 +197,24 @@ module gpd_rob (
     end
   end
 
-  // The vertex section is written when the bank captures the last vertex (E9), and the
-  // triangle section one edge after the packer has registered its last word.
+  // The vertex section is written when the bank captures the last vertex (E9). The triangle
+  // section counts as written from the cycle in which its last indices reach the packer, so
+  // the slot can be picked at the edge that registers the last word. That is safe because a
+  // cluster's first read is a vertex beat, and the bank has captured the word by the time
+  // the first triangle beat is read. A done that arrives with the allocation belongs to the
+  // new cluster, since the old one was published before its slot was freed.
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 8; s++) begin
       if (allocate[s]) begin
         slot_vertices_written[s] <= 1'b0;
-        slot_triangles_written[s] <= 1'b0;
-        slot_index_error[s] <= 1'b0;
+        slot_triangles_written[s] <= triangles_ending[s];
+        slot_index_error[s] <= triangles_ending[s] && index_error;
       end else begin
         if (vertex_section_done && vertex_section_slot == 3'(s))
           slot_vertices_written[s] <= 1'b1;
-        if (triangle_section_done && triangle_section_slot == 3'(s)) begin
+        if (triangles_ending[s]) begin
           slot_triangles_written[s] <= 1'b1;
-          slot_index_error[s] <= triangle_section_error;
+          slot_index_error[s] <= index_error;
         end
       end
     end
@@ -264,13 +268,9 @@ module gpd_rob (
     .index_slot    (index_slot),
     .index_first   (index_first),
     .index_done    (index_done),
-    .index_error   (index_error),
     .write_enable  (triangle_write),
     .write_address (triangle_write_address),
     .write_indices (triangle_write_indices),
-    .section_done  (triangle_section_done),
-    .section_slot  (triangle_section_slot),
-    .section_error (triangle_section_error),
     .active        (packer_active)
   );
 
@@ -320,7 +320,7 @@ module gpd_rob (
         picked_slot = picked_slot | 3'(s);
         picked_tag = picked_tag | slot_tag[s];
         picked_sequence = picked_sequence | slot_sequence[s];
-        picked_error = picked_error | slot_malformed[s] | slot_index_error[s];
+        picked_error = picked_error | slot_malformed[s] | slot_index_error[s] | (triangles_ending[s] & index_error);
         picked_page_end = picked_page_end | slot_page_end[s];
         picked_vertex_last = picked_vertex_last | slot_vertex_last[s];
         picked_triangle_last = picked_triangle_last | slot_triangle_last[s];

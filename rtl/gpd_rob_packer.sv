@@ -2,7 +2,7 @@
 // Up to five indices that do not yet make a word are held over to the next cycle, and each
 // cycle the words completed by the held and the new indices are registered for their banks
 // (word w of a cluster goes to bank w mod 4). At the end of a cluster a last lone triangle is
-// written with a zero partner, and the section's completion is passed on with the writes.
+// written with a zero partner.
 module gpd_rob_packer (
   input  logic         clk,
   input  logic         rst_n,
@@ -12,13 +12,9 @@ module gpd_rob_packer (
   input  logic [2:0]   index_slot,
   input  logic         index_first,
   input  logic         index_done,
-  input  logic         index_error,
   output logic [3:0]   write_enable,
   output logic [27:0]  write_address,
   output logic [191:0] write_indices,
-  output logic         section_done,
-  output logic [2:0]   section_slot,
-  output logic         section_error,
   output logic         active
 );
 
@@ -132,10 +128,8 @@ module gpd_rob_packer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= 4'd0;
-      section_done <= 1'b0;
     end else begin
       write_enable <= bank_write;
-      section_done <= index_valid && index_done;
     end
   end
 
@@ -148,13 +142,6 @@ module gpd_rob_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (index_valid && index_done) begin
-      section_slot <= index_slot;
-      section_error <= index_error;
-    end
-  end
-
-  assign active = |write_enable || section_done;
+  assign active = |write_enable;
 
 endmodule
