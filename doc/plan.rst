@@ -190,8 +190,11 @@ After a core reset the expected tag is 0. The reorder buffer publishes the
 slot that holds the expected tag and sequence number once that slot is
 complete. After the page's last cluster it moves to the next tag modulo 16.
 
-A slot is complete when the bank has captured its last write, or at once for
-a malformed cluster. The header parser allocates from the slot table's own
+A slot is complete when the vertex bank has captured the cluster's last vertex
+and its last indices have reached the triangle packer, or at once for a
+malformed cluster. The packer's last words reach their banks at the next edge,
+before any triangle beat of the cluster can be read, because a cluster's first
+read is a vertex beat. The header parser allocates from the slot table's own
 busy flags, which change at the allocation edge, so two headers in
 consecutive cycles never take one slot. The slot pipeline model
 (``model/slot_pipeline.m``) shows that allocating from a copy one cycle old
@@ -230,11 +233,12 @@ are both high. The L2 slice holds ``page_valid`` and the beat until
 while the staging buffer for the next segment is still in use (input may not
 start segment ``s+2`` until both engines have left segment ``s``; up to two
 beats of it, the segment header and the first record beat, may be taken
-before ``page_ready`` falls), while ``CTRL.ENABLE`` is 0 at a page boundary,
-during a core reset, and after a core reset until the core holds a control
-value. While ``CTRL.ENABLE`` is 0 a beat of the current page is taken only
-after the one before it has landed, so the rest of the page still comes in
-at half rate, and no beat of a new page is taken. ``cluster_valid`` may rise
+before ``page_ready`` falls), for one cycle after an index read has lost its
+staging buffer to a write (see Staging buffers), while ``CTRL.ENABLE`` is 0
+at a page boundary, during a core reset, and after a core reset until the
+core holds a control value. While ``CTRL.ENABLE`` is 0 a beat of the current
+page is taken only after the one before it has landed, so the rest of the
+page still comes in at half rate, and no beat of a new page is taken. ``cluster_valid`` may rise
 without ``cluster_ready``, and the beat then holds until it is taken.
 ``page_ready``, ``cluster_valid`` and ``ahb_hreadyout`` are ANDed after
 their flops with their domain's reset port, so no transfer completes at the
@@ -297,6 +301,16 @@ reads from holding back a beat that the vertex engine needs, which would
 break the input bound when a long delta section is read. The third keeps an
 index read from stalling a beat that nobody waits for, which would leave the
 next, awaited beat behind it in the skid buffer.
+
+An index read that loses to a write drops ``page_ready`` for the next cycle.
+No beat can land behind the head then, so the fourth rule serves the read in
+that cycle, or, when the vertex engine waits for the head beat, in the cycle
+after, once the head has been written. Each such read costs the input one
+beat slot and never delays a beat that the vertex engine waits for. While a segment streams in at one beat
+a cycle, this is how the index engine gets the delta beats that it cannot
+catch from the input register (its queue holds three beats), so it takes 16
+deltas a cycle from its first step on instead of waiting for the segment's
+last beat.
 
 Vertex and index buses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -396,6 +410,29 @@ cluster of 128 vertices with 14-bit components has 5,376 bits of positions
 the next cluster's positions. Header and section turns cost no output
 bubbles, because the header parser works one cluster ahead and the publish
 sequencer finds the next slot while the current one is still being read.
+
+A new page's first cluster has no such overlap. With four-cluster pages and a
+credit of eight, a page is requested when four credits come back, and its
+first beat arrives a round trip later, while the four clusters ahead of it
+still fill the port. Behind four shape-B clusters (128 beats) and a round
+trip of 64 cycles, its first cluster must therefore reach the port within
+about 64 cycles of the page's first beat. The index engine sets that time. For shape A in two segments of two, counted in
+edges from the page's first beat:
+
+=======  ==========================================================
+Edge     Step
+=======  ==========================================================
+23       first delta beat of cluster 0 accepted
+24       written, and caught by the index engine
+25-48    24 index steps of 16 deltas
+52       last indices leave the index decoder
+53       index station, slot complete
+54       the publish sequencer takes the slot
+55-60    R0 to R5, first vertex beat valid at the port
+=======  ==========================================================
+
+The beat is taken at edge 61. Shape B's first cluster ends its positions in
+beat 12, and its beat is taken at edge 50.
 
 The workload run measures ``output_beats_per_cycle`` over pages of four
 clusters of two shapes, offered as fast as the credit allows through an L2
