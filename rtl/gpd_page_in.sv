@@ -151,7 +151,9 @@ module gpd_page_in (
   // holds a write back while no new beat can land behind it, because that beat
   // would wait in the spare and could be the one the vertex engine needs next.
   // An index read that loses to a write drops page_ready for a cycle instead, so
-  // the port is free for it within two cycles even while the input streams.
+  // the port is free for it within two cycles even while the input streams. The
+  // loss is judged without the vertex engine's terms, which keeps its fetch logic
+  // out of page_ready's input. A read that loses to a vertex read drops it too.
   logic [1:0] vertex_read_here;
   logic [1:0] index_read_here;
   logic [1:0] write_here;
@@ -166,7 +168,7 @@ module gpd_page_in (
   end
 
   assign head_write = |write_here;
-  assign index_read_waits = |(index_read_here & write_here);
+  assign index_read_waits = index_read_valid & head_valid & (index_read_buffer == head_buffer) & (page_ready | spare_full);
   assign vertex_read_grant = vertex_read_valid;
   assign index_read_grant = |index_read_served;
 
