@@ -234,7 +234,7 @@ while the staging buffer for the next segment is still in use (input may not
 start segment ``s+2`` until both engines have left segment ``s``; up to two
 beats of it, the segment header and the first record beat, may be taken
 before ``page_ready`` falls), for one cycle after an index read has lost its
-staging buffer to a write (see Staging buffers), while ``CTRL.ENABLE`` is 0
+staging buffer (see Staging buffers), while ``CTRL.ENABLE`` is 0
 at a page boundary, during a core reset, and after a core reset until the
 core holds a control value. While ``CTRL.ENABLE`` is 0 a beat of the current
 page is taken only after the one before it has landed, so the rest of the
@@ -306,11 +306,17 @@ An index read that loses to a write drops ``page_ready`` for the next cycle.
 No beat can land behind the head then, so the fourth rule serves the read in
 that cycle, or, when the vertex engine waits for the head beat, in the cycle
 after, once the head has been written. Each such read costs the input one
-beat slot and never delays a beat that the vertex engine waits for. While a segment streams in at one beat
-a cycle, this is how the index engine gets the delta beats that it cannot
-catch from the input register (its queue holds three beats), so it takes 16
-deltas a cycle from its first step on instead of waiting for the segment's
-last beat.
+beat slot and never delays a beat that the vertex engine waits for. While a
+segment streams in at one beat a cycle, this is how the index engine gets the
+delta beats that it cannot catch from the input register (its queue holds
+three beats), so it takes 16 deltas a cycle from its first step on instead of
+waiting for the segment's last beat.
+
+The loss is judged without the vertex engine's terms, to keep its fetch logic
+out of ``page_ready``'s input. ``page_ready`` falls after every cycle in which
+an index read asks for the buffer of a valid head beat while ``page_ready`` is
+high or the spare is full, so a read that loses to a vertex read drops it as
+well.
 
 Vertex and index buses
 ~~~~~~~~~~~~~~~~~~~~~~
