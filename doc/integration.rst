@@ -35,10 +35,12 @@ Neighbours and their rules
 With four-cluster pages and a credit of eight, the next page is requested
 once four credits are back, which is while four clusters of the previous
 page are still to be published. Those take at least 4 x 32 = 128 output
-cycles for the smallest workload shape, which covers an L2 round trip of 64
-cycles plus the decode of the first cluster of the new page (under 40
-cycles). A round trip of more than about 90 cycles will show as output
-bubbles with pages of small clusters.
+cycles for the smallest workload shape. The new page's first beat arrives one
+L2 round trip after its request, and its first cluster reaches the output
+port 61 cycles after that beat for shape A and 50 for shape B. A round trip of
+up to 67 cycles therefore keeps the port busy in any order of pages, and up
+to 78 cycles with pages of shape B alone. A longer round trip will show as
+output bubbles with pages of small clusters.
 
 Hand-off views
 --------------

@@ -41,7 +41,7 @@ grade-%: $(GRADE_DESIGN) FORCE
 	$(GRADE_MAKE) $*
 
 # The testbench on the grade's RTL at the grade's period, with the late-synchronizer build
-GRADE_BENCH_MISSES := workload
+GRADE_BENCH_MISSES :=
 grade-bench: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory -C $(GRADE_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(GRADE_DIR))/bench \
 		BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) BENCH_MISSES="$(GRADE_BENCH_MISSES)" FLOW_HOME=$(FLOW_HOME)
