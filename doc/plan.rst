@@ -585,11 +585,14 @@ Chains 0 to 14 are balanced within 5%. Chain 15 holds every ``clk_ahb``
 flop, which is only about a third of a core chain (317 against 985 at the
 first placement), and it cannot take core flops because no chain crosses
 clocks. Shift time is set by the longest chain, so the short one costs
-nothing. Flops are swapped for ``SDFH`` cells after the
-floorplan and stitched by placement after the first global placement. The
-reset synchronizers are off the chains, and no chain ends on a
-synchronizer's first stage. ``scan_en`` drives every clock gate's test enable
-through a buffer tree. Each unit has a coarse ``gpd_clock_gate`` on its idle
+nothing. Flops are swapped for ``SDFH`` cells after the floorplan and
+stitched by placement after the first global placement. The reset
+synchronizers are off the chains, and no chain ends on a synchronizer's
+first stage. No chain ends on a bus register either, because the last flop
+also drives its chain's scan output on the north edge, and from a register
+in the spine that wire would join the bus and cross the bank row in a pin
+channel. ``scan_en`` drives every clock gate's test enable through a
+buffer tree. Each unit has a coarse ``gpd_clock_gate`` on its idle
 condition, registers with enables get gates from synthesis, and the SRAM
 port clocks are gated by their accesses.
 

@@ -61,6 +61,21 @@ foreach inst [dict keys $domain_of] {
     }
 }
 
+# Bus registers
+# Every register that drives a bus of the layer plan or belongs to a station, and the
+# packer's, whose outputs write the banks
+set bus_patterns [concat [dict values $bus_stations] $scan_end_kept_off]
+foreach {bus pair drivers} $bus_layer_plan {
+    foreach {kind pattern} $drivers { if {$kind eq "instance"} { lappend bus_patterns $pattern } }
+}
+set bus_registers {}
+foreach inst [dict keys $domain_of] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $bus_patterns {
+        if {[regexp -- $pattern $name]} { dict set bus_registers $inst 1; break }
+    }
+}
+
 # Order
 # Each chain covers a strip of the die: down its west half from the north edge, where
 # the scan ports are, and back up its east half.
@@ -90,11 +105,26 @@ proc split_strips {insts count} {
 set chains [lmap strip [split_strips [dict get $domains clk_core] $core_chains] { strip_order $strip }]
 lappend chains [strip_order [dict get $domains clk_ahb]]
 
-# A chain that would end on a first stage ends on the nearest other flop instead.
+# A chain that would end on a first stage ends on the nearest other flop instead. The
+# last flop's output also runs to the chain's scan port on the north edge, so a chain
+# ends off the bus registers too, or else that wire joins the bus and crosses the bank
+# row through whichever pin channel the router takes.
+proc chain_end {chain avoided} {
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+        set inst [lindex $chain $i]
+        if {![dict exists $::first_stages $inst] && ![dict exists $avoided $inst]} { return $i }
+    }
+    return -1
+}
+set moved_ends 0
 set chains [lmap chain $chains {
-    set last [expr {[llength $chain] - 1}]
-    for {set i $last} {$i >= 0 && [dict exists $first_stages [lindex $chain $i]]} {incr i -1} {}
+    set i [chain_end $chain $bus_registers]
+    if {$i < 0} {
+        puts "scan chains: a chain holds only bus registers and first stages, and may end on a bus register"
+        set i [chain_end $chain {}]
+    }
     if {$i < 0} { error "a chain holds only synchronizer first stages" }
+    if {[dict exists $bus_registers [lindex $chain end]]} { incr moved_ends }
     concat [lreplace $chain $i $i] [list [lindex $chain $i]]
 }]
 
@@ -160,7 +190,8 @@ close $report
 
 set lengths [lmap chain $chains { llength $chain }]
 set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths] - 1}]
-puts [format "scan chains: %s, spread %.1f%%, %d first stages kept off chain ends" $lengths [expr {100 * $spread}] [dict size $first_stages]]
+puts [format "scan chains: %s, spread %.1f%%, %d first stages kept off chain ends, %d chain ends moved off bus registers" \
+    $lengths [expr {100 * $spread}] [dict size $first_stages] $moved_ends]
 
 write_db $results/5_scan_stitch.odb
 write_verilog $results/5_scan_stitch.v

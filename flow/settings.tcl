@@ -129,6 +129,12 @@ set core_chains 15
 set ahb_chain 15
 set chain_balance 0.05
 set scan_flops {SDFH*}
+# No chain ends on a bus register: the bus drivers of the layer plan, the stations, and
+# the packer given here, whose outputs write the triangle banks. On release 1.2's layout
+# chain 13 ended on u_rob.u_packer.write_address[13] at the spine's north edge, and its
+# wire to scan_out[13] on the north edge ran up the channel of vertex pair 2 and across
+# that of vertex pair 0 as the index bus's own (30.8 um, run eco-t1).
+set scan_end_kept_off {{^u_rob\.u_packer\.}}
 
 # Repair
 set setup_margin 0.0
