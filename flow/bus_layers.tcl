@@ -15,10 +15,9 @@ foreach {bus layers drivers} $bus_layer_plan {
 
 # Clock nets
 # The tree is built on estimates of M5 wire, and set_routing_layers holds only the nets
-# between clock cells to clock_layers. With clock_net_layers set (a grade's settings),
-# the leaf nets to the registers are held there too: on run grade-so-2 47% of the
-# clock wire lay on M2 and M3, where it took tracks in the crowded gcells at the mouth
-# of the page pins. Releases 1.1 and 1.2 leave it unset and keep their layouts.
+# between clock cells to clock_layers. With clock_net_layers set, the leaf nets to the
+# registers are held there too: on run grade-so-2 47% of the clock wire lay on M2 and
+# M3, where it took tracks in the crowded gcells at the mouth of the page pins.
 if {[info exists clock_net_layers]} {
     set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]} }]
     lappend bus_nets clock $clock_net_layers $clock_nets

@@ -123,9 +123,8 @@ proc span_behind {cell} {
 # what: late, early, or an SRAM pin's index
 # A swap that moves its own end by 0.2 ps may widen the spread by the tolerance: the
 # flavour's input capacitance moves the cell's siblings too, and the next register at
-# the end often lies within a few hundredths of a picosecond (clock_skew_tolerance, in
-# a grade's settings; releases 1.1 and 1.2 were built with 0.001 ps). A cell that was
-# swapped one way is never swapped back.
+# the end often lies within a few hundredths of a picosecond (clock_skew_tolerance). A
+# cell that was swapped one way is never swapped back.
 set tolerance [expr {[info exists clock_skew_tolerance] ? $clock_skew_tolerance : 0.001}]
 set swaps {}
 set refused {}

@@ -49,8 +49,7 @@ extract $results/11_eco_before.spef
 # The constraints count port delays from the register nearest the mean clock arrival,
 # which they pick when read: above, before the wires were extracted. Sign-off picks it on
 # extracted wires, and a port's hold at FF read up to 10 ps better here than there. With
-# eco_constraints_after_extraction set (a grade's settings), both modes read their
-# constraints again now. Releases 1.1 and 1.2 leave it unset and keep their layouts.
+# eco_constraints_after_extraction set, both modes read their constraints again now.
 if {[info exists eco_constraints_after_extraction] && $eco_constraints_after_extraction} {
     foreach mode {func shift} {
         set_mode $mode

@@ -79,6 +79,12 @@ set m8_m9_cut_pitch {0.114 0.114}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+# Clock leaf nets are held to M4 to M7 as the nets between clock cells are. Left free,
+# 47% of the grade's clock wire lay on M2 and M3 (run grade-so-2), and a trial from that
+# tree ended global routing with 2 gcell edges over the reserve against 14. On release
+# 1.2's layout the clock spread fell from 34.6 to 27.7 ps at SS with this, the skew
+# tolerance and the ECO's second reading of the constraints (runs eco and eco-t1).
+set clock_net_layers M4-M7
 
 # Bus layers
 # A bus is the nets that its driving stages' outputs drive, followed through buffers
@@ -157,6 +163,17 @@ set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
 set clock_skew_aim 27.0
 set clock_sram_aim 12.0
 set clock_swap_flops 300
+# A swap may widen the spread by up to 0.1 ps where it moves its own end (a trial on run
+# grade-so-2's routed tree: spread 27.0 ps and SRAM pins within 14.3 ps against 34.4 and
+# 22.0 ps with 0.001).
+set clock_skew_tolerance 0.1
+
+# ECO
+# The ECO reads the constraints again once the routed wires are extracted, so that it
+# picks the port reference as sign-off does. On run grade-so-2's layout it read hold from
+# scan_in[6] at FF as +18.2 ps against the reference picked before extraction, where
+# sign-off read +7.5 ps, and +8.4 ps after reading them again.
+set eco_constraints_after_extraction 1
 
 # Pins kept from another block's layout (port, layer and rectangle on each line)
 if {[info exists ::env(FLOW_PINS)] && $::env(FLOW_PINS) ne ""} { set pin_file $::env(FLOW_PINS) }
