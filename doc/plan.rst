@@ -608,16 +608,20 @@ logic), and east of 115 um the north bank row (y above 98 um), the south
 bank row (y below 36 um) and the spine between them. The AHB tree is a
 branch of its own of 319 registers.
 
-The core clock is gated twice. Each unit's coarse gate sits near the middle
-of its registers, and behind it synthesis puts one gate per register enable,
-about six registers each (2,282 gates in all). The largest coarse branch,
-extraction, reaches 1,009 sinks spread over 107 x 114 um, so it needs three
-buffer levels after its gate. That branch sets the depth of the whole tree,
-and every other branch is padded to the same delay. The tree builder
-balances the gated branches against the free ones, so we leave the levels
-to it and give it only the cells and the wire rules. Each SRAM clock pin
-sits behind its own gate on the register tree, like any other gated
-register, and so it arrives with the flops around it.
+The core clock is gated twice. Each unit's coarse gate sits near the
+middle of its registers. Registers far from their gate on the side of the
+clock port would take the clock past themselves out to the gate and back,
+so a group of them gets a copy of the gate of its own before the tree is
+built (more than 50 um away, at least 20 on one side). Behind the coarse
+gate synthesis puts one gate per register enable, about six registers each
+(2,282 gates in all). The largest coarse branch, extraction, reaches 1,009
+sinks spread over 107 x 114 um, so it needs three buffer levels after its
+gate. That branch sets the depth of the whole tree, and every other branch
+is padded to the same delay. The tree builder balances the gated branches
+against the free ones, so we leave the levels to it and give it only the
+cells and the wire rules. Each SRAM clock pin sits behind its own gate on
+the register tree, like any other gated register, and so it arrives with
+the flops around it.
 
 ========================  ===========================================================
 Part                      Choice

@@ -14,6 +14,69 @@ set_dont_use $dont_use
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Clock gate copies
+# A gate's sinks that lie more than clock_gate_reach from it, and nearer the gate's own
+# clock source than the gate is, take the clock past themselves out to the gate and back.
+# Those on one side of the gate, at least clock_gate_group of them, get a copy of the
+# gate at their centre, on the same clock, enable and scan enable. Sinks beyond the gate
+# keep it, since a copy there would only lengthen the way.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc centre {object} {
+    set box [$object getBBox]
+    list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]
+}
+proc distance {from to} { expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])} }
+set gate_copies 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {$gate_net eq "NULL" || $clock_net eq "NULL"} continue
+    set source_pin [lindex [$clock_net getBTerms] 0]
+    if {$source_pin eq ""} {
+        set driver [$clock_net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [centre [$driver getInst]]
+    } else {
+        set source [centre $source_pin]
+    }
+    set place [centre $gate]
+    set sides {}
+    foreach iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [centre [$iterm getInst]]
+        if {[distance $sink $place] <= $clock_gate_reach || [distance $sink $source] >= [distance $place $source]} continue
+        lassign [lmap a $sink b $place { expr {$a - $b} }] dx dy
+        set side [expr {abs($dx) >= abs($dy) ? ($dx < 0 ? "west" : "east") : ($dy < 0 ? "south" : "north")}]
+        dict lappend sides $side $iterm
+    }
+    dict for {side iterms} $sides {
+        if {[llength $iterms] < $clock_gate_group} continue
+        set name [$gate getName]_$side
+        set copy [odb::dbInst_create $block $master $name]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set copy_net [odb::dbNet_create $block ${name}_clock]
+        $copy_net setSigType [$gate_net getSigType]
+        [$copy findITerm GCLK] connect $copy_net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $iterms {
+            lassign [centre [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {round($sum_x / [llength $iterms] * $dbu)}] [expr {round($sum_y / [llength $iterms] * $dbu)}]
+        $copy setPlacementStatus PLACED
+        puts [format "clock gate copy: %s for %d sinks %s of %s" $name [llength $iterms] $side [$gate getName]]
+        incr gate_copies
+    }
+}
+if {$gate_copies} { detailed_placement }
+
 # Tree
 # Every clock buffer is SLVT, which takes about 16% off each stage at SS, and the list
 # reaches BUFx24, which took one level out. Sink clusters span at most 20 um, so that

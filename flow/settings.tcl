@@ -155,6 +155,17 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC* SDFL*}
 set hold_margin 12
 set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
 
+# Clock tree
+# Sinks more than 50 um from their clock gate, 20 or more on one side of it, get a copy
+# of the gate among them. On release 1.2's layout the reorder buffer's gate stood in the
+# spine at x 207 um, and its control registers at the spine's west mouth (expected_tag,
+# slot_free and the slot flags, x 130 to 150 um) took the clock out to the gate and back,
+# the tree's latest registers at SS and FF (run eco-t1, spread 27.7 and 30.5 ps). With a
+# copy for them and one for the extraction gate's 132 sinks east of it, the spread was
+# 27.0 and 19.9 ps and setup at SS +16.0 ps after the ECO against +6.8 (run eco-t2).
+set clock_gate_reach 50.0
+set clock_gate_group 20
+
 # Clock skew ECO
 # The clock tree check allows 30 ps of spread among the registers of a clock and 15 ps
 # between an SRAM clock pin and its branch's flops; the stage aims 3 ps inside both, for
