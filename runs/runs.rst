@@ -47,6 +47,11 @@ grade-lanes-3      327b160     clock tree       +14.6     0         +1.7       -
 grade-chan-1       327b160     routed, ECO      +14.2     0         +15.1      2         -      -           -        ``grade_signoff.rst``
 grade-so-4         3a59aaf     make signoff     +22.5     0         +13.6      2         0      11,121      66,645   ``grade_signoff.rst``
 grade-so-5         03a7f47     make signoff     +22.5     0         +13.6      2         0      11,121      66,645   ``grade_signoff.rst``
+eco                fa301be     routed, checks   +12.7     0         +12.1      6         -      -           -        ``relayout_checks.rst``
+eco-t1             fa301be     routed, checks   +6.8      0         +12.1      3         0      -           64,061   ``relayout_checks.rst``
+eco-t2             2caa7ad     routed, checks   +16.0     0         +12.1      6         0      -           64,133   ``relayout_checks.rst``
+eco-close          2caa7ad     make eco-checks  +16.0     0         +12.1      6         0      -           64,133   ``relayout_checks.rst``
+release-close      2caa7ad     make gds         +13.6     0         +9.7       5         0      -           -        ``relayout_checks.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
