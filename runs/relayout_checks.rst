@@ -163,6 +163,35 @@ The reorder buffer's control registers are no longer at either end of the
 tree: the latest registers are ``u_dequant``'s (``vertex_address[6]``, 261.5 ps
 at SS), whose gate got no copy.
 
+A trial of release 1.1 without the gate copies (run ``release-t1``, the same
+commit with ``clock_gate_group`` raised past any count) shows what the copies
+did there:
+
+=============================================  ===============  ===============
+Figure, release 1.1                            ``release-t1``   ``release-close``
+=============================================  ===============  ===============
+Gate copies                                    none             2
+Latest register before the skew stage, SS      slot_vertices    vertex_address
+                                               _written[0]      [6] (dequant)
+Clock spread before the skew stage, SS         41.8 ps          38.9 ps
+Cells swapped by the skew stage                694              347
+Setup at SS after the skew stage               +15.9 to +4.3    +12.3 to +12.0
+Clock spread, check, SS / FF                   27.0 / 29.0 ps   27.1 / 28.1 ps
+SRAM clock pins from their branch, FF          -0.1 to +12.7    +0.7 to +15.5
+Setup / hold after the ECO, flow's timing      +4.3 / +12.1 ps  +13.6 / +9.7 ps
+Clock tree check                               passes           fails at FF
+=============================================  ===============  ===============
+
+Without the copies the reorder buffer's slot registers were again the late
+end, and the skew stage held the spread at 27 ps by slowing the early end at
+a cost of 11.6 ps of setup, which left +4.3 ps after the ECO and 29.0 ps of
+spread at FF. With them, the spread and setup are better but the SRAM clock
+pins of the north row read late at FF and 2.4 ps of the hold kept is lost.
+Neither build passes every check on both releases, and the copies stay in
+the flow for the release 1.2 result and the setup they keep. The open points
+are in ``signoff/pending``: the skew stage should judge the SRAM offsets at FF
+as the check does, and the hold of the lane to dequantize hop needs a look.
+
 
 Not run: sign-off itself (timing at every corner, DRC, LVS, equivalence) and
 the failing cases of the checks, on either layout. Global routing still ends

@@ -52,6 +52,7 @@ eco-t1             fa301be     routed, checks   +6.8      0         +12.1      3
 eco-t2             2caa7ad     routed, checks   +16.0     0         +12.1      6         0      -           64,133   ``relayout_checks.rst``
 eco-close          2caa7ad     make eco-checks  +16.0     0         +12.1      6         0      -           64,133   ``relayout_checks.rst``
 release-close      2caa7ad     make gds         +13.6     0         +9.7       5         0      -           -        ``relayout_checks.rst``
+release-t1         2caa7ad     routed, checks   +4.3      0         +12.1      -         -      -           -        ``relayout_checks.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
