@@ -193,7 +193,15 @@ are in ``signoff/pending``: the skew stage should judge the SRAM offsets at FF
 as the check does, and the hold of the lane to dequantize hop needs a look.
 
 
-Not run: sign-off itself (timing at every corner, DRC, LVS, equivalence) and
-the failing cases of the checks, on either layout. Global routing still ends
+On ``eco-close`` the cases of the two checks failed as they must::
+
+    signoff-bus-plan-case: failed on the moved index_station as it must
+    MISS clk_core: skew 107.7 ps over 30 ps (... u_page_in.page_ready$_DFF_P_/CLK at 328.5 ps)
+    MISS clk_core: skew 53.9 ps over 30 ps (... u_page_in.page_ready$_DFF_P_/CLK at 195.5 ps)
+    signoff-clock-tree-case: failed on skew at every corner as it must
+
+Not run: sign-off itself (timing at every corner, DRC, LVS), the other failing
+cases, the grade, and equivalence of the final netlist. The flow's own
+equivalence reads the stitched netlist, before the gate copies exist. Global routing still ends
 with gcell edges one track over the 20% reserve, as the first layout of
 release 1.2 did, where the block's target is none.
