@@ -229,3 +229,40 @@ T4    The late-synchronizer build fails ``clear_edges``,              serious   
       predicted both from an on-time reference.                                 doubled and no counter cleared twice, so release 1.2 has no defect  build
                                                                                 here.
 ====  ==============================================================  ========  ==================================================================  ======================================
+
+Faults mended after release 1.3
+-------------------------------
+
+Four faults were found in the delivered releases after the grade was signed
+off. Each is mended in release 1.1's RTL, which release 1.2 and the grade
+build on, or in the checks, and each has a run or case that fails without the
+mend and passes with it (``tb/README.rst``, ``checks/README.rst``).
+
+====  ==============================================================  ========  ==================================================================  ======================================
+Id    Failing case                                                    Severity  Fix                                                                 Covered by
+====  ==============================================================  ========  ==================================================================  ======================================
+D1    Pages of shape B ahead of a page of shape A leave the output    serious   An index read that loses the staging buffer to a write drops        ``workload``, which now ends with four
+      port idle: in the order B, B, A at a round trip of 64 cycles              ``page_ready`` for a cycle, so the engine holds its deltas one      pages of shape B ahead of four of
+      page 2's first output beat came about 95 cycles after its                 cycle and no longer waits for the segment's end. A cluster's        shape A, 1.0000 at both periods
+      first input beat, 31 cycles late. While a segment streams in,             triangle part counts as complete when its last indices reach the
+      every write won the staging buffer over an index read, so the             packer. A shape-A page's first cluster reaches the port 61 cycles
+      index engine started on the deltas after the segment's last               after its first beat (95 before), shape B's 50 (63).
+      beat, and the packer signalled completion two cycles after the
+      last indices.
+D2    ``STATUS`` reads ``CORE_RESET`` 1 with ``CTRL_PENDING`` 0 in    serious   ``CTRL_PENDING`` reads 1 whenever the reset indication is up.       ``reset_status``, 24 resets over the
+      the first read after a core reset, since ``ctrl_dirty`` is set                                                                                phases of both clocks, both periods
+      one ``clk_ahb`` edge after the reset indication (12 of 24
+      resets).
+D3    A core reset just ahead of a snapshot's copy edge can leave     serious   The copy enable has no reset term, so the copy at that edge is      ``skew/reset_snapshot`` (a bench build
+      the counter registers torn or stale with ``SNAPSHOT_BUSY``                whole whatever the reset does. The reset crossing's entry in each   that brings the reset late to
+      low. The copy enable of the 224 unreset ``snapshot_counters``             sign-off configuration names its endpoints, the registers that      ``snapshot_ack`` and to the AHB side),
+      registers carried the core's reset, and in the netlist                    reset, and each register without reset that a reset's assertion     48 snapshots at both periods
+      ``snapshot_ack`` can still rise for one core cycle, which the             reaches has an entry of its own. A torn copy needs skew between
+      AHB side may see before ``CORE_RESET``. The reset crossing's              the bits of one enable, which no RTL simulation can show.
+      entry named no endpoints, so the registers without reset
+      behind it were never judged on their own.
+D4    The legal stage of the floorplan check, the only one that       serious   The stage fails its target and leaves no report on a miss, and it   ``check-keepout-case``,
+      looks for cells in a macro keep-out, ran behind a leading                 runs on the placed and the final DEF of every release in CI and in  ``check-keepout-case-final``,
+      ``-`` and wrote its report whatever the result, so a cell in a            ``make signoff``.                                                   ``eco-legal-case`` and the grade's
+      bank's halo failed nothing.
+====  ==============================================================  ========  ==================================================================  ======================================
