@@ -60,10 +60,88 @@ from = ["rst_ahb_n"]
 to = ["u_ahb_reset_sync.stage1", "u_ahb_reset_sync.stage2"]
 reason = "the AHB reset port, asynchronous, released through its two-stage synchronizer"
 
+# Reset assertion
+# Each register that a reset's assertion reaches is named, so that a register without a
+# reset behind an assertion fails the check until it has an entry of its own. The list is
+# the registers of the crossing report that reset (signoff/reset_crossings.py), checked
+# against the RTL.
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ahb_n"]
-reason = "asserted asynchronously through the synchronizers' clear to flops that reset synchronously; a capture that the assertion disturbs is reset again at the next edge, since the reset lasts at least ten core and four AHB edges, and the release comes from the synchronizer's second stage alone"
+to = ["u_dequant.held_slot_valid", "u_dequant.sum_valid", "u_dequant.vertex_done",
+      "u_dequant.vertex_valid", "u_extract.g_engine[0].ahead_valid",
+      "u_extract.g_engine[0].count_bank", "u_extract.g_engine[0].current_bank",
+      "u_extract.g_engine[0].current_valid", "u_extract.g_engine[0].in_flight",
+      "u_extract.g_engine[0].other_done", "u_extract.g_engine[0].queue_count",
+      "u_extract.g_engine[0].queue_read", "u_extract.g_engine[0].queue_write",
+      "u_extract.g_engine[0].stale", "u_extract.g_engine[0].walk_buffer",
+      "u_extract.g_engine[0].walk_finished", "u_extract.g_engine[0].walk_index",
+      "u_extract.g_engine[1].ahead_valid", "u_extract.g_engine[1].count_bank",
+      "u_extract.g_engine[1].current_bank", "u_extract.g_engine[1].current_valid",
+      "u_extract.g_engine[1].in_flight", "u_extract.g_engine[1].other_done",
+      "u_extract.g_engine[1].queue_count", "u_extract.g_engine[1].queue_read",
+      "u_extract.g_engine[1].queue_write", "u_extract.g_engine[1].stale",
+      "u_extract.g_engine[1].walk_buffer", "u_extract.g_engine[1].walk_finished",
+      "u_extract.g_engine[1].walk_index", "u_extract.index_lanes_valid",
+      "u_extract.index_shift_valid", "u_extract.vertex_coarse_valid", "u_extract.vertex_lanes_valid",
+      "u_extract.vertex_offset_valid", "u_header.alloc_valid", "u_header.entry_state",
+      "u_header.entry_visible", "u_header.event_duplicate_tag", "u_header.event_malformed",
+      "u_header.event_no_slot", "u_header.event_page_overflow", "u_header.hold_valid",
+      "u_header.later_valid", "u_header.newest", "u_header.reserve_valid", "u_header.resolve_valid",
+      "u_header.segment_valid", "u_header.segment_written", "u_index_delta.cluster_error",
+      "u_index_delta.index_valid", "u_index_delta.partial_valid", "u_index_delta.prefix_valid",
+      "u_page_in.arrival_left", "u_page_in.arrival_open", "u_page_in.arrival_page_open",
+      "u_page_in.configured_held", "u_page_in.enable_held", "u_page_in.event_framing",
+      "u_page_in.head_full", "u_page_in.input_beat", "u_page_in.input_stall", "u_page_in.landed",
+      "u_page_in.next_buffer", "u_page_in.page_open", "u_page_in.page_ready",
+      "u_page_in.segment_open", "u_page_in.spare_full", "u_page_in.staged",
+      "u_regs.u_ahb.ahb_hreadyout", "u_regs.u_ahb.counter", "u_regs.u_ahb.ctrl_dirty",
+      "u_regs.u_ahb.ctrl_enable", "u_regs.u_ahb.ctrl_request", "u_regs.u_ahb.event_waiting",
+      "u_regs.u_ahb.irq", "u_regs.u_ahb.irq_enable", "u_regs.u_ahb.irq_status", "u_regs.u_ahb.quiet",
+      "u_regs.u_ahb.served", "u_regs.u_ahb.snapshot_request", "u_regs.u_ahb.snapshot_wanted",
+      "u_regs.u_core.counter", "u_regs.u_core.ctrl_ack", "u_regs.u_core.ctrl_configured",
+      "u_regs.u_core.ctrl_enable", "u_regs.u_core.event_pending", "u_regs.u_core.event_toggles",
+      "u_regs.u_core.input_beat_late", "u_regs.u_core.input_stall_late",
+      "u_regs.u_core.snapshot_ack", "u_rob.current_beat", "u_rob.current_valid",
+      "u_rob.expected_sequence", "u_rob.expected_tag", "u_rob.r0_valid", "u_rob.r1_valid",
+      "u_rob.r2_valid", "u_rob.r3_valid", "u_rob.reading_triangles", "u_rob.slot_free",
+      "u_rob.tag_busy", "u_rob.u_output.cluster_valid", "u_rob.u_output.count",
+      "u_rob.u_output.output_beat", "u_rob.u_output.output_cluster", "u_rob.u_output.output_error",
+      "u_rob.u_output.output_page", "u_rob.u_output.output_stall", "u_rob.u_output.port[256]",
+      "u_rob.u_output.port[257]", "u_rob.u_output.port[258]", "u_rob.u_output.port[259]",
+      "u_rob.u_output.port[260]", "u_rob.u_output.port[261]", "u_rob.u_output.port[262]",
+      "u_rob.u_output.port[263]", "u_rob.u_output.port[264]", "u_rob.u_output.port[265]",
+      "u_rob.u_output.port[266]", "u_rob.u_output.read_pointer", "u_rob.u_output.shown_valid",
+      "u_rob.u_output.skid_valid", "u_rob.u_output.write_pointer", "u_rob.u_packer.held_count",
+      "u_rob.u_packer.word_count", "u_rob.u_packer.write_enable", "u_rob.vertex_section_done",
+      "u_rob.vertex_write"]
+reason = "asserted asynchronously through the synchronizers' clear to registers that reset synchronously; a capture that the assertion disturbs is reset again at the next edge, since the reset lasts at least ten core and four AHB edges, and the release comes from the synchronizer's second stage alone"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ahb_n"]
+to = ["u_regs.u_ahb.u_core_reset_sync.stage1", "u_regs.u_core.u_ahb_reset_sync.stage1"]
+reason = "the first stage of the synchronizer that brings each domain's reset into the other takes the assertion asynchronously by design, and its second stage resolves it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_dequant.u_clock_gate.u_icg*", "u_extract.u_clock_gate.u_icg*",
+      "u_header.u_clock_gate.u_icg*", "u_index_delta.u_clock_gate.u_icg*",
+      "u_page_in.u_clock_gate.u_icg*", "u_regs.u_core.u_gate.u_icg*", "u_rob.u_gate.u_icg*"]
+reason = "the units' clock gates open while the reset is asserted; the enable is latched while the clock is low, and a disturbed enable passes or holds one edge, at which each register behind the gate either resets or keeps its value, since no enable of a register without reset carries a reset term"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ahb_n"]
+to = ["u_regs.u_ahb.ahb_hrdata"]
+reason = "the read data register has no reset and loads only in the data phase of a read; the fabric drives IDLE while rst_ahb_n is low, so a load that the assertion disturbs is never returned, and the next read loads it again"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ahb_n"]
+to = ["u_regs.u_ahb.snapshot_clear"]
+reason = "the clear flag has no reset and loads only where a snapshot starts with no request out; while a request is out SNAPSHOT_BUSY holds its enable low, and the assertion changes SNAPSHOT_BUSY only at the next edge, while the core reads the flag only at the copy edge of a request"
 
 [[crossing]]
 scheme = "synchroniser"
