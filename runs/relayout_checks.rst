@@ -89,7 +89,7 @@ Results
 
 Run ``eco-t2`` had the three changes on release 1.2's RTL. The final runs
 ``eco-close`` and ``release-close`` are ``make eco-gds`` and ``make gds`` of
-commit ``2caa7ad`` with their checks, at 8 threads.
+commit ``94436c5`` with their checks, at 8 threads.
 
 =============================================  ===============  ===============  ===============
 Figure                                         ``eco``          ``eco-t1``       ``eco-close``

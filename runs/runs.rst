@@ -49,10 +49,10 @@ grade-so-4         3a59aaf     make signoff     +22.5     0         +13.6      2
 grade-so-5         03a7f47     make signoff     +22.5     0         +13.6      2         0      11,121      66,645   ``grade_signoff.rst``
 eco                fa301be     routed, checks   +12.7     0         +12.1      6         -      -           -        ``relayout_checks.rst``
 eco-t1             fa301be     routed, checks   +6.8      0         +12.1      3         0      -           64,061   ``relayout_checks.rst``
-eco-t2             2caa7ad     routed, checks   +16.0     0         +12.1      6         0      -           64,133   ``relayout_checks.rst``
-eco-close          2caa7ad     make eco-checks  +16.0     0         +12.1      6         0      -           64,133   ``relayout_checks.rst``
-release-close      2caa7ad     make gds         +13.6     0         +9.7       5         0      -           -        ``relayout_checks.rst``
-release-t1         2caa7ad     routed, checks   +4.3      0         +12.1      -         -      -           -        ``relayout_checks.rst``
+eco-t2             94436c5     routed, checks   +16.0     0         +12.1      6         0      -           64,133   ``relayout_checks.rst``
+eco-close          94436c5     make eco-checks  +16.0     0         +12.1      6         0      -           64,133   ``relayout_checks.rst``
+release-close      94436c5     make gds         +13.6     0         +9.7       5         0      -           -        ``relayout_checks.rst``
+release-t1         94436c5     routed, checks   +4.3      0         +12.1      -         -      -           -        ``relayout_checks.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
