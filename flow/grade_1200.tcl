@@ -21,3 +21,9 @@ set hold_margin 15
 set eco_channel_clear {{vertex lanes} {index lanes}}
 set channel_buffer_cell BUFx6f_ASAP7_75t_SL
 set channel_buffer_offset 1.0
+
+# Clock skew
+# The skew stage times SS alone, and the grade's north-row banks read 3 to 4 ps further from
+# their branch at FF, so it aims SRAM clock pins at 7 ps (run grade-mend-1: +11.3 ps at SS
+# and +15.9 ps at FF with the released 12 ps; run grade-aim-7: +7.0 and +14.4 ps).
+set clock_sram_aim 7.0
