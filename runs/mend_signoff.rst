@@ -1,0 +1,102 @@
+Four mends laid out and signed off
+==================================
+
+Review rows D1 to D4 change release 1.1's RTL, which release 1.2 and the grade
+build on, the testbench, the sign-off configurations and the floorplan check.
+No ECO on a routed database can carry the datapath change of D1, so every
+release was laid out again from its RTL by the released flow: release 1.1 in
+``build/flow``, release 1.2 in ``build/eco/flow`` (no longer the ECO of
+``flow/eco_snapshot_clear.tcl``) and the grade in ``build/grade_1200/flow``.
+All runs below are in one build folder on this machine, at 8 threads.
+
+Layouts
+-------
+
+Every layout now places its pins from ``flow/pins.txt``. The first layout of
+release 1.1 with the register mends placed its pins with the pin placer, which
+moved 607 of them, and release 1.2's frozen check failed on them against that
+DEF. The flow changes of ``runs/relayout_checks.rst`` (no scan chain ending on
+a bus register, the grade's clock and ECO settings in the released settings,
+clock gate copies for far sinks) are in all three.
+
+==============  ==========  ============  ===========  ===========  ========  ======================
+Run             Commit      Release       ECO setup    ECO hold     Overflow  Own checks
+==============  ==========  ============  ===========  ===========  ========  ======================
+mend-11         dc54879     1.1           +20.4 ps     +12.1 ps     5         clock tree fails at SS
+mend-12         dc54879     1.2           +12.7 ps     +12.1 ps     3         all pass
+grade-mend-1    33bc809     grade         +27.4 ps     +15.1 ps     11        clock tree fails at FF
+grade-aim-9     33bc809     grade, trial  +27.4 ps     +15.1 ps     11        clock tree passes
+grade-aim-7     33bc809     grade, trial  +27.4 ps     +15.1 ps     11        clock tree passes
+grade-mend-2    ec9db59     grade         +27.4 ps     +15.1 ps     11        all pass
+==============  ==========  ============  ===========  ===========  ========  ======================
+
+ECO setup is at SS and ECO hold at FF, as the ECO stage's last round reads
+them. Overflow is the gcell edges left one track over the 20% reserve after
+global routing. Each layout took 10 to 12 minutes from synthesis to GDS.
+
+Grade clock tree at FF
+----------------------
+
+On grade-mend-1 the clock tree check failed at FF alone::
+
+    MISS clk_core: SRAM clock pin u_rob.g_vertex_bank[10].u_bank.u_macro/rclk +15.9 ps from the flops of branch north
+    MISS clk_core: SRAM clock pin u_rob.g_vertex_bank[11].u_bank.u_macro/rclk +15.7 ps from the flops of branch north
+
+The skew stage times SS alone and had brought every SRAM clock pin within
+11.3 ps of its branch there. The two trials ran the grade's settings with a
+lower aim for the SRAM pins (9 and 7 ps) through a settings file outside the
+repository. With 9 ps the pins read +8.0 ps at SS and +14.8 ps at FF, with
+7 ps +7.0 ps (within -9.8) at SS and +14.4 ps at FF. The ECO's slacks did not
+move. ``flow/grade_1200.tcl`` now sets 7 ps, and grade-mend-2 rebuilt
+grade-aim-7's DEF byte for byte (md5 ``5ea11ea5``)::
+
+    clk_core all      14847     42    232.1    240.8    259.2    27.1     7-9
+    clk_core: 42 SRAM clock pins at -9.8 to +7.0 ps from the flops of their branch
+    CLOCK TREE PASS slow
+    clk_core all      14847     42    143.8    154.6    170.5    26.7     7-9
+    clk_core: 42 SRAM clock pins at -3.2 to +14.4 ps from the flops of their branch
+    CLOCK TREE PASS fast
+
+Release 1.1's clock tree
+------------------------
+
+Release 1.1's own checks pass but for the clock tree at SS, where the mean
+insertion is over the plan's 250 ps::
+
+    clk_core all      14587     42    248.9    256.7    276.0    27.1     7-9
+    MISS clk_core: mean insertion 256.7 ps over 250 ps
+
+The tree builder left the mean at 255.3 ps before the skew stage, with the
+reorder buffer's ``tag_busy`` registers at the late end, and the skew stage
+can only slow the early cells. Release 1.2's tree on the same flow reads
+248.4 ps and the grade's 240.8 ps. Release 1.1 is no longer delivered, and this
+miss was not worked further.
+
+Reset crossings
+---------------
+
+Sign-off's crossings check lists every register that a reset's assertion
+reaches. The configurations now name them (``signoff/reset_crossings.py``
+writes the entries from the check's report): 131 registers that reset for
+releases 1.1 and 1.2, 129 for the grade, and entries of their own for the AHB
+read data, release 1.2's and the grade's snapshot clear flag, the first stages
+of the synchronizers that carry each reset into the other domain, and the unit
+clock gates. On the new layouts the check passed (12 of 12 for release 1.1,
+14 of 14 for release 1.2 and the grade). With the grade's entries, a grade
+netlist built from the RTL before the register mends (the copy enable with
+its reset term) fails::
+
+    FAIL  crossings    13 of 14 items passed, 130 s
+            fail unlisted/func: 224 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to u_regs.u_core.snapshot_counters[9] (clk_core).
+
+Mutants
+-------
+
+The throughput mend left release 1.1's mutant check at 25 of 30 (83.3%,
+under 85%): mutant 3 (the vertex section's done flag inverted where a slot's
+vertices are marked written) and mutant 7 (the packer's clock gate term stuck
+at 0) survived besides 2, 17, 25 and 105. The ``limits`` run now ends with
+pages that fill the eight slots with vertex sections ending at successive
+edges, which catches mutant 3 (``tb/README.rst``, Successive vertex sections):
+26 of 30 (86.7%) and 19 of 20. Mutant 7 is a candidate equivalent, with the
+reasoning in ``tb/README.rst``.
