@@ -53,6 +53,12 @@ eco-t2             94436c5     routed, checks   +16.0     0         +12.1      6
 eco-close          94436c5     make eco-checks  +16.0     0         +12.1      6         0      -           64,133   ``relayout_checks.rst``
 release-close      94436c5     make gds         +13.6     0         +9.7       5         0      -           -        ``relayout_checks.rst``
 release-t1         94436c5     routed, checks   +4.3      0         +12.1      -         -      -           -        ``relayout_checks.rst``
+mend-11            dc54879     routed, checks   +20.4     0         +12.1      5         0      -           63,193   ``mend_signoff.rst``
+mend-12            dc54879     routed, checks   +12.7     0         +12.1      3         0      -           62,553   ``mend_signoff.rst``
+grade-mend-1       33bc809     routed, checks   +27.4     0         +15.1      11        0      -           66,486   ``mend_signoff.rst``
+grade-aim-9        33bc809     routed, checks   +27.4     0         +15.1      11        0      -           -        ``mend_signoff.rst``
+grade-aim-7        33bc809     routed, checks   +27.4     0         +15.1      11        0      -           -        ``mend_signoff.rst``
+grade-mend-2       ec9db59     routed, checks   +27.4     0         +15.1      11        0      -           66,486   ``mend_signoff.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -83,3 +89,8 @@ slacks after the tree stage's repair), and grade-chan-1 the same commit with the
 grade's part of ``make signoff`` from a clean clone of ``3a59aaf``, and
 grade-so-5 the same from ``03a7f47``, with the mended testbench and the same
 layout byte for byte.
+mend-11, mend-12 and grade-mend-1 are the three releases laid out from the
+RTL with the mends of review rows D1 to D3, grade-aim-9 and grade-aim-7 the
+grade with the skew stage's SRAM aim at 9 and 7 ps in a trial settings file,
+and grade-mend-2 the grade with 7 ps committed, which rebuilt grade-aim-7's
+DEF byte for byte.
