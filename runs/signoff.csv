@@ -19,29 +19,30 @@ honeyeater_gpd,setup_slack_ns,0.02062
 honeyeater_gpd,synth_cells,50773
 honeyeater_gpd,timed_endpoints,68578
 honeyeater_gpd,wire_length_um,668824
-honeyeater_gpd-snapshot_clear,bench_clearing_snapshots,33
-honeyeater_gpd-snapshot_clear,bench_cycles,5467
+honeyeater_gpd-snapshot_clear,bench_clearing_snapshots,43
+honeyeater_gpd-snapshot_clear,bench_cycles,6693
 honeyeater_gpd-snapshot_clear,bench_input_latency_cycles,9
 honeyeater_gpd-snapshot_clear,bench_interval_pages,120
 honeyeater_gpd-snapshot_clear,bench_output_beats_per_cycle,1
-honeyeater_gpd-snapshot_clear,bench_plain_snapshots,17
+honeyeater_gpd-snapshot_clear,bench_plain_snapshots,18
 honeyeater_gpd-snapshot_clear,bench_rob_latency_cycles,5
 honeyeater_gpd-snapshot_clear,bench_shape_a_cycles,48
+honeyeater_gpd-snapshot_clear,bench_successive_section_pairs,7
 honeyeater_gpd-snapshot_clear,bench_vertex_gap_cycles,1
 honeyeater_gpd-snapshot_clear,bench_vertex_step_peak,6
-honeyeater_gpd-snapshot_clear,cell_area_um2,10666.2
+honeyeater_gpd-snapshot_clear,cell_area_um2,10657.1
 honeyeater_gpd-snapshot_clear,core_area_um2,33354.4
 honeyeater_gpd-snapshot_clear,die_area_um2,35052.1
-honeyeater_gpd-snapshot_clear,excepted_endpoints,3858
+honeyeater_gpd-snapshot_clear,excepted_endpoints,3414
 honeyeater_gpd-snapshot_clear,exceptions,15
-honeyeater_gpd-snapshot_clear,hold_slack_ns,0.011105
+honeyeater_gpd-snapshot_clear,hold_slack_ns,0.010882
 honeyeater_gpd-snapshot_clear,max_delays_ns,13.4375
 honeyeater_gpd-snapshot_clear,period_ns,0.9375
-honeyeater_gpd-snapshot_clear,power_mw,122.33
-honeyeater_gpd-snapshot_clear,setup_slack_ns,0.020632
-honeyeater_gpd-snapshot_clear,synth_cells,51914
-honeyeater_gpd-snapshot_clear,timed_endpoints,68582
-honeyeater_gpd-snapshot_clear,wire_length_um,669448
+honeyeater_gpd-snapshot_clear,power_mw,123.283
+honeyeater_gpd-snapshot_clear,setup_slack_ns,0.022996
+honeyeater_gpd-snapshot_clear,synth_cells,50583
+honeyeater_gpd-snapshot_clear,timed_endpoints,68642
+honeyeater_gpd-snapshot_clear,wire_length_um,671870
 honeyeater_gpd_1200,bench_clearing_snapshots,47
 honeyeater_gpd_1200,bench_cycles,5477
 honeyeater_gpd_1200,bench_input_latency_cycles,9
