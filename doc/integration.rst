@@ -400,9 +400,9 @@ Release 1.2
 
 Release 1.2 adds interval counts: a write of ``SNAPSHOT`` with bits 0 and 1 set
 copies the counters and restarts them at the copy edge (interface
-specification, Counters). It was made as a functional ECO on release 1.1's
-routed database (run ``release-1.2``, ``runs/eco_snapshot_clear.rst``), so for
-the chip it is a drop-in replacement:
+specification, Counters). It is laid out from its RTL with release 1.1's pins
+and outline (runs ``mend-12`` and ``so-mend-12``, ``runs/mend_signoff.rst``),
+so for the chip it is a drop-in replacement:
 
 =====================  ==================================================================
 Item                   Release 1.2 against release 1.1
@@ -410,25 +410,18 @@ Item                   Release 1.2 against release 1.1
 Register map           ``SNAPSHOT`` bit 1 ``CLEAR`` is new. Every other field is as before,
                        and ``ID`` still reads 0x47504401
 Pins, outline          unchanged. The LEF is byte for byte release 1.1's
-Netlist                243 cells added (one scan flop, 242 gates and buffers), none moved
-                       or removed
-Scan                   chain 15 holds 324 flops, one more, so ``scan_out[15]`` shifts one
-                       clock later and with the opposite polarity. The chain record is
-                       ``build/eco/reports/scan_chains.txt``
-Liberty                new models for every mode and corner. Pins and arcs are the same.
-                       The largest change is the hold requirement of ``ahb_hwdata[1]``
-                       against ``clk_ahb`` (+4.3 ps at SS, +2.6 ps at TT, +1.7 ps at FF),
-                       which now has a second load. Other arcs move by 1.6 ps or less,
-                       most of them by the clock's mean insertion (+0.5 ps on
-                       ``clk_core``). ``build/eco/views/liberty_changes.txt`` lists each
-                       pin
-SDC, SPEF, GDS         new files from the ECO's layout, written as for release 1.1
+Netlist, scan          a new layout, with sixteen chains stitched by the released flow.
+                       The chain record is ``build/eco/flow/reports/5_scan_chains.txt``
+Liberty                new models for every mode and corner, with the same pins and arcs.
+                       ``build/eco/flow/views/liberty_changes.txt`` lists each pin's
+                       change against release 1.1's layout
+SDC, SPEF, GDS         new files from release 1.2's layout, written as for release 1.1
 =====================  ==================================================================
 
 Because ``ID`` is unchanged, a driver cannot read which release an instance
 holds. The chip's netlist fixes it, and a driver that needs interval counts
 must be built for a chip that carries release 1.2. ``make views`` writes release
-1.2's views into ``build/eco/views`` beside release 1.1's.
+1.2's views into ``build/eco/flow/views`` beside release 1.1's.
 
 Release 1.3: the 1,200 MHz grade
 --------------------------------

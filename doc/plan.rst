@@ -827,11 +827,15 @@ Release 1.2: counter snapshot with clear
 
 Release 1.2 lets a snapshot restart the seven counters at its copy edge, so that
 profiling software reads interval counts (``SNAPSHOT.CLEAR``, interface
-specification, Counters). Release 1.1's layout is frozen, so the change is made
-as a functional ECO on its routed database: the RTL, model and testbench change
-by the patch ``eco/snapshot_clear.patch``, which make applies to a copy, and the
-netlist changes by ``flow/eco_snapshot_clear.tcl``. The scripts of release 1.1
-stay as they are, and ``make`` still rebuilds it exactly.
+specification, Counters). The RTL, model and testbench change by the patch
+``eco/snapshot_clear.patch``, which make applies to a copy of release 1.1's
+sources. Release 1.2 is laid out from that RTL by the released flow, with every
+pin placed from the released block's pin file, so that its pins and LEF are
+release 1.1's. Up to commit ``97ebf02`` it was a functional ECO on release 1.1's
+routed database by ``flow/eco_snapshot_clear.tcl``, which added one scan flop
+and 242 gates and buffers (``runs/eco_snapshot_clear.rst``). The mends of review
+rows D1 to D3 change the datapath and the register block, which no ECO on a
+routed database can carry, so make no longer runs that script.
 
 In the RTL, the AHB side gains one register, ``snapshot_clear``. It loads
 ``ahb_hwdata[1]`` at the edge where a snapshot starts (a write of ``SNAPSHOT``
@@ -841,69 +845,6 @@ the core may still sample it. The core samples it only at the copy edge, when
 the request has been stable for two synchronizer edges, which makes it a
 qualified crossing of the same kind as ``ctrl_value``. At the copy edge, with
 the flag set, each counter loads its own event of that edge instead of its sum.
-
-Gate-level change
-~~~~~~~~~~~~~~~~~
-
-The synthesized counters are scan flops with only an inverted output (``QN``),
-and each has a hold and increment function in front of ``D``. The copy enable of
-the snapshot register is an OR of the inverted request, acknowledge, AHB reset
-indication and core reset, buffered out to 224 multiplexers. The ECO keeps all
-of that and adds gates behind it:
-
-==========================  ====================================================  =====
-Where                       Gates                                                 Cells
-==========================  ====================================================  =====
-AHB clear register          ``SDFHx1`` clocked from the net of                    1
-                            ``u_regs.u_ahb.snapshot_request``'s clock pin
-Its load and hold           ``AND2`` of ``snapshot_wanted``'s ``D`` and ``QN``    3
-                            (a snapshot starts exactly where that register
-                            rises), then ``D = load & hwdata[1] | !load & Q``
-                            as ``NOR2`` and ``AO21``
-Clear, active low           ``OR2`` of the inverted copy enable and the clear     1
-                            register's ``QN``
-Clear fan-out               one ``BUFx4`` for each counter, 32 loads each         7
-Counter bits 1 to 31        ``AND2`` of the old ``D`` and the active-low clear    217
-Counter bit 0               ``NOR2`` of the clear and the bit's ``QN`` (clear     14
-                            and bit set), then ``XOR2`` with the old ``D``
-total                                                                             243
-==========================  ====================================================  =====
-
-Bit 0 needs no event net: outside reset its old ``D`` is the bit XOR the
-counter's event, so XOR with the bit when clearing gives the event alone.
-Bits 1 to 31 become 0 when clearing. The copy enable holds the core reset, so
-the clear is inactive during reset, where the old ``D`` is already 0. The
-script finds its nets by query. The counters are the registers named
-``u_regs.u_core.counter``, and bit ``b`` of counter ``c`` is register
-``32c + b``. The copy enable is the one net that every ``snapshot_counters``
-register reaches from its ``D`` through buffers and inverters alone. Its
-polarity comes from case analysis: with the counter bit held at 1 and the
-snapshot bit at 0, the snapshot register's ``D`` shows which value of the net
-selects the copy. The script stops unless it finds exactly one such net and
-both values of it give a defined ``D``.
-
-The new register joins chain 15 at the chain register nearest to it. It takes
-over that register's successor's ``SI`` net, the successor's ``SI`` moves to the
-new register's ``QN``, and ``SE`` comes from the neighbour's net. Chain 15
-becomes 324 registers long, and its scan output inverts once more, which the
-chain record of the ECO states. In shift mode ``SE`` selects ``SI``, so the new
-gates in front of ``D`` do not matter there.
-
-The ECO starts from release 1.1's routed database before fill, so free sites
-are left between the cells. The new cells go into the free sites nearest the
-register they serve, or the middle of their loads, in and around the register
-block under the north edge, while every start cell is held in place. Fill is
-laid again afterwards. The added ``AND2`` costs about 35 ps at SS on the
-counters' increment paths, whose worst setup slack at SS was 76.6 ps in release
-1.1 (the flow's own extraction of its routed database), so about 40 ps remain.
-It only adds delay to their hold paths, whose worst slack at FF was 44.4 ps. The clear's fan-out path starts from the
-synchronizer of the request and has most of a core period. The crossing path
-from the clear register is bounded by the constraint on every ``clk_ahb`` to
-``clk_core`` path (one core period, data path only). Routing is redone on the
-nets that the change touches: 224 old ``D`` nets, 243 new nets, the seven
-counters' bit 0 outputs, the clear register's inputs and its clock and scan
-nets, about 480 in all.
-
 
 Release 1.3: the 1,200 MHz grade
 --------------------------------
@@ -934,7 +875,7 @@ How it is built
 
 The grade's sources are a copy of release 1.1's RTL, testbench, model and
 design file with the release 1.2 patch and then the grade's own patch
-(``grade/speed_1200.patch``) applied. Its design file is derived as the ECO's
+(``grade/speed_1200.patch``) applied. Its design file is derived as release 1.2's
 is: the copy's source paths, and ``clk_core`` at 0.83333 ns for period and
 target, so every bench, gate-level, coverage, mutant and power run of the
 grade is at 833.3 ps. ``constraints/honeyeater_gpd_1200.func.sdc`` is the
