@@ -13,6 +13,16 @@ estimate_parasitics -placement
 # Sign-off wants a buffer at every port that switches; the repairs keep them.
 buffer_ports
 
+# With port_nets_kept set (a grade's settings), the nets from the ports to their buffers
+# are dont-touch, since the grade's timing repair once moved a gate onto cluster_ready's
+# own net beside its buffer. The clock ports are left to the tree.
+if {[info exists port_nets_kept] && $port_nets_kept} {
+    foreach port [get_ports *] {
+        if {[get_full_name $port] in {clk_core clk_ahb}} continue
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
+
 # scan_en and the resets fan out to thousands of pins and get their trees here.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
