@@ -28,6 +28,7 @@ grade-mend-1    33bc809     grade         +27.4 ps     +15.1 ps     11        cl
 grade-aim-9     33bc809     grade, trial  +27.4 ps     +15.1 ps     11        clock tree passes
 grade-aim-7     33bc809     grade, trial  +27.4 ps     +15.1 ps     11        clock tree passes
 grade-mend-2    ec9db59     grade         +27.4 ps     +15.1 ps     11        all pass
+grade-mend-3    9270436     grade         +17.2 ps     +15.1 ps     1         clock tree fails at SS
 ==============  ==========  ============  ===========  ===========  ========  ======================
 
 ECO setup is at SS and ECO hold at FF, as the ECO stage's last round reads
@@ -56,6 +57,27 @@ grade-aim-7's DEF byte for byte (md5 ``5ea11ea5``)::
     clk_core all      14847     42    143.8    154.6    170.5    26.7     7-9
     clk_core: 42 SRAM clock pins at -3.2 to +14.4 ps from the flops of their branch
     CLOCK TREE PASS fast
+
+Grade port buffer
+-----------------
+
+Sign-off on grade-mend-2 failed its electrical check on one item::
+
+    FAIL  electrical   12 of 13 items passed, 1089 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cluster_ready
+
+The placement stage's timing repair had already put a buffer of its own on
+``cluster_ready`` before ``buffer_ports`` ran, and the repair stage's timing
+repair then moved an ``OR2`` onto the port's net beside an inverter. Releases
+1.1 and 1.2 kept one buffer on every port that switches. The grade now sets
+``port_nets_kept``, which marks the nets from the ports to their buffers
+dont-touch right after ``buffer_ports`` (``flow/repair.tcl``). On grade-mend-3
+every switching input drives one buffer. The changed placement gave a deeper
+tree: the skew stage read a mean insertion of 262.0 ps at SS, levels 8 to 9,
+against 240.8 ps on grade-mend-2, so the clock tree check now fails at SS on
+the plan's 250 ps, while spread (27.0 and 26.3 ps) and SRAM pins (within
+7.1 ps at SS and 6.9 ps at FF) pass. Global routing ended with one gcell edge
+over the reserve, against 11.
 
 Release 1.1's clock tree
 ------------------------

@@ -59,6 +59,7 @@ grade-mend-1       33bc809     routed, checks   +27.4     0         +15.1      1
 grade-aim-9        33bc809     routed, checks   +27.4     0         +15.1      11        0      -           -        ``mend_signoff.rst``
 grade-aim-7        33bc809     routed, checks   +27.4     0         +15.1      11        0      -           -        ``mend_signoff.rst``
 grade-mend-2       ec9db59     routed, checks   +27.4     0         +15.1      11        0      -           66,486   ``mend_signoff.rst``
+grade-mend-3       9270436     routed, checks   +17.2     0         +15.1      1         0      -           -        ``mend_signoff.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -92,5 +93,5 @@ layout byte for byte.
 mend-11, mend-12 and grade-mend-1 are the three releases laid out from the
 RTL with the mends of review rows D1 to D3, grade-aim-9 and grade-aim-7 the
 grade with the skew stage's SRAM aim at 9 and 7 ps in a trial settings file,
-and grade-mend-2 the grade with 7 ps committed, which rebuilt grade-aim-7's
-DEF byte for byte.
+grade-mend-2 the grade with 7 ps committed, which rebuilt grade-aim-7's DEF
+byte for byte, and grade-mend-3 the grade with its port nets kept in repair.
