@@ -79,6 +79,19 @@ the plan's 250 ps, while spread (27.0 and 26.3 ps) and SRAM pins (within
 7.1 ps at SS and 6.9 ps at FF) pass. Global routing ended with one gcell edge
 over the reserve, against 11.
 
+The first sign-off of grade-mend-3 then failed its grid check::
+
+    FAIL  grid         6 of 7 items passed, 305 s
+            fail pins: 648244 supply pins are on no net of their kind (global_connect ties cells that were added late): FILLER_0_1000/VDD, ...
+
+The loop over ``get_ports *`` had marked the ``VDD`` and ``VSS`` nets
+dont-touch too, and the final stage's ``global_connect`` leaves a dont-touch
+net alone, so no filler was tied to its supplies. The final stage now frees
+the supply nets before it connects the fill (commit ``fdb6f4e``). Only the
+final stage and the GDS ran again for the grade. Releases 1.1 and 1.2 reran
+their final stage too and wrote the same DEF byte for byte (md5 ``a611c367``
+and ``7a6c3c7d``).
+
 Release 1.1's clock tree
 ------------------------
 
