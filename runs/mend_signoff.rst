@@ -135,3 +135,32 @@ pages that fill the eight slots with vertex sections ending at successive
 edges, which catches mutant 3 (``tb/README.rst``, Successive vertex sections):
 26 of 30 (86.7%) and 19 of 20. Mutant 7 is a candidate equivalent, with the
 reasoning in ``tb/README.rst``.
+
+Sign-off
+--------
+
+Release 1.2, run ``so-mend-12`` (``signoff run
+signoff/honeyeater_gpd_snapshot_clear.toml -j 6 --record`` at commit
+``490b627``, on the layout of mend-12)::
+
+    PASS  frozen       4 of 4 items passed, 380 s
+    PASS  slack        45 of 45 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS honeyeater_gpd-snapshot_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A first run (at ``33bc809``) failed its frozen check alone, because it read
+release 1.1's final DEF while that layout was being rebuilt with the pin
+file. Setup +23.0 / +181.5 / +218.7 ps and hold +30.7 / +18.1 / +10.9 ps at
+SS / TT / FF, coverage 100% of lines and branches, mutants 86.7% and 95%.
+
+The grade, run ``so-mend-grade`` (``signoff run
+signoff/honeyeater_gpd_1200.toml -j 6 --record`` at commit ``fdb6f4e``, on
+the layout of grade-mend-3 with the final stage run again)::
+
+    PASS  electrical   13 of 13 items passed, 578 s
+    PASS  grid         7 of 7 items passed
+    SIGNOFF PASS honeyeater_gpd_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +22.7 / +103.0 / +139.8 ps and hold +33.0 / +22.4 / +11.9 ps, coverage
+100% and 99.8%, mutants 86.7% and 90%. Release 1.1's whole sign-off was not
+run on mend-11, and no ``--release`` run was made on the new layouts.

@@ -43,26 +43,27 @@ honeyeater_gpd-snapshot_clear,setup_slack_ns,0.022996
 honeyeater_gpd-snapshot_clear,synth_cells,50583
 honeyeater_gpd-snapshot_clear,timed_endpoints,68642
 honeyeater_gpd-snapshot_clear,wire_length_um,671870
-honeyeater_gpd_1200,bench_clearing_snapshots,47
-honeyeater_gpd_1200,bench_cycles,5477
+honeyeater_gpd_1200,bench_clearing_snapshots,36
+honeyeater_gpd_1200,bench_cycles,6703
 honeyeater_gpd_1200,bench_input_latency_cycles,9
-honeyeater_gpd_1200,bench_interval_pages,156
+honeyeater_gpd_1200,bench_interval_pages,120
 honeyeater_gpd_1200,bench_output_beats_per_cycle,1
-honeyeater_gpd_1200,bench_plain_snapshots,9
+honeyeater_gpd_1200,bench_plain_snapshots,14
 honeyeater_gpd_1200,bench_rob_latency_cycles,5
 honeyeater_gpd_1200,bench_shape_a_cycles,48
+honeyeater_gpd_1200,bench_successive_section_pairs,7
 honeyeater_gpd_1200,bench_vertex_gap_cycles,1
 honeyeater_gpd_1200,bench_vertex_step_peak,6
-honeyeater_gpd_1200,cell_area_um2,11121.4
+honeyeater_gpd_1200,cell_area_um2,11093.4
 honeyeater_gpd_1200,core_area_um2,33354.4
 honeyeater_gpd_1200,die_area_um2,35052.1
-honeyeater_gpd_1200,excepted_endpoints,3924
+honeyeater_gpd_1200,excepted_endpoints,3478
 honeyeater_gpd_1200,exceptions,15
-honeyeater_gpd_1200,hold_slack_ns,0.013609
+honeyeater_gpd_1200,hold_slack_ns,0.01188
 honeyeater_gpd_1200,max_delays_ns,13.3333
 honeyeater_gpd_1200,period_ns,0.83333
-honeyeater_gpd_1200,power_mw,137.899
-honeyeater_gpd_1200,setup_slack_ns,0.022493
-honeyeater_gpd_1200,synth_cells,53689
-honeyeater_gpd_1200,timed_endpoints,69838
-honeyeater_gpd_1200,wire_length_um,688617
+honeyeater_gpd_1200,power_mw,139.166
+honeyeater_gpd_1200,setup_slack_ns,0.022672
+honeyeater_gpd_1200,synth_cells,53177
+honeyeater_gpd_1200,timed_endpoints,69896
+honeyeater_gpd_1200,wire_length_um,695886
