@@ -27,8 +27,3 @@ set channel_buffer_offset 1.0
 # their branch at FF, so it aims SRAM clock pins at 7 ps (run grade-mend-1: +11.3 ps at SS
 # and +15.9 ps at FF with the released 12 ps; run grade-aim-7: +7.0 and +14.4 ps).
 set clock_sram_aim 7.0
-
-# Ports
-# Timing repair moved a gate onto cluster_ready's own net beside its buffer (run
-# grade-mend-2, sign-off's port buffer item), so the grade keeps the port nets.
-set port_nets_kept 1

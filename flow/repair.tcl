@@ -13,14 +13,14 @@ estimate_parasitics -placement
 # Sign-off wants a buffer at every port that switches; the repairs keep them.
 buffer_ports
 
-# With port_nets_kept set (a grade's settings), the nets from the ports to their buffers
-# are dont-touch, since the grade's timing repair once moved a gate onto cluster_ready's
-# own net beside its buffer. The clock ports are left to the tree.
-if {[info exists port_nets_kept] && $port_nets_kept} {
-    foreach port [get_ports *] {
-        if {[get_full_name $port] in {clk_core clk_ahb}} continue
-        set_dont_touch [get_nets -of_objects $port]
-    }
+# The nets from the signal ports to their buffers are dont-touch from here on, so that
+# no later repair puts a cell on a port's own net beside its buffer (the grade's timing
+# repair once moved a gate onto cluster_ready's net, failing sign-off's port buffer
+# item). The clock ports are left to the tree and the supply ports to global_connect.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk_core clk_ahb}} continue
+    set net [$bterm getNet]
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
 }
 
 # scan_en and the resets fan out to thousands of pins and get their trees here.
