@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/geometry.tcl
 read_db $results/4_global_place.odb
 
 set db [ord::get_db]
@@ -79,10 +80,6 @@ foreach inst [dict keys $domain_of] {
 # Order
 # Each chain covers a strip of the die: down its west half from the north edge, where
 # the scan ports are, and back up its east half.
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 proc strip_order {insts} {
     set by_x [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [centre $inst] 0] }]]
     set half [expr {[llength $by_x] / 2}]
