@@ -148,7 +148,7 @@ eco-liberty-case:
 	grep '^MISS' $$folder/report.log; \
 	if [ $$checked = fail ] && [ "$$(grep -c '^MISS' $$folder/report.log)" -eq 2 ] \
 		&& grep -qF 'pin $(ECO_LIBERTY_CASE_PIN) only in release 1.1' $$folder/report.log \
-		&& grep -qF 'pin $(ECO_LIBERTY_CASE_PIN)_renamed only in the ECO' $$folder/report.log; then \
+		&& grep -qF 'pin $(ECO_LIBERTY_CASE_PIN)_renamed only in release 1.2' $$folder/report.log; then \
 		echo "$@: failed on $(ECO_LIBERTY_CASE_PIN) as it must"; \
 	else \
 		echo "$@: the report did not fail on $(ECO_LIBERTY_CASE_PIN) alone"; exit 1; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Report what changed in the block's timing models between release 1.1 and the ECO."""
+"""Report what changed in the block's timing models between release 1.1 and release 1.2."""
 
 import argparse
 import pathlib
@@ -190,7 +190,7 @@ def points(axes, grid):
 
 
 def table_change(base, eco):
-    """Largest change of the ECO's table against release 1.1's, on release 1.1's index points."""
+    """Largest change of release 1.2's table against release 1.1's, on release 1.1's index points."""
     base_axes, base_grid = base
     eco_axes, eco_grid = eco
     if len(base_axes) != len(eco_axes):
@@ -208,32 +208,32 @@ def compare(base, eco, name):
     base_pins, eco_pins = set(base.pins), set(eco.pins)
     lost, gained = sorted(base_pins - eco_pins), sorted(eco_pins - base_pins)
     same = sorted(base_pins & eco_pins)
-    arcs = {"both": 0, "release 1.1 only": 0, "ECO only": 0}
+    arcs = {"both": 0, "release 1.1 only": 0, "release 1.2 only": 0}
     rows = []
     notes = []
     for pin in same:
         before, after = base.pins[pin], eco.pins[pin]
         if before["direction"] != after["direction"]:
-            notes.append(f"  {pin}: direction {before['direction']} in release 1.1, {after['direction']} in the ECO")
+            notes.append(f"  {pin}: direction {before['direction']} in release 1.1, {after['direction']} in release 1.2")
         for arc in sorted(set(before["arcs"]) - set(after["arcs"])):
             arcs["release 1.1 only"] += 1
             notes.append(f"  {pin}: arc {arc} only in release 1.1")
         for arc in sorted(set(after["arcs"]) - set(before["arcs"])):
-            arcs["ECO only"] += 1
-            notes.append(f"  {pin}: arc {arc} only in the ECO")
+            arcs["release 1.2 only"] += 1
+            notes.append(f"  {pin}: arc {arc} only in release 1.2")
         largest = None
         for arc in sorted(set(before["arcs"]) & set(after["arcs"])):
             arcs["both"] += 1
             for kind in DELAYS + CONSTRAINTS:
                 old, new = before["arcs"][arc].get(kind), after["arcs"][arc].get(kind)
                 if (old is None) != (new is None):
-                    notes.append(f"  {pin}: {arc} has its {kind} only in {'release 1.1' if new is None else 'the ECO'}")
+                    notes.append(f"  {pin}: {arc} has its {kind} only in {'release 1.1' if new is None else 'release 1.2'}")
                     continue
                 if old is None:
                     continue
                 change = table_change(old, new)
                 if change is None:
-                    notes.append(f"  {pin}: {arc} {kind} has {len(old[0])} indices in release 1.1 and {len(new[0])} in the ECO")
+                    notes.append(f"  {pin}: {arc} {kind} has {len(old[0])} indices in release 1.1 and {len(new[0])} in release 1.2")
                 elif largest is None or abs(change[0]) > abs(largest[0][0]):
                     largest = (change, arc, kind)
         if largest and abs(largest[0][0]) >= ROUNDING:
@@ -241,9 +241,9 @@ def compare(base, eco, name):
             where = ", ".join(f"{value:g}" for value in point)
             rows.append((abs(change), pin, f"{change:+.2f}", f"{old_value:.2f}", f"{new_value:.2f}",
                          f"{arc}, {kind}" + (f" at ({where})" if where else "")))
-    area = "area as before" if base.area == eco.area else f"area {base.area} in release 1.1, {eco.area} in the ECO"
-    summary = (f"{name}: {len(same)} pins in both, {len(lost)} only in release 1.1, {len(gained)} only in the ECO; "
-               f"arcs {arcs['both']} in both, {arcs['release 1.1 only']} only in release 1.1, {arcs['ECO only']} only in the ECO; "
+    area = "area as before" if base.area == eco.area else f"area {base.area} in release 1.1, {eco.area} in release 1.2"
+    summary = (f"{name}: {len(same)} pins in both, {len(lost)} only in release 1.1, {len(gained)} only in release 1.2; "
+               f"arcs {arcs['both']} in both, {arcs['release 1.1 only']} only in release 1.1, {arcs['release 1.2 only']} only in release 1.2; "
                f"{len(rows)} pins changed")
     if rows:
         top = max(rows)
@@ -251,10 +251,10 @@ def compare(base, eco, name):
     lines.append(summary)
     lines.append(f"  {area}")
     lines += [f"  pin {pin} only in release 1.1" for pin in lost]
-    lines += [f"  pin {pin} only in the ECO" for pin in gained]
+    lines += [f"  pin {pin} only in release 1.2" for pin in gained]
     lines += notes
     if rows:
-        header = ("pin", "change (ps)", "release 1.1", "ECO", "where")
+        header = ("pin", "change (ps)", "release 1.1", "release 1.2", "where")
         table = [header] + [row[1:] for row in sorted(rows, key=lambda row: (-row[0], row[1]))]
         widths = [max(len(row[column]) for row in table) for column in range(4)]
         for row in table:
@@ -266,17 +266,17 @@ def compare(base, eco, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, type=pathlib.Path, help="release 1.1's views folder")
-    parser.add_argument("--eco", required=True, type=pathlib.Path, help="the ECO's views folder")
+    parser.add_argument("--eco", required=True, type=pathlib.Path, help="release 1.2's views folder")
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", required=True, help="model names after the top, such as 'slow shift_slow'")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
-    report = ["Timing models of the ECO against release 1.1",
+    report = ["Timing models of release 1.2 against release 1.1",
               f"release 1.1: {args.base}",
-              f"ECO: {args.eco}",
+              f"release 1.2: {args.eco}",
               f"Each pin's largest change of a delay ({', '.join(DELAYS)}) or constraint ({', '.join(CONSTRAINTS)}),",
-              "on release 1.1's index points (transition ps, load fF), ECO minus release 1.1. Pins that changed by less",
+              "on release 1.1's index points (transition ps, load fF), release 1.2 minus release 1.1. Pins that changed by less",
               f"than {ROUNDING} ps are left out.",
               ""]
     failed = []
@@ -295,7 +295,7 @@ def main():
         for pin in lost:
             print(f"MISS {name}: pin {pin} only in release 1.1")
         for pin in gained:
-            print(f"MISS {name}: pin {pin} only in the ECO")
+            print(f"MISS {name}: pin {pin} only in release 1.2")
         if lost or gained:
             failed.append(name)
     verdict = (f"liberty-changes: failed: {' '.join(failed)}" if failed
