@@ -88,8 +88,8 @@ if {[info exists ::env(CTS_ARGS)]} { lappend cts_args {*}$::env(CTS_ARGS) }
 # The builder sizes the clock gates by their loads and picks each gate's flavour among
 # those it may use. With the LVT and RVT gates barred while it builds, the gates are SLVT
 # like the buffers: on release 1.1's placed layout the mean insertion at SS fell from
-# 258.7 to 255.3 ps on the placement estimate, and the gates' flavours no longer spread
-# the registers that the skew stage then has to trim.
+# 258.7 to 255.3 ps on the placement estimate (run ct-gates-1), and the gates' flavours
+# no longer spread the registers that the skew stage then has to trim.
 set slow_gates [get_lib_cells [concat {*}[lmap size {1 2 3 4 5} { list */ICGx${size}_ASAP7_75t_L */ICGx${size}_ASAP7_75t_R }]]]
 set_dont_use $slow_gates
 clock_tree_synthesis {*}$cts_args
@@ -100,7 +100,7 @@ unset_dont_use $slow_gates
 # delay the whole tree alike, so the largest buffer there costs no skew. The builder had
 # put a BUFx8 with four loads below the root on the grade's layout (36 ps at SS), and a
 # BUFx24 in its place took the mean insertion from 262.0 to 251.4 ps on that routed
-# database (run grade-mend-3).
+# database (run ct-trunk, on run grade-mend-3's layout).
 set trunk_buffer BUFx24_ASAP7_75t_SL
 foreach clock {clk_core clk_ahb} {
     set net [[$block findBTerm $clock] getNet]
