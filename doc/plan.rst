@@ -627,6 +627,8 @@ the flops around it.
 Part                      Choice
 ========================  ===========================================================
 Buffers                   ``BUFx4`` to ``BUFx24``, SLVT only, ``BUFx24`` at the root
+Trunk                     ``BUFx24`` on every cell from the pin to the first branch
+Clock gates               SLVT while the tree is built; the builder sizes them by load
 Layers                    M4 to M7
 Sink clusters             at most 20 um across
 Wire rules                default rule on every clock net
@@ -650,7 +652,9 @@ of its own, and took insertion from 254.5 to 235.5 ps against the builder's
 own clusters.
 
 Insertion at SS follows from the deepest path, which has eight cells from
-the pin to the register, two of them clock gates.
+the pin to the register, two of them clock gates. The builder puts a
+``BUFx24`` at the root of each gate's net, so the buffers after a coarse
+gate include one that drives the rest of its branch.
 
 ==========================================  =========
 Stage                                       SS delay
