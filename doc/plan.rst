@@ -680,10 +680,13 @@ branches pays 10% of about 190 ps, or 19 ps, against 22 ps with a tree of
 275 ps.
 
 The builder balances the clock inputs of the gates, not the gates
-themselves, and synthesis and repair leave the fine gates in all three
-threshold-voltage flavours. On the routed block an LVT ``ICGx2`` with six
-loads takes 10 to 15 ps at SS where an SLVT ``ICGx4`` takes about 8 ps, so
-the flavours decide which groups of six registers end up at the two ends.
+themselves. It sizes the gates by their loads and picks their flavours, so
+the tree stage bars the LVT and RVT gates while it builds, and all but eight
+or nine of the 2,321 to 2,361 gates leave it SLVT (runs ``trunk-11``, ``trunk-12``
+and ``trunk-gr``). On the routed block an LVT ``ICGx2`` with six loads takes
+10 to 15 ps at SS where an SLVT ``ICGx4`` takes about 8 ps, so the gates'
+sizes and loads still decide which groups of six registers end up at the two
+ends.
 A stage after detailed routing (``flow/clock_skew.tcl``) trims that. It
 times the extracted block at SS, walks from the latest and the earliest
 register up the tree, and gives the first gate or buffer on the way, with
@@ -707,18 +710,15 @@ SRAM clock pin from the mean of its branch's flops    15 ps
 clock slew at a register pin                          60 ps
 ====================================================  ==========
 
-On the released layout (run ``release-1.1``) the trim swapped 128 cells:
-three LVT gates to SLVT at the late end, 116 SLVT cells to LVT and three of
-them on to RVT at the early end, and the RVT gates of six SRAM clock pins
-to LVT. The core registers' mean insertion is 246.1 ps at SS and 159.7 ps
-at FF, and they spread over 27.7 ps at SS (236.2 to 264.0 ps) and 24.6 ps
-at FF. The SRAM clock pins are within -10.6 to +11.2 ps of their branch's
-flops at SS and -4.3 to +14.0 ps at FF. The latest register,
-``u_rob.slot_free[2]``, is behind an SLVT ``ICGx5`` that drives six
-registers over 55 um of wire, where no flavour is faster. Release 1.0,
-without the trim, spread over 35.1 ps at SS and missed the check
-(``runs/clock_skew.rst``). The port registers, which the specification
-bounds, are within 17.4 ps of the mean in sign-off's reading.
+With every gate SLVT after the tree, the trim can no longer make a late gate
+faster, so it narrows the spread by slowing the early end, which raises the
+mean insertion. On release 1.2's layout (run ``trunk-12``) it swapped 337
+cells and took the spread at SS from 38.5 to 27.0 ps and the worst SRAM
+clock pin from 22.2 to 11.6 ps, with the mean from 232.5 to 233.4 ps; on the
+grade's (``trunk-gr``) 841 cells, 36.0 to 27.0 ps, with the mean from 250.6
+to 252.5 ps, which misses the check's 250 ps (``runs/clock_trunk.rst``).
+Release 1.0, without the trim, spread over 35.1 ps at SS and missed the
+check (``runs/clock_skew.rst``).
 
 Floorplan
 ---------
