@@ -123,9 +123,11 @@ Sign-off
 Release 1.1's whole sign-off ran first in the working build folder (run
 ``so-trunk-11``, ``signoff run signoff/honeyeater_gpd.toml -j 6 --record``
 at ``844079e``, 36 minutes beside the other two layouts). Then run
-``make-signoff-2`` was ``make signoff SIGNOFF_ARGS=--record`` in a clean
-clone of ``6386fd6`` with an empty build folder and the locked limits beside
-it. It laid out all three releases again from synthesis, and each final DEF
+``make-signoff-2`` was ``make gds`` and then ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of ``6386fd6`` with an empty build
+folder and the locked limits beside it (11 minutes and 2 hours 37 minutes at
+8 threads, the first beside ``so-trunk-11``'s end). It laid out all three
+releases again from synthesis, and each final DEF
 equals the working folder's byte for byte (``22a96521`` release 1.1,
 ``195eafc5`` release 1.2, ``d4be0dc0`` the grade, by MD5). Its release 1.1
 figures equal ``so-trunk-11``'s. As printed:
@@ -134,22 +136,24 @@ figures equal ``so-trunk-11``'s. As printed:
 
    SIGNOFF PASS honeyeater_gpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS honeyeater_gpd-snapshot_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS honeyeater_gpd_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   make signoff: failed
 
-===========================  ==============================  ==============================
-Figure                       Release 1.1                     Release 1.2
-===========================  ==============================  ==============================
-Setup, func, SS / TT / FF    +21.9 / +156.3 / +205.6 ps      +17.0 / +139.4 / +192.5 ps
-Hold, func, SS / TT / FF     +27.0 / +18.5 / +9.6 ps         +23.6 / +18.3 / +11.2 ps
-Setup shift SS, hold FF      +3,727.3 ps, +9.6 ps            +3,740.0 ps, +11.2 ps
-Port registers from mean     17.0 ps                         17.1 ps
-Clock skew (sign-off)        27.5 ps                         26.7 ps
-Power at TT, SRAMs in it     123.5 mW, 93.0 mW               123.4 mW, 93.0 mW
-Static IR drop               1.26% (estimate)                1.26% (estimate)
-Coverage, lines / branches   100% / 100%                     100% / 100%
-Mutants, all / control       26 of 30 / 19 of 20             26 of 30 / 19 of 20
-Cells after synthesis        50,913                          50,583
-SLVT share                   14.4%                           12.8%
-===========================  ==============================  ==============================
+===========================  ============================  ============================  ============================
+Figure                       Release 1.1                   Release 1.2                   Grade
+===========================  ============================  ============================  ============================
+Setup, func, SS / TT / FF    +21.9 / +156.3 / +205.6 ps    +17.0 / +139.4 / +192.5 ps    +14.8 / +94.6 / +134.9 ps
+Hold, func, SS / TT / FF     +27.0 / +18.5 / +9.6 ps       +23.6 / +18.3 / +11.2 ps      +36.0 / +22.7 / +12.9 ps
+Setup shift SS, hold FF      +3,727.3 ps, +9.6 ps          +3,740.0 ps, +11.2 ps         +3,766.5 ps, +12.9 ps
+Port registers from mean     17.0 ps                       17.1 ps                       16.5 ps
+Clock skew (sign-off)        27.5 ps                       26.7 ps                       26.4 ps
+Power at TT, SRAMs in it     123.5 mW, 93.0 mW             123.4 mW, 93.0 mW             139.0 mW, 104.3 mW
+Static IR drop               1.26% (estimate)              1.26% (estimate)              1.41% (estimate)
+Coverage, lines / branches   100% / 100%                   100% / 100%                   100% / 99.8%
+Mutants, all / control       26 of 30 / 19 of 20           26 of 30 / 19 of 20           26 of 30 / 18 of 20
+Cells after synthesis        50,913                        50,583                        53,177
+SLVT share                   14.4%                         12.8%                         12.6%
+===========================  ============================  ============================  ============================
 
 Release 1.1's hold at FF, +9.6 ps from ``u_rob.vertex_write_data[377]``
 into vertex bank 13's write data, is 0.4 ps under the 10 ps that the block
@@ -165,3 +169,19 @@ equivalence of release 1.2's stitched netlist passed and its case found
 byte with every Liberty pin and arc as in release 1.1, and the views check
 passed on both with each of its cases failing on its own fault. The
 release 1.2 part printed ``make eco-signoff: passed``.
+
+The grade's part ended ``make grade-signoff: failed`` on two targets: its
+own clock tree check at SS (mean insertion 252.5 ps against the plan's 250
+ps, the one miss among its checks) and, through it, the clock tree's failing
+case, which moves one register late and must then fail on skew alone
+(``the check did not fail on skew alone at every corner``). Every other
+target passed: the testbench on the grade's RTL, the lock-step check with
+release 1.2's and its case, equivalence and its case, the views and their
+check with each case failing as it must, and the grade's LEF equal to
+release 1.2's byte for byte. The grade's worst setup path at SS is
+``cluster_ready`` into ``u_rob.u_output.port[257]`` (+14.8 ps, against
++22.7 ps on ``so-mend-grade``).
+
+The rows ``ms2-release-1.2`` and ``ms2-grade`` of ``runs/runs.rst`` are the
+release 1.2 and grade sign-offs of this run; ``runs/signoff.csv`` is the
+clean clone's, written by its three ``--record`` runs.

@@ -60,6 +60,13 @@ grade-aim-9        33bc809     routed, checks   +27.4     0         +15.1      1
 grade-aim-7        33bc809     routed, checks   +27.4     0         +15.1      11        0      -           -        ``mend_signoff.rst``
 grade-mend-2       ec9db59     routed, checks   +27.4     0         +15.1      11        0      -           66,486   ``mend_signoff.rst``
 grade-mend-3       9270436     routed, checks   +17.2     0         +15.1      1         0      -           -        ``mend_signoff.rst``
+trunk-11           15c2213     routed, checks   +16.4     0         +12.1      2         0      -           -        ``clock_trunk.rst``
+trunk-12           15c2213     routed, checks   +10.4     0         +12.1      1         0      -           -        ``clock_trunk.rst``
+trunk-gr           15c2213     routed, checks   +11.5     0         +15.0      8         0      -           -        ``clock_trunk.rst``
+so-trunk-11        844079e     whole sign-off   +21.9     0         +9.6       2         0      10,611      62,783   ``clock_trunk.rst``
+make-signoff-2     6386fd6     make signoff     +21.9     0         +9.6       2         0      10,611      62,783   ``clock_trunk.rst``
+ms2-release-1.2    6386fd6     whole sign-off   +17.0     0         +11.2      1         0      10,695      63,917   ``clock_trunk.rst``
+ms2-grade          6386fd6     whole sign-off   +14.8     0         +12.9      8         0      11,115      66,236   ``clock_trunk.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -95,3 +102,9 @@ RTL with the mends of review rows D1 to D3, grade-aim-9 and grade-aim-7 the
 grade with the skew stage's SRAM aim at 9 and 7 ps in a trial settings file,
 grade-mend-2 the grade with 7 ps committed, which rebuilt grade-aim-7's DEF
 byte for byte, and grade-mend-3 the grade with its port nets kept in repair.
+trunk-11, trunk-12 and trunk-gr are the three releases laid out again with
+the clock tree's trunk and gate rules and the port nets kept in every
+release, so-trunk-11 release 1.1's sign-off on that layout, and
+make-signoff-2 ``make signoff`` from a clean clone of ``6386fd6``, which
+rebuilt all three layouts byte for byte; ms2-release-1.2 and ms2-grade are
+its sign-offs of release 1.2 and the grade.
