@@ -185,3 +185,17 @@ release 1.2's byte for byte. The grade's worst setup path at SS is
 The rows ``ms2-release-1.2`` and ``ms2-grade`` of ``runs/runs.rst`` are the
 release 1.2 and grade sign-offs of this run; ``runs/signoff.csv`` is the
 clean clone's, written by its three ``--record`` runs.
+
+Release runs
+------------
+
+After ``make signoff``, in the same clone and on the same build, the release
+run of sign-off on release 1.2 (``signoff run
+signoff/honeyeater_gpd_snapshot_clear.toml --release -j 6 --out
+build/signoff_release_12``, 26 minutes) compared the 26 recorded figures
+and printed:
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS honeyeater_gpd-snapshot_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -7,7 +7,9 @@ No ECO on a routed database can carry the datapath change of D1, so every
 release was laid out again from its RTL by the released flow: release 1.1 in
 ``build/flow``, release 1.2 in ``build/eco/flow`` (no longer the ECO of
 ``flow/eco_snapshot_clear.tcl``) and the grade in ``build/grade_1200/flow``.
-All runs below are in one build folder on this machine, at 8 threads.
+All runs below are in one build folder on this machine, at 8 threads. The
+layouts that replaced them, with the clock tree's trunk and gate rules and
+the port nets kept in every release, are in ``runs/clock_trunk.rst``.
 
 Layouts
 -------
