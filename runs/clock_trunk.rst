@@ -199,3 +199,14 @@ and printed:
 
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF PASS honeyeater_gpd-snapshot_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade's release run followed (``signoff run
+signoff/honeyeater_gpd_1200.toml --release -j 6 --out
+build/signoff_release_gr``, 28 minutes):
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS honeyeater_gpd_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 had no release run, since it is not delivered.
