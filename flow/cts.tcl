@@ -97,24 +97,66 @@ unset_dont_use $slow_gates
 
 # Trunk
 # The cells that every sink of a clock passes, from the port down to the first branch,
-# delay the whole tree alike, so the largest buffer there costs no skew. The builder had
-# put a BUFx8 with four loads below the root on the grade's layout (36 ps at SS), and a
-# BUFx24 in its place took the mean insertion from 262.0 to 251.4 ps on that routed
-# database (run ct-trunk, on run grade-mend-3's layout).
-set trunk_buffer BUFx24_ASAP7_75t_SL
+# delay the whole tree alike, so each is sized for the least mean arrival at its
+# registers, whatever that does to its own slew. On the grade's routed layout of run
+# trunk-gr the root as BUFx6f and the first branch as BUFx16f came 9.4 ps earlier
+# than both as BUFx24 (run ct-root): the port's BUFx2 drives a smaller input faster,
+# and the larger buffers' own delay outweighs their drive on these short nets. Each
+# cell tries every buffer of the tree in turn, from the port down, twice over.
+set ::clock_tree_built 1
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} { set_propagated_clock $clock }
+}
+
+proc clock_registers {clock} {
+    set pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} continue
+        if {[get_full_name [lindex [get_property $pin clocks] 0]] eq $clock} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    estimate_parasitics -placement
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    expr {$sum / [llength $pins]}
+}
+
 foreach clock {clk_core clk_ahb} {
+    set trunk {}
     set net [[$block findBTerm $clock] getNet]
     while {1} {
         set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         if {[llength $loads] != 1} break
         set cell [[lindex $loads 0] getInst]
         if {![regexp {^BUFx} [[$cell getMaster] getName]]} break
-        if {[[$cell getMaster] getName] ne $trunk_buffer} {
-            puts "trunk: [$cell getName] [[$cell getMaster] getName] to $trunk_buffer"
-            replace_cell [$cell getName] $trunk_buffer
-        }
+        lappend trunk [$cell getName]
         set net [[$cell findITerm Y] getNet]
     }
+    set registers [clock_registers $clock]
+    set before [mean_arrival $registers]
+    foreach round {1 2} {
+        foreach name $trunk {
+            set best [get_property [get_cells $name] ref_name]
+            set best_mean [mean_arrival $registers]
+            foreach master $clock_buffers {
+                if {$master eq $best} continue
+                replace_cell [get_cells $name] [get_lib_cells */$master]
+                set mean [mean_arrival $registers]
+                if {$mean < $best_mean - 0.05} {
+                    set best $master
+                    set best_mean $mean
+                } else {
+                    replace_cell [get_cells $name] [get_lib_cells */$best]
+                }
+            }
+        }
+    }
+    puts [format "trunk %s: %s, mean register arrival at SS %.1f -> %.1f ps" $clock \
+        [join [lmap name $trunk { format "%s %s" $name [get_property [get_cells $name] ref_name] }] ", "] \
+        $before [mean_arrival $registers]]
 }
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/8_clock_latency_tree.rpt
