@@ -233,36 +233,50 @@ T4    The late-synchronizer build fails ``clear_edges``,              serious   
 Faults mended after release 1.3
 -------------------------------
 
-Four faults were found in the delivered releases after the grade was signed
-off. Each is mended in release 1.1's RTL, which release 1.2 and the grade
-build on, or in the checks, and each has a run or case that fails without the
-mend and passes with it (``tb/README.rst``, ``checks/README.rst``).
+Six faults were found in the delivered releases after the grade was signed
+off, D5 and D6 in the mends of D1 and D3. Each is mended in release 1.1's RTL,
+which release 1.2 and the grade build on, or in the checks, and each has a
+run or case that fails without the mend and passes with it
+(``tb/README.rst``, ``checks/README.rst``).
 
 ====  ==============================================================  ========  ==================================================================  ======================================
 Id    Failing case                                                    Severity  Fix                                                                 Covered by
 ====  ==============================================================  ========  ==================================================================  ======================================
-D1    Pages of shape B ahead of a page of shape A leave the output    serious   An index read that loses the staging buffer to a write drops        ``workload``, which now ends with four
-      port idle: in the order B, B, A at a round trip of 64 cycles              ``page_ready`` for a cycle, so the engine holds its deltas one      pages of shape B ahead of four of
-      page 2's first output beat came about 95 cycles after its                 cycle and no longer waits for the segment's end. A cluster's        shape A, 1.0000 at both periods
-      first input beat, 31 cycles late. While a segment streams in,             triangle part counts as complete when its last indices reach the
-      every write won the staging buffer over an index read, so the             packer. A shape-A page's first cluster reaches the port 61 cycles
-      index engine started on the deltas after the segment's last               after its first beat (95 before), shape B's 50 (63).
-      beat, and the packer signalled completion two cycles after the
+D1    Pages of shape B ahead of a page of shape A leave the output    serious   Where waiting would leave the port idle (D5), an index read that    ``workload``, which ends with four
+      port idle: in the order B, B, A at a round trip of 64 cycles              loses the staging buffer to a write drops ``page_ready`` for a      pages of shape B ahead of four of
+      page 2's first output beat came about 95 cycles after its                 cycle, so the engine gets its deltas and no longer waits for the    shape A, and ``round_trip`` (67 and 78
+      first input beat, 31 cycles late. While a segment streams in,             segment's end. A cluster's triangle part counts as complete when    cycles), 1.0000 at both periods
+      every write won the staging buffer over an index read, so the             its last indices reach the packer. A shape-A page's first cluster
+      index engine started on the deltas after the segment's last               reaches the port 61 cycles after its first beat (95 before), shape
+      beat, and the packer signalled completion two cycles after the            B's 50 (63).
       last indices.
 D2    ``STATUS`` reads ``CORE_RESET`` 1 with ``CTRL_PENDING`` 0 in    serious   ``CTRL_PENDING`` reads 1 whenever the reset indication is up.       ``reset_status``, 24 resets over the
       the first read after a core reset, since ``ctrl_dirty`` is set                                                                                phases of both clocks, both periods
       one ``clk_ahb`` edge after the reset indication (12 of 24
       resets).
 D3    A core reset just ahead of a snapshot's copy edge can leave     serious   The copy enable has no reset term, so the copy at that edge is      ``skew/reset_snapshot`` (a bench build
-      the counter registers torn or stale with ``SNAPSHOT_BUSY``                whole whatever the reset does. The reset crossing's entry in each   that brings the reset late to
-      low. The copy enable of the 224 unreset ``snapshot_counters``             sign-off configuration names its endpoints, the registers that      ``snapshot_ack`` and to the AHB side),
-      registers carried the core's reset, and in the netlist                    reset, and each register without reset that a reset's assertion     48 snapshots at both periods
-      ``snapshot_ack`` can still rise for one core cycle, which the             reaches has an entry of its own. A torn copy needs skew between
-      AHB side may see before ``CORE_RESET``. The reset crossing's              the bits of one enable, which no RTL simulation can show.
-      entry named no endpoints, so the registers without reset
+      the counter registers torn or stale with ``SNAPSHOT_BUSY``                whole whatever the reset does, and the copy is taken once for each  that brings the reset late to
+      low. The copy enable of the 224 unreset ``snapshot_counters``             request (D6). The reset crossing's entry in each sign-off           ``snapshot_ack`` and to the AHB side),
+      registers carried the core's reset, and in the netlist                    configuration names its endpoints, the registers that reset, and    48 snapshots at both periods
+      ``snapshot_ack`` can still rise for one core cycle, which the             each register without reset that a reset's assertion reaches has
+      AHB side may see before ``CORE_RESET``. The reset crossing's              an entry of its own. A torn copy needs skew between the bits of
+      entry named no endpoints, so the registers without reset                  one enable, which no RTL simulation can show.
       behind it were never judged on their own.
 D4    The legal stage of the floorplan check, the only one that       serious   The stage fails its target and leaves no report on a miss, and it   ``check-keepout-case``,
       looks for cells in a macro keep-out, ran behind a leading                 runs on the placed and the final DEF of every release in CI and in  ``check-keepout-case-final``,
       ``-`` and wrote its report whatever the result, so a cell in a            ``make signoff``.                                                   ``eco-legal-case`` and the grade's
       bank's halo failed nothing.
+D5    With D1's mend every index read that lost its buffer to a       serious   An index read takes the buffer from the input only while the        ``dense``, three streams of ten pages,
+      write dropped ``page_ready``, so a dense cluster, whose deltas            reorder buffer reads a cluster with no complete one behind it and   1.0000 each at both periods and no
+      take 10 to 12 beats, cost the input about seven beat slots a              the read's section is not the last of its segment. Elsewhere it     input stall on the first;
+      segment and the input fell behind the port: 0.8914, 0.9504 and            waits for the segment's end. The reorder buffer's notice is         ``round_trip`` and ``workload``
+      0.9163 output beats a cycle on three dense streams, with 278              registered twice on its way to the page input.
+      input stalls on the first although ``page_valid`` never fell.
+D6    With D3's mend the copy enable lost the reset term that also    serious   A flag without reset, ``snapshot_taken``, marks the copy from the   ``reset_ack_first``, 400 resets 4 to
+      kept the snapshot register from reloading during a core reset.            copy edge until the request falls, and the copy enable needs it     12 ns after a ``SNAPSHOT`` write at
+      A reset after the copy edge cleared the acknowledge, the                  clear. No reset term enters the enable.                             both periods, no bad trial
+      register then loaded the cleared counters at every core edge
+      of the reset, and an AHB side that saw the acknowledge first
+      took zeros (22 of 400 resets in ``reset_ack_first`` at 937.5
+      ps, 31 at 833.3 ps), in a netlist possibly a torn copy.
 ====  ==============================================================  ========  ==================================================================  ======================================

@@ -137,7 +137,8 @@ Counters
 The counters run in the core domain, wrap at 2^32 and are cleared by a core
 reset. Software reads a snapshot. A write of ``SNAPSHOT`` with ``TAKE`` set asks the core to
 copy all seven counters at one core edge, the copy edge, and the AHB side then updates every
-counter register in the same cycle and clears ``SNAPSHOT_BUSY``. Every counter
+counter register in the same cycle and clears ``SNAPSHOT_BUSY``. The core holds that copy
+until the request falls, also through a core reset. Every counter
 takes its port events two core cycles after the edge they happen at, input and
 output alike, so a snapshot holds the totals of one and the same port edge. The core
 leaves reset two core edges after ``rst_core_n`` rises, through its reset synchronizer,

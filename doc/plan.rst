@@ -234,8 +234,8 @@ while the staging buffer for the next segment is still in use (input may not
 start segment ``s+2`` until both engines have left segment ``s``; up to two
 beats of it, the segment header and the first record beat, may be taken
 before ``page_ready`` falls), for one cycle after an index read has lost its
-staging buffer (see Staging buffers), while ``CTRL.ENABLE`` is 0
-at a page boundary, during a core reset, and after a core reset until the
+staging buffer where waiting would leave the port idle (see Staging buffers),
+while ``CTRL.ENABLE`` is 0 at a page boundary, during a core reset, and after a core reset until the
 core holds a control value. While ``CTRL.ENABLE`` is 0 a beat of the current
 page is taken only after the one before it has landed, so the rest of the
 page still comes in at half rate, and no beat of a new page is taken. ``cluster_valid`` may rise
@@ -302,20 +302,34 @@ break the input bound when a long delta section is read. The third keeps an
 index read from stalling a beat that nobody waits for, which would leave the
 next, awaited beat behind it in the skid buffer.
 
-An index read that loses to a write drops ``page_ready`` for the next cycle.
-No beat can land behind the head then, so the fourth rule serves the read in
-that cycle, or, when the vertex engine waits for the head beat, in the cycle
-after, once the head has been written. Each such read costs the input one
-beat slot and never delays a beat that the vertex engine waits for. While a
-segment streams in at one beat a cycle, this is how the index engine gets the
-delta beats that it cannot catch from the input register (its queue holds
-three beats), so it takes 16 deltas a cycle from its first step on instead of
-waiting for the segment's last beat.
+An index read that loses to a write waits, as a rule, until the segment has
+streamed in and the input writes the other buffer, which costs the input
+nothing. The index engine catches what it can of a delta section from the
+input register (its queue holds three beats) and reads the rest later. For a
+dense cluster, whose deltas take 10 to 12 beats at one beat a cycle, that is
+about seven reads a segment, more than the input can give up and still keep
+ahead of the port (38 input beats against 40 output beats for 96 vertices of
+63 bits, for example).
+
+Waiting can leave the port idle where the reorder buffer reads a cluster
+with no complete one behind it and the index engine reads a section that is
+not the last of its segment, so that a whole cluster still has to stream in
+before the read gets the buffer. The first cluster of a page requested behind
+pages of small clusters (shape A behind shape B) is such a case. There, and
+only there, an index read
+that loses to a write drops ``page_ready`` for the next cycle. No beat can
+land behind the head then, so the fourth rule serves the read in that cycle,
+or, when the vertex engine waits for the head beat, in the cycle after, once
+the head has been written. Each such read costs the input one beat slot and
+never delays a beat that the vertex engine waits for. The reorder buffer's
+notice is registered in the reorder buffer and again in the page input, so it
+acts two cycles late.
 
 The loss is judged without the vertex engine's terms, to keep its fetch logic
 out of ``page_ready``'s input. ``page_ready`` falls after every cycle in which
-an index read asks for the buffer of a valid head beat while ``page_ready`` is
-high or the spare is full, so a read that loses to a vertex read drops it as
+the notice is up and an index read for a section that is not the last of its
+segment asks for the buffer of a valid head beat while ``page_ready`` is high
+or the spare is full, so such a read that loses to a vertex read drops it as
 well.
 
 Vertex and index buses
@@ -557,7 +571,9 @@ Clock crossings
   follows it two core edges later. A 0 lets the current page finish at half
   rate and takes no beat of a new page.
 * Counters go the other way as a snapshot through the same kind of
-  handshake.
+  handshake. The core takes one copy for each request and holds it until
+  the request falls, also through a core reset that clears the acknowledge
+  in between, because the AHB side copies it as the acknowledge's data.
 * Interrupt events cross as toggles through ``gpd_sync``, one toggle for
   each cause. The AHB side sends back each toggle as it sampled it, through
   another ``gpd_sync``, and the core flips a toggle again only once it has

@@ -67,6 +67,7 @@ module gpd_extract #(
   output logic                       index_read_valid,
   output logic                       index_read_buffer,
   output logic [5:0]                 index_read_address,
+  output logic                       index_read_not_last,
   input  logic                       index_read_grant,
   input  logic [255:0]               index_read_data,
 
@@ -108,6 +109,7 @@ module gpd_extract #(
   logic         read_valid [2];
   logic         read_buffer [2];
   logic [5:0]   read_address [2];
+  logic         read_not_last [2];
   logic         forward [2];
   logic [1:0]   segment_done [2];
   logic         engine_busy [2];
@@ -144,6 +146,7 @@ module gpd_extract #(
   assign index_read_valid = read_valid[1];
   assign index_read_buffer = read_buffer[1];
   assign index_read_address = read_address[1];
+  assign index_read_not_last = read_not_last[1];
   assign vertex_segment_done = segment_done[0];
   assign index_segment_done = segment_done[1];
 
@@ -528,6 +531,11 @@ module gpd_extract #(
     assign fetch_head = head_valid & (head_buffer == fetch_buffer) & ({1'b0, head_address} == fetch_beat);
 
     assign read_valid[e] = fetch_any & credit & fetch_staged;
+    // The section of the read is not the last of its segment, so the input goes on to
+    // write the segment's next cluster into the same buffer
+    logic [2:0] read_entry;
+    assign read_entry = fetch_current ? current_entry : (fetch_ahead ? ahead_entry : walk_entry[e]);
+    assign read_not_last[e] = ({1'b0, read_entry[1:0]} + 3'd1) < (read_entry[2] ? segment_clusters[5:3] : segment_clusters[2:0]);
     assign read_buffer[e] = fetch_buffer;
     assign read_address[e] = fetch_beat[5:0];
     // A beat that lands from a read already takes the queue input this cycle

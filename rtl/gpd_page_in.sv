@@ -40,8 +40,11 @@ module gpd_page_in (
   input  logic         index_read_valid,
   input  logic         index_read_buffer,
   input  logic [5:0]   index_read_address,
+  input  logic         index_read_not_last,
   output logic         index_read_grant,
-  output logic [255:0] index_read_data
+  output logic [255:0] index_read_data,
+
+  input  logic         publish_ending
 );
 
   logic gated_clk;
@@ -150,15 +153,24 @@ module gpd_page_in (
   // engine waits for, index read, then any other write. An index read only
   // holds a write back while no new beat can land behind it, because that beat
   // would wait in the spare and could be the one the vertex engine needs next.
-  // An index read that loses to a write drops page_ready for a cycle instead, so
-  // the port is free for it within two cycles even while the input streams. The
-  // loss is judged without the vertex engine's terms, which keeps its fetch logic
-  // out of page_ready's input. A read that loses to a vertex read drops it too.
+  // Where waiting would leave the port idle, an index read that loses to a write
+  // drops page_ready for a cycle, so that it gets the buffer within two cycles. That
+  // is while the reorder buffer reads a cluster with no complete one behind it, and
+  // the read's section is not the last of its segment, since the input then goes on
+  // to write the next cluster into the same buffer. Otherwise the read waits for the
+  // segment's end and costs the input nothing. The loss is judged without the vertex
+  // engine's terms, which keeps its fetch logic out of page_ready's input.
   logic [1:0] vertex_read_here;
   logic [1:0] index_read_here;
   logic [1:0] write_here;
   logic [1:0] index_read_served;
   logic       index_read_waits;
+  logic       publish_ending_held;
+
+  // The notice crosses the block, so it is registered again here
+  always_ff @(posedge clk) begin
+    publish_ending_held <= publish_ending;
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_arbiter
     assign vertex_read_here[b] = vertex_read_valid & (vertex_read_buffer == 1'(b));
@@ -168,7 +180,7 @@ module gpd_page_in (
   end
 
   assign head_write = |write_here;
-  assign index_read_waits = index_read_valid & head_valid & (index_read_buffer == head_buffer) & (page_ready | spare_full);
+  assign index_read_waits = publish_ending_held & index_read_not_last & index_read_valid & head_valid & (index_read_buffer == head_buffer) & (page_ready | spare_full);
   assign vertex_read_grant = vertex_read_valid;
   assign index_read_grant = |index_read_served;
 

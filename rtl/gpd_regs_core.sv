@@ -41,6 +41,8 @@ module gpd_regs_core (
   logic             ahb_reset_seen;
   logic             ctrl_request_seen;
   logic             snapshot_request_seen;
+  logic             snapshot_taken;
+  logic             snapshot_copy;
   logic [6:0]       count_event;
   logic [5:0]       irq_event;
   logic [6:0][31:0] counter;
@@ -102,7 +104,7 @@ module gpd_regs_core (
   // Unit clock gate
   // Open for any event and while a handshake still has a step to take.
   assign active = |count_event || input_beat || input_stall || |irq_event || |event_pending || ctrl_request_seen != ctrl_ack || snapshot_request_seen != snapshot_ack
-               || (ahb_reset_seen && (ctrl_ack || snapshot_ack || !ctrl_configured));
+               || (snapshot_taken && !snapshot_request_seen) || (ahb_reset_seen && (ctrl_ack || snapshot_ack || !ctrl_configured));
 
   gpd_clock_gate u_gate (
     .clk        (clk),
@@ -175,10 +177,22 @@ module gpd_regs_core (
     end
   end
 
-  // No reset term in the copy enable: these registers have no reset, and a core reset
-  // asserted next to the copy edge would otherwise copy some bits and not others.
+  // One copy for each request
+  // The AHB side takes snapshot_counters as the data of the acknowledge, so they must hold
+  // from the copy edge until the request falls, also when a core reset clears the acknowledge
+  // in between. snapshot_taken marks the copy and has no reset. No reset term enters the copy
+  // enable either: a core reset asserted next to the copy edge would copy some bits and not others.
+  assign snapshot_copy = !ahb_reset_seen && snapshot_request_seen && !snapshot_ack && !snapshot_taken;
+
   always_ff @(posedge gated_clk) begin
-    if (!ahb_reset_seen && snapshot_request_seen && !snapshot_ack)
+    if (!snapshot_request_seen)
+      snapshot_taken <= 1'b0;
+    else if (snapshot_copy)
+      snapshot_taken <= 1'b1;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (snapshot_copy)
       snapshot_counters <= counter;
   end
 

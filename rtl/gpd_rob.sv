@@ -49,7 +49,8 @@ module gpd_rob (
   output logic         output_stall,
   output logic         output_cluster,
   output logic         output_page,
-  output logic         output_error
+  output logic         output_error,
+  output logic         publish_ending
 );
 
   // Read pipeline depth from the read to the output buffer (R0 to R4)
@@ -355,6 +356,13 @@ module gpd_rob (
   assign issue = current_valid && {1'b0, buffer_held} + in_flight < 4'(READ_STAGES);
   assign finish = issue && beat_last;
   assign take_next = (!current_valid || finish) && |match;
+
+  // Notice for the page input
+  // The cluster being read is the last complete one, so the port runs dry once it is out.
+  // On the free-running clock, so that the notice is never stale behind the gate.
+  always_ff @(posedge clk) begin
+    publish_ending <= current_valid && ~|match;
+  end
 
   always_comb begin
     for (int g = 0; g < 4; g++)

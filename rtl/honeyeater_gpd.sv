@@ -67,6 +67,7 @@ module honeyeater_gpd #(
   logic vertex_read_grant;
   logic [255:0] vertex_read_data;
   logic index_read_grant;
+  logic index_read_not_last;
   logic [255:0] index_read_data;
 
   // Header parser
@@ -164,6 +165,7 @@ module honeyeater_gpd #(
   logic output_cluster;
   logic output_page;
   logic output_error;
+  logic publish_ending;
 
   // Registers
   logic ahb_hreadyout_q;
@@ -246,8 +248,10 @@ module honeyeater_gpd #(
     .index_read_valid    (index_read_valid),
     .index_read_buffer   (index_read_buffer),
     .index_read_address  (index_read_address),
+    .index_read_not_last (index_read_not_last),
     .index_read_grant    (index_read_grant),
-    .index_read_data     (index_read_data)
+    .index_read_data     (index_read_data),
+    .publish_ending      (publish_ending)
   );
 
   gpd_header u_header (
@@ -363,6 +367,7 @@ module honeyeater_gpd #(
     .index_read_valid              (index_read_valid),
     .index_read_buffer             (index_read_buffer),
     .index_read_address            (index_read_address),
+    .index_read_not_last           (index_read_not_last),
     .index_read_grant              (index_read_grant),
     .index_read_data               (index_read_data),
     .vertex_lanes_valid            (vertex_lanes_valid),
@@ -482,7 +487,8 @@ module honeyeater_gpd #(
     .output_stall     (output_stall),
     .output_cluster   (output_cluster),
     .output_page      (output_page),
-    .output_error     (output_error)
+    .output_error     (output_error),
+    .publish_ending   (publish_ending)
   );
 
   gpd_regs u_regs (
