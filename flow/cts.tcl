@@ -97,12 +97,16 @@ unset_dont_use $slow_gates
 
 # Trunk
 # The cells that every sink of a clock passes, from the port down to the first branch,
-# delay the whole tree alike, so each is sized for the least mean arrival at its
+# delay the whole tree alike. On one layout of release 1.1 the builder left the core
+# clock's first branch 32 um south of its three loads, which cost 17 ps of mean arrival
+# on the placement estimate (run ct-branch), so the first branch goes to the centre of
+# its loads where it is not the root itself. The root stays by the port, which only a
+# BUFx2 drives. Then each trunk cell is sized for the least mean arrival at its
 # registers, whatever that does to its own slew. On the grade's routed layout of run
-# trunk-gr the root as BUFx6f and the first branch as BUFx16f came 9.4 ps earlier
-# than both as BUFx24 (run ct-root): the port's BUFx2 drives a smaller input faster,
-# and the larger buffers' own delay outweighs their drive on these short nets. Each
-# cell tries every buffer of the tree in turn, from the port down, twice over.
+# trunk-gr the root as BUFx6f and the first branch as BUFx16f came 9.7 ps earlier than
+# both as BUFx24 (run ct-root, extracted): the port drives a smaller input faster, and
+# the larger buffers' own delay outweighs their drive on these nets. Each cell tries
+# every buffer of the tree in turn, from the port down, twice over.
 set ::clock_tree_built 1
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} { set_propagated_clock $clock }
@@ -137,6 +141,26 @@ foreach clock {clk_core clk_ahb} {
     }
     set registers [clock_registers $clock]
     set before [mean_arrival $registers]
+    if {[llength $trunk] > 1} {
+        set branch [$block findInst [lindex $trunk end]]
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [centre [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        set box [$branch getBBox]
+        set x [expr {$sum_x / $count - ([$box xMax] - [$box xMin]) / 2}]
+        set y [expr {$sum_y / $count - ([$box yMax] - [$box yMin]) / 2}]
+        puts [format "trunk %s: first branch %s from (%.1f, %.1f) to the centre of its %d loads (%.1f, %.1f) um" $clock \
+            [$branch getName] {*}[lmap v [$branch getLocation] { expr {$v / double($dbu)} }] $count \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        $branch setLocation $x $y
+    }
     foreach round {1 2} {
         foreach name $trunk {
             set best [get_property [get_cells $name] ref_name]
@@ -154,7 +178,7 @@ foreach clock {clk_core clk_ahb} {
             }
         }
     }
-    puts [format "trunk %s: %s, mean register arrival at SS %.1f -> %.1f ps" $clock \
+    puts [format "trunk %s: %s, mean late register arrival %.1f -> %.1f ps" $clock \
         [join [lmap name $trunk { format "%s %s" $name [get_property [get_cells $name] ref_name] }] ", "] \
         $before [mean_arrival $registers]]
 }
