@@ -401,7 +401,7 @@ Release 1.2
 Release 1.2 adds interval counts: a write of ``SNAPSHOT`` with bits 0 and 1 set
 copies the counters and restarts them at the copy edge (interface
 specification, Counters). It is laid out from its RTL with release 1.1's pins
-and outline (runs ``trunk-12`` and ``make-signoff-2``, ``runs/clock_trunk.rst``),
+and outline (runs ``dense-12`` and ``make-signoff-3``, ``runs/dense_mend.rst``),
 so for the chip it is a drop-in replacement:
 
 =====================  ==================================================================

@@ -642,8 +642,9 @@ the flops around it.
 ========================  ===========================================================
 Part                      Choice
 ========================  ===========================================================
-Buffers                   ``BUFx4`` to ``BUFx24``, SLVT only, ``BUFx24`` at the root
-Trunk                     ``BUFx24`` on every cell from the pin to the first branch
+Buffers                   ``BUFx4`` to ``BUFx24``, SLVT only
+Trunk                     first branch at the centre of its loads; each cell from the pin
+                          to the first branch sized for the least mean arrival
 Clock gates               SLVT while the tree is built; the builder sizes them by load
 Layers                    M4 to M7
 Sink clusters             at most 20 um across
@@ -676,13 +677,22 @@ gate include one that drives the rest of its branch.
 Stage                                       SS delay
 ==========================================  =========
 port driver and wire into the root          11 ps
-root ``BUFx24``                             27 ps
+root buffer                                27 ps
 two trunk buffers, about 30 ps each         63 ps
 coarse clock gate                           22 ps
 three buffers after it, about 30 ps each    93 ps
 fine clock gate                             20 ps
 total                                       236 ps
 ==========================================  =========
+
+Every sink passes the root, which sits at the pin, and the first branch
+below it, so those two cells delay the whole tree alike and cost no skew.
+After the builder, the tree stage moves the first branch to the centre of
+its loads, where the builder had once left it 32 um off, and sizes both
+cells for the least mean arrival at the registers. A ``BUFx6f`` root and a
+``BUFx16f`` first branch came 9.4 to 9.8 ps earlier than two ``BUFx24`` on
+three routed layouts, because the port's ``BUFx2`` drives the smaller input
+faster (``runs/dense_mend.rst``).
 
 Skew comes from the padding between the branches. The builder's own
 estimate is 19 ps, and routing has added 4 to 8 ps to its estimates on
@@ -699,7 +709,7 @@ The builder balances the clock inputs of the gates, not the gates
 themselves. It sizes the gates by their loads and picks their flavours, so
 the tree stage bars the LVT and RVT gates while it builds, and all but eight
 or nine of the 2,321 to 2,361 gates leave it SLVT (runs ``trunk-11``, ``trunk-12``
-and ``trunk-gr``). On the routed block an LVT ``ICGx2`` with six loads takes
+and ``trunk-gr`` of ``runs/clock_trunk.rst``). On the routed block an LVT ``ICGx2`` with six loads takes
 10 to 15 ps at SS where an SLVT ``ICGx4`` takes about 8 ps, so the gates'
 sizes and loads still decide which groups of six registers end up at the two
 ends.
@@ -728,13 +738,11 @@ clock slew at a register pin                          60 ps
 
 With every gate SLVT after the tree, the trim can no longer make a late gate
 faster, so it narrows the spread by slowing the early end, which raises the
-mean insertion. On release 1.2's layout (run ``trunk-12``) it swapped 337
-cells and took the spread at SS from 38.5 to 27.0 ps and the worst SRAM
-clock pin from 22.2 to 11.6 ps, with the mean from 232.5 to 233.4 ps; on the
-grade's (``trunk-gr``) 841 cells, 36.0 to 27.0 ps, with the mean from 250.6
-to 252.5 ps, which misses the check's 250 ps (``runs/clock_trunk.rst``).
-Release 1.0, without the trim, spread over 35.1 ps at SS and missed the
-check (``runs/clock_skew.rst``).
+mean insertion and can cost setup. On the layouts of runs ``dense-11``,
+``dense-12`` and ``dense-gr`` it took the spread at SS from 39.5, 40.6 and
+29.4 ps to 27.0 ps with 1,366, 1,730 and 63 swaps, and the mean insertion to
+245.1, 238.1 and 224.7 ps (``runs/dense_mend.rst``). Release 1.0, without the
+trim, spread over 35.1 ps at SS and missed the check (``runs/clock_skew.rst``).
 
 Floorplan
 ---------

@@ -67,6 +67,10 @@ so-trunk-11        844079e     whole sign-off   +21.9     0         +9.6       2
 make-signoff-2     6386fd6     make signoff     +21.9     0         +9.6       2         0      10,611      62,783   ``clock_trunk.rst``
 ms2-release-1.2    6386fd6     whole sign-off   +17.0     0         +11.2      1         0      10,695      63,917   ``clock_trunk.rst``
 ms2-grade          6386fd6     whole sign-off   +14.8     0         +12.9      8         0      11,115      66,236   ``clock_trunk.rst``
+dense-11-0         38afed4     routed, checks   +23.6     0         -          -         -      -           -        ``dense_mend.rst``
+dense-11           05cc550     routed, checks   +1.6      0         +12.1      3         0      -           -        ``dense_mend.rst``
+dense-12           05cc550     routed, checks   +2.2      0         +12.1      2         0      -           -        ``dense_mend.rst``
+dense-gr           05cc550     routed, checks   +13.0     0         +15.1      6         0      -           -        ``dense_mend.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -108,3 +112,10 @@ release, so-trunk-11 release 1.1's sign-off on that layout, and
 make-signoff-2 ``make signoff`` from a clean clone of ``6386fd6``, which
 rebuilt all three layouts byte for byte; ms2-release-1.2 and ms2-grade are
 its sign-offs of release 1.2 and the grade.
+
+dense-11-0 is release 1.1 laid out from an intermediate RTL of the dense
+cluster mend, uncommitted, whose reorder buffer notice was left unconnected,
+with the tree's trunk sizing of ``38afed4``; its slack is the skew stage's.
+dense-11, dense-12 and dense-gr are the three releases laid out from the
+mended RTL of ``ed06c72`` with the flow of ``05cc550``, whose slacks are the
+ECO stage's.
