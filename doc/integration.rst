@@ -430,7 +430,7 @@ The grade ``honeyeater_gpd_1200`` is the same block for a core clock of
 1,200 MHz (833.3 ps), built again from release 1.2's RTL with the grade's
 changes (``README.rst``, Release 1.3). Its top module is still
 ``honeyeater_gpd``, and for the chip it takes the released block's place
-(figures from runs ``trunk-gr`` and ``make-signoff-2``, ``runs/clock_trunk.rst``):
+(figures from runs ``dense-gr`` and ``make-signoff-3``, ``runs/dense_mend.rst``):
 
 =====================  ==================================================================
 Item                   The grade against release 1.2
@@ -440,7 +440,7 @@ Function, registers    the same at every port, cycle for cycle in the lock-step 
 Pins, outline          unchanged. The pins are placed from release 1.2's pin shapes, and
                        the LEF is byte for byte release 1.2's
 Clocks                 ``clk_core`` at 833.3 ps, ``clk_ahb`` at 2.5 ns and both at 10 ns in
-                       shift as before. The core's insertion at SS is 252.4 ps
+                       shift as before. The core's insertion at SS is 224.7 ps
 Port budgets           the neighbours' delays are unchanged (page 420 ps, cluster
                        515 ps, AHB 1.0 ns), so the block keeps 833.3 - 420 ps on the
                        page inputs less the clock terms
@@ -450,20 +450,14 @@ Scan                   sixteen chains on the same ports, 0 to 14 with 989 or 990
                        ``build/grade_1200/flow/reports/5_scan_chains.txt``
 Constraints            ``constraints/honeyeater_gpd_1200.func.sdc`` (the released one at
                        833.33 ps) and the released shift SDC
-Power                  139.0 mW on the workload at TT, 104.3 mW of it the SRAMs';
+Power                  139.1 mW on the workload at TT, 104.3 mW of it the SRAMs';
                        static drop 1.41% on the worse rail
 Views                  a full set from the grade's layout, in
                        ``build/grade_1200/flow/views`` (``make grade-views``)
-Liberty                the same 657 pins and arcs in every model. At SS the page data
-                       inputs' setup falls by up to 252 ps, since only the skid
-                       multiplexer stands behind them, and the largest rise is
-                       ``scan_out[0]``'s clock-to-output at the table's slowest
-                       clock edge (319 ps) and least load, +101 ps.
+Liberty                the same 657 pins and arcs in every model.
                        ``eco/liberty_changes.py`` lists every pin against release
                        1.2's models
 =====================  ==================================================================
 
-The grade keeps +12.9 ps of hold at FF in sign-off (run ``make-signoff-2``),
-on the scan path from ``u_extract.vertex_lanes_slot[2]`` into
-``u_index_delta.prefix_carry[9][2]``, and so the 10 ps
-that the released block keeps for the chip's flat timing.
+The grade keeps +12.2 ps of hold at FF in sign-off (run ``make-signoff-3``),
+and so the 10 ps that the released block keeps for the chip's flat timing.

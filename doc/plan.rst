@@ -677,7 +677,7 @@ gate include one that drives the rest of its branch.
 Stage                                       SS delay
 ==========================================  =========
 port driver and wire into the root          11 ps
-root buffer                                27 ps
+root buffer                                 27 ps
 two trunk buffers, about 30 ps each         63 ps
 coarse clock gate                           22 ps
 three buffers after it, about 30 ps each    93 ps

@@ -71,6 +71,9 @@ dense-11-0         38afed4     routed, checks   +23.6     0         -          -
 dense-11           05cc550     routed, checks   +1.6      0         +12.1      3         0      -           -        ``dense_mend.rst``
 dense-12           05cc550     routed, checks   +2.2      0         +12.1      2         0      -           -        ``dense_mend.rst``
 dense-gr           05cc550     routed, checks   +13.0     0         +15.1      6         0      -           -        ``dense_mend.rst``
+make-signoff-3     a8567d0     make signoff     +8.0      0         +8.6       3         0      10,595      62,349   ``dense_mend.rst``
+ms3-release-1.2    a8567d0     whole sign-off   +10.5     0         +10.0      2         0      10,668      64,215   ``dense_mend.rst``
+ms3-grade          a8567d0     whole sign-off   +16.9     0         +12.2      6         0      11,139      66,389   ``dense_mend.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -119,3 +122,8 @@ with the tree's trunk sizing of ``38afed4``; its slack is the skew stage's.
 dense-11, dense-12 and dense-gr are the three releases laid out from the
 mended RTL of ``ed06c72`` with the flow of ``05cc550``, whose slacks are the
 ECO stage's.
+
+make-signoff-3 is ``make signoff`` from a clean clone of ``a8567d0``, whose
+release 1.1 sign-off failed its rtl check alone; ms3-release-1.2 and
+ms3-grade are its sign-offs of release 1.2 and the grade. The rtl check's
+trials rtl-1 to rtl-7 are listed in the record, not in this table.
