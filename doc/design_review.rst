@@ -233,8 +233,8 @@ T4    The late-synchronizer build fails ``clear_edges``,              serious   
 Faults mended after release 1.3
 -------------------------------
 
-Six faults were found in the delivered releases after the grade was signed
-off, D5 and D6 in the mends of D1 and D3. Each is mended in release 1.1's RTL,
+Seven faults were found in the delivered releases after the grade was signed
+off, D5 and D6 in the mends of D1 and D3, and D7 in that of D5. Each is mended in release 1.1's RTL,
 which release 1.2 and the grade build on, or in the checks, and each has a
 run or case that fails without the mend and passes with it
 (``tb/README.rst``, ``checks/README.rst``).
@@ -266,11 +266,11 @@ D4    The legal stage of the floorplan check, the only one that       serious   
       looks for cells in a macro keep-out, ran behind a leading                 runs on the placed and the final DEF of every release in CI and in  ``check-keepout-case-final``,
       ``-`` and wrote its report whatever the result, so a cell in a            ``make signoff``.                                                   ``eco-legal-case`` and the grade's
       bank's halo failed nothing.
-D5    With D1's mend every index read that lost its buffer to a       serious   An index read takes the buffer from the input only while the        ``dense``, three streams of ten pages,
-      write dropped ``page_ready``, so a dense cluster, whose deltas            reorder buffer reads a cluster with no complete one behind it and   1.0000 each at both periods and no
-      take 10 to 12 beats, cost the input about seven beat slots a              the read's section is not the last of its segment. Elsewhere it     input stall on the first;
-      segment and the input fell behind the port: 0.8914, 0.9504 and            waits for the segment's end. The reorder buffer's notice is         ``round_trip`` and ``workload``
-      0.9163 output beats a cycle on three dense streams, with 278              registered twice on its way to the page input.
+D5    With D1's mend every index read that lost its buffer to a       serious   An index read takes the buffer from the input only for a cluster    ``dense``, three streams of ten pages,
+      write dropped ``page_ready``, so a dense cluster, whose deltas            whose output beats cover its input and delta beats (the header      1.0000 each at both periods and no
+      take 10 to 12 beats, cost the input about seven beat slots a              parser's mark), while no complete cluster waits, and for a section  input stall on the first;
+      segment and the input fell behind the port: 0.8914, 0.9504 and            that is not the last of its segment (D7). Elsewhere it waits for    ``round_trip`` and ``workload``
+      0.9163 output beats a cycle on three dense streams, with 278              the segment's end.
       input stalls on the first although ``page_valid`` never fell.
 D6    With D3's mend the copy enable lost the reset term that also    serious   A flag without reset, ``snapshot_taken``, marks the copy from the   ``reset_ack_first``, 400 resets 4 to
       kept the snapshot register from reloading during a core reset.            copy edge until the request falls, and the copy enable needs it     12 ns after a ``SNAPSHOT`` write at
@@ -279,4 +279,11 @@ D6    With D3's mend the copy enable lost the reset term that also    serious   
       of the reset, and an AHB side that saw the acknowledge first
       took zeros (22 of 400 resets in ``reset_ack_first`` at 937.5
       ps, 31 at 833.3 ps), in a netlist possibly a torn copy.
+D7    With D5's mend an index read took the buffer only while the     serious   The notice is up whenever no complete cluster waits, whether or     ``first_cluster``: 61 and 50 cycles,
+      reorder buffer read a cluster, so once the port had run dry,              not a cluster is being read, and only clusters whose output repays  the A page behind B pages at 61 with
+      and on an idle block, a page's first cluster waited for its               the stolen input slots may use it (the header parser marks them).   runs of 23, 33 and 53 idle edges, at
+      segment's end again: 93 and 61 cycles from the first beat to              Dense clusters never take the buffer, so the input keeps ahead of   both periods; ``dense``, ``workload``
+      the first output beat for shapes A and B against 61 and 50,               the port. The notice alone, without the mark, gave 0.9563 on        and ``round_trip`` as before
+      and 88 to 93 for an A page behind B pages at round trips of               ``dense`` stream c.
+      90 to 120, with output gaps of 50, 65 and 85 cycles.
 ====  ==============================================================  ========  ==================================================================  ======================================

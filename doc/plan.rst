@@ -311,26 +311,38 @@ about seven reads a segment, more than the input can give up and still keep
 ahead of the port (38 input beats against 40 output beats for 96 vertices of
 63 bits, for example).
 
-Waiting can leave the port idle where the reorder buffer reads a cluster
-with no complete one behind it and the index engine reads a section that is
-not the last of its segment, so that a whole cluster still has to stream in
-before the read gets the buffer. The first cluster of a page requested behind
-pages of small clusters (shape A behind shape B) is such a case. There, and
-only there, an index read
-that loses to a write drops ``page_ready`` for the next cycle. No beat can
-land behind the head then, so the fourth rule serves the read in that cycle,
-or, when the vertex engine waits for the head beat, in the cycle after, once
-the head has been written. Each such read costs the input one beat slot and
-never delays a beat that the vertex engine waits for. The reorder buffer's
-notice is registered in the reorder buffer and again in the page input, so it
-acts two cycles late.
+Waiting can leave the port idle where no complete cluster waits in the
+reorder buffer, whether or not it reads one, and the index engine reads a
+section that is not the last of its segment, so that a whole cluster still
+has to stream in before the read gets the buffer. The first cluster of a page
+on an idle block, or behind pages of small clusters (shape A behind shape B),
+is such a case. There an index read that loses to a write drops
+``page_ready`` for the next cycle. No beat can land behind the head then, so
+the fourth rule serves the read in that cycle, or, when the vertex engine
+waits for the head beat, in the cycle after, once the head has been written.
+Each such read costs the input one beat slot and never delays a beat that the
+vertex engine waits for. The reorder buffer's notice is registered in the
+reorder buffer and again in the page input, so it acts two cycles late.
+
+Only a cluster whose output repays those slots may take them. The header
+parser marks a cluster when its output beats (a vertex beat for every four
+vertices and a triangle beat for every eight triangles) are at least its
+input beats, from the beat where its positions start to the last beat of its
+deltas, plus its delta beats again. Shapes A and B qualify (48 output beats
+against 30 + 9, and 32 against 17 + 7). Dense clusters do not: 64 vertices of
+63 bits with 128 triangles at index width 7 give 32 output beats against
+27 + 12. Were their reads to take the buffer, a block that had once run dry
+would settle with about eleven stolen slots a segment of two such clusters,
+more than the eight that the input has over the port, and the port would idle
+a few cycles before every segment from then on. Waiting lets the input run ahead,
+and after the first cluster a complete cluster is always there.
 
 The loss is judged without the vertex engine's terms, to keep its fetch logic
 out of ``page_ready``'s input. ``page_ready`` falls after every cycle in which
-the notice is up and an index read for a section that is not the last of its
-segment asks for the buffer of a valid head beat while ``page_ready`` is high
-or the spare is full, so such a read that loses to a vertex read drops it as
-well.
+the notice is up and an index read of a marked cluster, for a section that is
+not the last of its segment, asks for the buffer of a valid head beat while
+``page_ready`` is high or the spare is full, so such a read that loses to a
+vertex read drops it as well.
 
 Vertex and index buses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -452,7 +464,9 @@ Edge     Step
 =======  ==========================================================
 
 The beat is taken at edge 61. Shape B's first cluster ends its positions in
-beat 12, and its beat is taken at edge 50.
+beat 12, and its beat is taken at edge 50. Both hold whatever the port did
+before, on an idle block too, so a round trip longer than the budget of the
+integration notes leaves output bubbles of its excess alone.
 
 The workload run measures ``output_beats_per_cycle`` over pages of four
 clusters of two shapes, offered as fast as the credit allows through an L2

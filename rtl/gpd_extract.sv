@@ -49,6 +49,7 @@ module gpd_extract #(
   input  logic [5:0]                 index_entry_first_beat,
   input  logic [7:0]                 index_entry_first_bit,
   input  logic [5:0]                 index_entry_last_beat,
+  input  logic                       index_entry_repays,
 
   input  logic [13:0]                buffer_beats,
   input  logic                       head_valid,
@@ -68,6 +69,7 @@ module gpd_extract #(
   output logic                       index_read_buffer,
   output logic [5:0]                 index_read_address,
   output logic                       index_read_not_last,
+  output logic                       index_read_repays,
   input  logic                       index_read_grant,
   input  logic [255:0]               index_read_data,
 
@@ -110,6 +112,8 @@ module gpd_extract #(
   logic         read_buffer [2];
   logic [5:0]   read_address [2];
   logic         read_not_last [2];
+  logic         read_repays [2];
+  logic         entry_repays [2];
   logic         forward [2];
   logic [1:0]   segment_done [2];
   logic         engine_busy [2];
@@ -121,6 +125,7 @@ module gpd_extract #(
   assign entry_first_beat[0] = vertex_entry_first_beat;
   assign entry_first_bit[0] = 8'd0;
   assign entry_last_beat[0] = vertex_entry_last_beat;
+  assign entry_repays[0] = 1'b0;
   assign entry_payload[0] = {vertex_entry_origin, vertex_entry_exponent, vertex_entry_component_widths};
 
   assign entry_state[1] = index_entry_state;
@@ -130,6 +135,7 @@ module gpd_extract #(
   assign entry_first_beat[1] = index_entry_first_beat;
   assign entry_first_bit[1] = index_entry_first_bit;
   assign entry_last_beat[1] = index_entry_last_beat;
+  assign entry_repays[1] = index_entry_repays;
   assign entry_payload[1] = {74'd0, index_entry_vertices};
 
   assign read_grant[0] = vertex_read_grant;
@@ -147,6 +153,7 @@ module gpd_extract #(
   assign index_read_buffer = read_buffer[1];
   assign index_read_address = read_address[1];
   assign index_read_not_last = read_not_last[1];
+  assign index_read_repays = read_repays[1];
   assign vertex_segment_done = segment_done[0];
   assign index_segment_done = segment_done[1];
 
@@ -219,6 +226,7 @@ module gpd_extract #(
     logic                    bank_good [2];
     logic [2:0]              bank_entry [2];
     logic [2:0]              bank_slot [2];
+    logic                    bank_repays [2];
     logic [8:0]              bank_count [2];
     logic [7:0]              bank_item [2];
     logic                    bank_first [2];
@@ -536,6 +544,8 @@ module gpd_extract #(
     logic [2:0] read_entry;
     assign read_entry = fetch_current ? current_entry : (fetch_ahead ? ahead_entry : walk_entry[e]);
     assign read_not_last[e] = ({1'b0, read_entry[1:0]} + 3'd1) < (read_entry[2] ? segment_clusters[5:3] : segment_clusters[2:0]);
+    // The read's cluster can afford to take the staging buffer from the input
+    assign read_repays[e] = fetch_current ? bank_repays[current_bank] : (fetch_ahead ? bank_repays[ahead_bank] : entry_repays[e]);
     assign read_buffer[e] = fetch_buffer;
     assign read_address[e] = fetch_beat[5:0];
     // A beat that lands from a read already takes the queue input this cycle
@@ -641,6 +651,7 @@ module gpd_extract #(
           bank_good[b] <= (entry_state[e] == ENTRY_GOOD);
           bank_entry[b] <= walk_entry[e];
           bank_slot[b] <= entry_slot[e];
+          bank_repays[b] <= entry_repays[e];
           bank_count[b] <= entry_count[e];
           bank_item[b] <= 8'd0;
           bank_first[b] <= 1'b1;

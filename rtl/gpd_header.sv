@@ -57,6 +57,7 @@ module gpd_header (
   output logic [5:0]   index_entry_first_beat,
   output logic [7:0]   index_entry_first_bit,
   output logic [5:0]   index_entry_last_beat,
+  output logic         index_entry_repays,
 
   output logic         hold_valid,
   output logic [2:0]   hold_slot,
@@ -120,6 +121,7 @@ module gpd_header (
   logic [5:0]  entry_index_first [8];
   logic [7:0]  entry_index_bit [8];
   logic [5:0]  entry_index_last [8];
+  logic        entry_repays [8];
   logic        entry_waiting [2];
   logic [6:0]  entry_data_beats [2];
 
@@ -234,6 +236,7 @@ module gpd_header (
   logic [5:0] later_vertex_beats [2];
   logic [7:0] later_vertex_bit [2];
   logic [6:0] later_data_beats [2];
+  logic [6:0] later_output_beats [2];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -253,6 +256,7 @@ module gpd_header (
         later_vertex_beats[h] <= record_vertex_bits[h][13:8];
         later_vertex_bit[h] <= record_vertex_bits[h][7:0];
         later_data_beats[h] <= record_data_less[h][14:8];
+        later_output_beats[h] <= 7'((record_vertices[h] + 9'd3) >> 2) + 7'((record_triangles[h] + 8'd7) >> 3);
       end
     end
   end
@@ -484,6 +488,9 @@ module gpd_header (
         entry_index_first[e] <= later_start[e%2] + later_vertex_beats[e%2];
         entry_index_bit[e] <= later_vertex_bit[e%2];
         entry_index_last[e] <= later_start[e%2] + later_data_beats[e%2][5:0];
+        // The cluster's output beats cover its input beats and its index beats again,
+        // so index reads that each cost the input a beat leave the input ahead of the port
+        entry_repays[e] <= {1'b0, later_output_beats[e%2]} + {2'd0, later_vertex_beats[e%2]} >= {later_data_beats[e%2], 1'b0} + 8'd2;
       end
       if (pick & (pick_entry == 3'(e))) begin
         entry_slot[e] <= chosen_slot;
@@ -629,6 +636,7 @@ module gpd_header (
   assign index_entry_first_beat = entry_index_first[index_entry];
   assign index_entry_first_bit = entry_index_bit[index_entry];
   assign index_entry_last_beat = entry_index_last[index_entry];
+  assign index_entry_repays = entry_repays[index_entry];
 
   // Unit clock gate
   logic unit_enable;

@@ -41,6 +41,7 @@ module gpd_page_in (
   input  logic         index_read_buffer,
   input  logic [5:0]   index_read_address,
   input  logic         index_read_not_last,
+  input  logic         index_read_repays,
   output logic         index_read_grant,
   output logic [255:0] index_read_data,
 
@@ -155,11 +156,14 @@ module gpd_page_in (
   // would wait in the spare and could be the one the vertex engine needs next.
   // Where waiting would leave the port idle, an index read that loses to a write
   // drops page_ready for a cycle, so that it gets the buffer within two cycles. That
-  // is while the reorder buffer reads a cluster with no complete one behind it, and
-  // the read's section is not the last of its segment, since the input then goes on
+  // is while no complete cluster waits in the reorder buffer, for a cluster whose
+  // output repays the input beats that such reads take (see the header's table), and
+  // for a section that is not the last of its segment, since the input then goes on
   // to write the next cluster into the same buffer. Otherwise the read waits for the
-  // segment's end and costs the input nothing. The loss is judged without the vertex
-  // engine's terms, which keeps its fetch logic out of page_ready's input.
+  // segment's end and costs the input nothing. Dense clusters, whose output is barely
+  // longer than their input, never take the buffer, so the input keeps ahead of the
+  // port. The loss is judged without the vertex engine's terms, which keeps its fetch
+  // logic out of page_ready's input.
   logic [1:0] vertex_read_here;
   logic [1:0] index_read_here;
   logic [1:0] write_here;
@@ -180,7 +184,7 @@ module gpd_page_in (
   end
 
   assign head_write = |write_here;
-  assign index_read_waits = publish_ending_held & index_read_not_last & index_read_valid & head_valid & (index_read_buffer == head_buffer) & (page_ready | spare_full);
+  assign index_read_waits = publish_ending_held & index_read_repays & index_read_not_last & index_read_valid & head_valid & (index_read_buffer == head_buffer) & (page_ready | spare_full);
   assign vertex_read_grant = vertex_read_valid;
   assign index_read_grant = |index_read_served;
 

@@ -358,10 +358,10 @@ module gpd_rob (
   assign take_next = (!current_valid || finish) && |match;
 
   // Notice for the page input
-  // The cluster being read is the last complete one, so the port runs dry once it is out.
-  // On the free-running clock, so that the notice is never stale behind the gate.
+  // No complete cluster waits, so the port runs dry once the one being read, if any, is
+  // out. On the free-running clock, so that the notice is never stale behind the gate.
   always_ff @(posedge clk) begin
-    publish_ending <= current_valid && ~|match;
+    publish_ending <= ~|match;
   end
 
   always_comb begin

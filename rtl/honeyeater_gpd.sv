@@ -68,6 +68,7 @@ module honeyeater_gpd #(
   logic [255:0] vertex_read_data;
   logic index_read_grant;
   logic index_read_not_last;
+  logic index_read_repays;
   logic [255:0] index_read_data;
 
   // Header parser
@@ -96,6 +97,7 @@ module honeyeater_gpd #(
   logic [5:0] index_entry_first_beat;
   logic [7:0] index_entry_first_bit;
   logic [5:0] index_entry_last_beat;
+  logic index_entry_repays;
   logic hold_valid;
   logic [2:0] hold_slot;
   logic alloc_valid;
@@ -249,6 +251,7 @@ module honeyeater_gpd #(
     .index_read_buffer   (index_read_buffer),
     .index_read_address  (index_read_address),
     .index_read_not_last (index_read_not_last),
+    .index_read_repays   (index_read_repays),
     .index_read_grant    (index_read_grant),
     .index_read_data     (index_read_data),
     .publish_ending      (publish_ending)
@@ -297,6 +300,7 @@ module honeyeater_gpd #(
     .index_entry_first_beat        (index_entry_first_beat),
     .index_entry_first_bit         (index_entry_first_bit),
     .index_entry_last_beat         (index_entry_last_beat),
+    .index_entry_repays            (index_entry_repays),
     .hold_valid                    (hold_valid),
     .hold_slot                     (hold_slot),
     .alloc_valid                   (alloc_valid),
@@ -352,6 +356,7 @@ module honeyeater_gpd #(
     .index_entry_first_beat        (index_entry_first_beat),
     .index_entry_first_bit         (index_entry_first_bit),
     .index_entry_last_beat         (index_entry_last_beat),
+    .index_entry_repays            (index_entry_repays),
     .buffer_beats                  (buffer_beats),
     .head_valid                    (head_valid),
     .head_buffer                   (head_buffer),
@@ -368,6 +373,7 @@ module honeyeater_gpd #(
     .index_read_buffer             (index_read_buffer),
     .index_read_address            (index_read_address),
     .index_read_not_last           (index_read_not_last),
+    .index_read_repays             (index_read_repays),
     .index_read_grant              (index_read_grant),
     .index_read_data               (index_read_data),
     .vertex_lanes_valid            (vertex_lanes_valid),
