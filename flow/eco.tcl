@@ -57,6 +57,7 @@ if {[info exists eco_constraints_after_extraction] && $eco_constraints_after_ext
     }
     set_mode func
 }
+set hold_margin [expr {$hold_margin + $eco_hold_extra}]
 lassign [misses "before"] before_text worst_setup worst_hold limit_misses
 set out [open $report w]
 puts $out $before_text
