@@ -1,5 +1,5 @@
 # Pin channels kept clear of buses that are not planned to cross them
-# Sourced by flow/eco.tcl on the routed database, before its timing repair, when a grade's
+# Sourced by flow/eco.tcl on the routed database, before its timing repair, when the
 # settings name the buses in eco_channel_clear. A net of such a bus that the router took
 # into the gap between the two banks of a pair, from a driver west of the bank field to
 # loads in the spine, gets a buffer at the spine's west mouth that drives its loads in the

@@ -140,6 +140,7 @@ proc try_swap {cell direction what before} {
     lassign [span_behind $cell] new_first new_last
     set keep [expr {[spread $after] <= [spread $before] + $::tolerance}]
     if {[worst_sram $after] > max($::clock_sram_aim, [worst_sram $before]) + 0.001} { set keep 0 }
+    if {[dict get $after mean] > max($::clock_mean_aim, [dict get $before mean]) + 0.001} { set keep 0 }
     switch -- $what {
         late { if {$new_last > $old_last - 0.2} { set keep 0 } }
         early { if {$new_first < $old_first + 0.2} { set keep 0 } }
@@ -176,13 +177,16 @@ proc summary {title figures} {
         $title [dict get $figures first] [dict get $figures last] [spread $figures] [dict get $figures mean] [worst_sram $figures]]
 }
 say "Clock skew ECO, clk_core at SS, extracted: [llength $flops] registers, [llength $srams] SRAM clock pins"
-say [format "aim: spread %.1f ps, SRAM offset %.1f ps, at most %d registers behind a swapped cell" \
-    $clock_skew_aim $clock_sram_aim $clock_swap_flops]
+say [format "aim: spread %.1f ps, SRAM offset %.1f ps, mean at most %.1f ps, at most %d registers behind a swapped cell" \
+    $clock_skew_aim $clock_sram_aim $clock_mean_aim $clock_swap_flops]
 summary before $start
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Registers
+# Where neither end can move, cells with up to clock_swap_flops_wide registers behind them
+# are tried as well, once, since the mean insertion aim now guards what a large branch does.
+set swap_flops $clock_swap_flops
 set stuck {}
 while {1} {
     set now [figures]
@@ -195,8 +199,16 @@ while {1} {
         lappend stuck $side
         say "$side end stays at [get_full_name $pin]: no cell on its way to the root can move it"
     }
+    if {!$moved && $clock_swap_flops < $clock_swap_flops_wide} {
+        set clock_swap_flops $clock_swap_flops_wide
+        set stuck {}
+        set refused {}
+        say "cells with up to $clock_swap_flops registers behind them are tried now"
+        continue
+    }
     if {!$moved} break
 }
+set clock_swap_flops $swap_flops
 
 # SRAM clock pins
 # A pin that no cell on its own way can move is brought nearer its branch's flops from

@@ -141,6 +141,36 @@ foreach clock {clk_core clk_ahb} {
     }
     set registers [clock_registers $clock]
     set before [mean_arrival $registers]
+
+    # A first branch that only feeds two or three of the builder's top buffers adds a level
+    # to every register. On release 1.2's layout of run d7-12 the builder made one such,
+    # and the mean late arrival after sizing was 274.0 ps, against 245 to 248 ps on the
+    # other layouts of that RTL, whose first branch fed five or six loads. Its loads move to
+    # the net above it, and it goes if that brings the mean arrival forward.
+    if {[llength $trunk] > 1} {
+        set branch [$block findInst [lindex $trunk end]]
+        set upper [[$branch findITerm A] getNet]
+        set lower [[$branch findITerm Y] getNet]
+        set loads [lmap iterm [$lower getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set buffers [lmap iterm $loads { expr {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
+        if {[llength $loads] <= 3 && [llength $buffers] == [llength $loads]} {
+            set kept [mean_arrival $registers]
+            foreach iterm $loads { $iterm disconnect; $iterm connect $upper }
+            set merged [mean_arrival $registers]
+            if {$merged < $kept - 0.05} {
+                odb::dbInst_destroy $branch
+                odb::dbNet_destroy $lower
+                set trunk [lrange $trunk 0 end-1]
+                puts [format "trunk %s: first branch with %d loads removed, mean late register arrival %.1f -> %.1f ps" \
+                    $clock [llength $loads] $kept $merged]
+            } else {
+                foreach iterm $loads { $iterm disconnect; $iterm connect $lower }
+                puts [format "trunk %s: first branch with %d loads kept (%.1f ps without it, %.1f with it)" \
+                    $clock [llength $loads] $merged $kept]
+            }
+        }
+    }
+
     if {[llength $trunk] > 1} {
         set branch [$block findInst [lindex $trunk end]]
         set sum_x 0

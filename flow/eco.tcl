@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set report $reports/11_eco.rpt
 
 # Pin channels
-# With eco_channel_clear set (a grade's settings), nets of the buses it names that the
+# With eco_channel_clear set, nets of the buses it names that the
 # router took into a pin channel are split at the spine's west mouth and routed again,
 # ahead of the timing repair (flow/channel_clear.tcl).
 if {[info exists eco_channel_clear] && [llength $eco_channel_clear]} { source flow/channel_clear.tcl }

@@ -173,16 +173,38 @@ set clock_gate_group 20
 
 # Clock skew ECO
 # The clock tree check allows 30 ps of spread among the registers of a clock and 15 ps
-# between an SRAM clock pin and its branch's flops; the stage aims 3 ps inside both, for
-# what the ECO repair and fill move afterwards. A swapped cell has at most 300 registers
+# between an SRAM clock pin and its branch's flops, at SS and at FF. The stage times SS
+# alone, so it aims 5 ps inside the spread and 8 ps inside the SRAM offset. On release
+# 1.1's layout of run d7-11b, 27.5 ps of spread at SS was 30.8 ps at FF, and SRAM pins
+# within 11.3 ps at SS were up to 18.0 ps off at FF; the grade's north-row banks read 3 to
+# 4 ps further at FF too (run grade-mend-1: +11.3 ps at SS and +15.9 ps at FF with a 12 ps
+# aim; run grade-aim-7: +7.0 and +14.4 ps). A swapped cell has at most 300 registers
 # behind it, so that a swap moves a leaf or a small branch and not the mean insertion.
-set clock_skew_aim 27.0
-set clock_sram_aim 12.0
+set clock_skew_aim 25.0
+set clock_sram_aim 7.0
 set clock_swap_flops 300
+# No swap may take the mean insertion at SS past 247 ps, 3 ps inside the plan's 250: on
+# release 1.2's layout of run d7-12 the stage slowed the early end until the mean stood at
+# 250.4 ps. Where both ends are stuck, branches of up to 1,000 registers are tried too: on
+# release 1.1's layout of run d7-11 both ends stopped at a spread of 31.3 ps, the early
+# one behind the reorder buffer's west gate copy, with the mean at 225.2 ps.
+set clock_mean_aim 247.0
+set clock_swap_flops_wide 1000
 # A swap may widen the spread by up to 0.1 ps where it moves its own end (a trial on run
 # grade-so-2's routed tree: spread 27.0 ps and SRAM pins within 14.3 ps against 34.4 and
 # 22.0 ps with 0.001).
 set clock_skew_tolerance 0.1
+
+# Pin channels
+# Nets of the vertex lanes, from drivers west of the bank field below the spine's south
+# edge to loads in the spine, can run into the south channel of vertex pair 0: 5.1 um on
+# the grade's layout of run grade-so-3, 9.3 um on release 1.1's of run d7-11. The ECO
+# splits such nets of the two lane buses at the spine's west mouth and routes both halves
+# again (flow/channel_clear.tcl); a trial on grade-so-3 (run grade-chan-1) left no lane
+# wire in any channel and the ECO's slacks as they were.
+set eco_channel_clear {{vertex lanes} {index lanes}}
+set channel_buffer_cell BUFx6f_ASAP7_75t_SL
+set channel_buffer_offset 1.0
 
 # ECO
 # The ECO reads the constraints again once the routed wires are extracted, so that it
