@@ -657,13 +657,15 @@ the flops around it.
 Part                      Choice
 ========================  ===========================================================
 Buffers                   ``BUFx4`` to ``BUFx24``, SLVT only
-Trunk                     first branch at the centre of its loads; each cell from the pin
-                          to the first branch sized for the least mean arrival
+Trunk                     a first branch with three loads or fewer removed where that is
+                          earlier, else moved to the centre of its loads; each cell from
+                          the pin to the first branch sized for the least mean arrival
 Clock gates               SLVT while the tree is built; the builder sizes them by load
 Layers                    M4 to M7
 Sink clusters             at most 20 um across
 Wire rules                default rule on every clock net
-Trim after routing        flavour swaps of fine clock gates and leaf buffers, to 27 ps
+Trim after routing        flavour swaps of fine clock gates and leaf buffers, to 25 ps,
+                          mean insertion at most 247 ps
 ========================  ===========================================================
 
 SLVT clock buffers are about 16% faster than LVT at SS. From the Liberty at
@@ -701,9 +703,13 @@ total                                       236 ps
 
 Every sink passes the root, which sits at the pin, and the first branch
 below it, so those two cells delay the whole tree alike and cost no skew.
-After the builder, the tree stage moves the first branch to the centre of
-its loads, where the builder had once left it 32 um off, and sizes both
-cells for the least mean arrival at the registers. A ``BUFx6f`` root and a
+The builder sometimes adds a top level whose first branch feeds only two or
+three buffers. The tree stage then moves those loads to the root's net and
+removes the branch if the mean arrival comes forward, which took 6 ps off
+on release 1.2's layout of run ``d7-12b`` (``runs/first_cluster.rst``).
+Otherwise it moves the first branch to the centre of its loads, where the
+builder had once left it 32 um off. It then sizes the trunk cells for the
+least mean arrival at the registers. A ``BUFx6f`` root and a
 ``BUFx16f`` first branch came 9.4 to 9.8 ps earlier than two ``BUFx24`` on
 three routed layouts, because the port's ``BUFx2`` drives the smaller input
 faster (``runs/dense_mend.rst``).
@@ -731,11 +737,13 @@ A stage after detailed routing (``flow/clock_skew.tcl``) trims that. It
 times the extracted block at SS, walks from the latest and the earliest
 register up the tree, and gives the first gate or buffer on the way, with
 at most 300 registers behind it, its next faster or slower flavour. A swap
-stays only if the spread shrank and no SRAM clock pin moved past its aim.
-The flavours share one layout and one set of pins, so no cell moves and no
-wire changes. The stage aims at 27 ps for the registers and 12 ps for the
-SRAM clock pins, 3 ps inside the check's limits for what the ECO repair
-and fill move afterwards.
+stays only if the spread shrank, no SRAM clock pin moved past its aim and the
+mean insertion stays under 247 ps. Where both ends are stuck, branches of up
+to 1,000 registers are tried as well. The flavours share one layout and one
+set of pins, so no cell moves and no wire changes. The stage aims at 25 ps
+for the registers and 7 ps for the SRAM clock pins. It times SS alone, and
+the check also measures FF, where the same tree read up to 3 ps more spread
+and up to 7 ps more SRAM offset on release 1.1's layouts.
 
 The clock tree check (``make signoff-clock-tree``) measures each branch on
 the routed database with extracted parasitics, at SS and at FF, and fails
@@ -752,10 +760,11 @@ clock slew at a register pin                          60 ps
 
 With every gate SLVT after the tree, the trim can no longer make a late gate
 faster, so it narrows the spread by slowing the early end, which raises the
-mean insertion and can cost setup. On the layouts of runs ``dense-11``,
-``dense-12`` and ``dense-gr`` it took the spread at SS from 39.5, 40.6 and
-29.4 ps to 27.0 ps with 1,366, 1,730 and 63 swaps, and the mean insertion to
-245.1, 238.1 and 224.7 ps (``runs/dense_mend.rst``). Release 1.0, without the
+mean insertion and can cost setup. On the layouts of runs ``d7-11c``,
+``d7-12c`` and ``d7-grc`` it took the spread at SS from 40.3, 38.0 and
+36.3 ps to 27.9, 26.0 and 25.0 ps with 1,646, 225 and 612 swaps, and the mean
+insertion to 227.7, 241.7 and 228.3 ps (``runs/first_cluster.rst``). On
+``d7-11c`` the spread at FF is 30.8 ps, which the check fails. Release 1.0, without the
 trim, spread over 35.1 ps at SS and missed the check (``runs/clock_skew.rst``).
 
 Floorplan

@@ -162,4 +162,10 @@ offset (the grade's SRAM aim, now the releases' too), which is the flow of
   18.2 ps from their branch) and at SS on one register's clock slew of 60.0
   ps after an RVT swap. This is open (``signoff/pending``,
   ``release_1_1_clock_tree``). Timing the skew stage at FF as well, and
-  keeping its swaps within the clock slew limit, were not tried.
+  keeping its swaps within the clock slew limit, were not tried in a layout.
+Trial sk-1 ran the skew stage on d7-11c's routed database with the RVT
+flavour left out (scratch copy, not committed) and the clock tree check on
+its output: the slew miss went, but at FF the spread was 30.2 ps and the same
+three SRAM pins stood 15.7 to 18.3 ps from their branch. Those pins read
+about twice their SS offset at FF (+9.3 ps at SS for the worst), so an aim at
+SS alone does not hold them.

@@ -74,6 +74,12 @@ dense-gr           05cc550     routed, checks   +13.0     0         +15.1      6
 make-signoff-3     a8567d0     make signoff     +8.0      0         +8.6       3         0      10,595      62,349   ``dense_mend.rst``
 ms3-release-1.2    a8567d0     whole sign-off   +10.5     0         +10.0      2         0      10,668      64,215   ``dense_mend.rst``
 ms3-grade          a8567d0     whole sign-off   +16.9     0         +12.2      6         0      11,139      66,389   ``dense_mend.rst``
+d7-11              4f65993     routed, checks   +9.6      0         +10.2      2         0      -           -        ``first_cluster.rst``
+d7-12              4f65993     routed, checks   +1.3      0         +14.0      3         0      -           -        ``first_cluster.rst``
+d7-gr              4f65993     routed, checks   +11.4     0         +17.0      7         0      -           -        ``first_cluster.rst``
+d7-12c             bbbcf7a     routed, checks   +1.8      0         +14.1      4         0      -           -        ``first_cluster.rst``
+d7-11c             bbbcf7a     routed, checks   +9.7      0         +13.0      2         0      -           -        ``first_cluster.rst``
+d7-grc             bbbcf7a     routed, checks   +10.8     0         +17.0      7         0      -           -        ``first_cluster.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -127,3 +133,9 @@ make-signoff-3 is ``make signoff`` from a clean clone of ``a8567d0``, whose
 release 1.1 sign-off failed its rtl check alone; ms3-release-1.2 and
 ms3-grade are its sign-offs of release 1.2 and the grade. The rtl check's
 trials rtl-1 to rtl-7 are listed in the record, not in this table.
+
+The d7 runs lay out the three releases from the RTL of ``e479fbf``: d7-11,
+d7-12 and d7-gr with the flow of ``4f65993``, and d7-11c, d7-12c and d7-grc
+with the clock tree and channel rules of ``bbbcf7a``, whose slacks are the
+ECO stage's. The trials of the staging rule (fc-1 to fc-12), run rtl-8 and the
+intermediate layouts d7-11b and d7-12b are listed in the record.
