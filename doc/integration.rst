@@ -401,7 +401,7 @@ Release 1.2
 Release 1.2 adds interval counts: a write of ``SNAPSHOT`` with bits 0 and 1 set
 copies the counters and restarts them at the copy edge (interface
 specification, Counters). It is laid out from its RTL with release 1.1's pins
-and outline (runs ``dense-12`` and ``make-signoff-3``, ``runs/dense_mend.rst``),
+and outline (runs ``d7-12c`` and ``d7-so-12``, ``runs/first_cluster.rst``),
 so for the chip it is a drop-in replacement:
 
 =====================  ==================================================================
@@ -430,7 +430,7 @@ The grade ``honeyeater_gpd_1200`` is the same block for a core clock of
 1,200 MHz (833.3 ps), built again from release 1.2's RTL with the grade's
 changes (``README.rst``, Release 1.3). Its top module is still
 ``honeyeater_gpd``, and for the chip it takes the released block's place
-(figures from runs ``dense-gr`` and ``make-signoff-3``, ``runs/dense_mend.rst``):
+(figures from runs ``d7-grc`` and ``d7-so-gr``, ``runs/first_cluster.rst``):
 
 =====================  ==================================================================
 Item                   The grade against release 1.2
@@ -440,17 +440,17 @@ Function, registers    the same at every port, cycle for cycle in the lock-step 
 Pins, outline          unchanged. The pins are placed from release 1.2's pin shapes, and
                        the LEF is byte for byte release 1.2's
 Clocks                 ``clk_core`` at 833.3 ps, ``clk_ahb`` at 2.5 ns and both at 10 ns in
-                       shift as before. The core's insertion at SS is 224.7 ps
+                       shift as before. The core's insertion at SS is 228.3 ps
 Port budgets           the neighbours' delays are unchanged (page 420 ps, cluster
                        515 ps, AHB 1.0 ns), so the block keeps 833.3 - 420 ps on the
                        page inputs less the clock terms
 Resets                 at least 10 ns, which is 12 core cycles
-Scan                   sixteen chains on the same ports, 0 to 14 with 989 or 990 flops
+Scan                   sixteen chains on the same ports, 0 to 14 with 991 or 992 flops
                        each and 15 with 324. The chain record is
                        ``build/grade_1200/flow/reports/5_scan_chains.txt``
 Constraints            ``constraints/honeyeater_gpd_1200.func.sdc`` (the released one at
                        833.33 ps) and the released shift SDC
-Power                  139.1 mW on the workload at TT, 104.3 mW of it the SRAMs';
+Power                  139.8 mW on the workload at TT, 104.5 mW of it the SRAMs';
                        static drop 1.41% on the worse rail
 Views                  a full set from the grade's layout, in
                        ``build/grade_1200/flow/views`` (``make grade-views``)
@@ -459,5 +459,5 @@ Liberty                the same 657 pins and arcs in every model.
                        1.2's models
 =====================  ==================================================================
 
-The grade keeps +12.2 ps of hold at FF in sign-off (run ``make-signoff-3``),
+The grade keeps +14.1 ps of hold at FF in sign-off (run ``d7-so-gr``),
 and so the 10 ps that the released block keeps for the chip's flat timing.

@@ -163,9 +163,70 @@ offset (the grade's SRAM aim, now the releases' too), which is the flow of
   ps after an RVT swap. This is open (``signoff/pending``,
   ``release_1_1_clock_tree``). Timing the skew stage at FF as well, and
   keeping its swaps within the clock slew limit, were not tried in a layout.
+
 Trial sk-1 ran the skew stage on d7-11c's routed database with the RVT
 flavour left out (scratch copy, not committed) and the clock tree check on
 its output: the slew miss went, but at FF the spread was 30.2 ps and the same
 three SRAM pins stood 15.7 to 18.3 ps from their branch. Those pins read
 about twice their SS offset at FF (+9.3 ps at SS for the worst), so an aim at
 SS alone does not hold them.
+
+On d7-11c the ECO split one net of the vertex lanes (``_007475_``) at the
+spine's west mouth, and both halves routed in no channel. On d7-12c and
+d7-grc it found none to split.
+
+Sign-off
+--------
+
+The sign-offs ran in the working build folder on the layouts of ``bbbcf7a``,
+one whole run at a time, at 6 jobs.
+
+Run d7-so-12 is ``make eco-signoff`` on d7-12c (54 minutes, beside CI). Every
+step after the sign-off passed: equivalence of the stitched netlist and its
+case, the testbench on both RTLs and its cases, every own post-layout check
+with its cases, and the views with their check. Sign-off printed::
+
+    FAIL  record       24 of 26 items passed, 0 s
+    SIGNOFF FAIL honeyeater_gpd-snapshot_clear (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The two figures are release 1.2's bench counts of clearing and plain
+snapshots, 42 and 11 against 39 and 13 in ``runs/signoff.csv``, which moved
+with the RTL; every bench run passed. Run d7-so-12r is the whole sign-off
+again on the same layout with ``--record`` (40 minutes, beside the grade's
+steps after its sign-off), which renewed release 1.2's figures in
+``runs/signoff.csv`` and printed::
+
+    SIGNOFF PASS honeyeater_gpd-snapshot_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal d7-so-12's.
+
+Run d7-so-gr is ``make grade-signoff SIGNOFF_ARGS=--record`` on d7-grc.
+Sign-off printed::
+
+    SIGNOFF PASS honeyeater_gpd_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make grade-signoff`` passed (62 minutes): every own check with its failing
+case, the clock tree at SS and FF included, the lock-step check and its
+case, equivalence of the stitched netlist and its case, and the views with
+their check. The grade's LEF equals release 1.2's byte for byte.
+
+=====================================  ===============================  ===============================
+Figure (sign-off)                      Release 1.2, d7-12c              Grade, d7-grc
+=====================================  ===============================  ===============================
+Setup, func, SS / TT / FF              +3.7 / +134.1 / +192.0 ps        +12.5 / +93.5 / +130.2 ps
+Hold, func, SS / TT / FF               +32.2 / +20.4 / +10.1 ps         +32.6 / +24.4 / +14.1 ps
+Shift, setup SS and hold FF            +3,691.7 ps, +10.1 ps            +3,729.2 ps, +14.1 ps
+Power on the workload at TT            124.0 mW (SRAMs 93.2)            139.8 mW (SRAMs 104.5)
+Static drop, worst rail                1.26%                            1.41%
+Cells after synthesis                  51,764                           53,376
+Mutants caught, all and control        26 of 30, 19 of 20               26 of 30, 18 of 20
+Coverage, lines and branches           100%, 100%                       100%, 99.8%
+=====================================  ===============================  ===============================
+
+The mutants that survive are those of run make-signoff-3 on each level.
+Release 1.2's hold at FF in sign-off, +10.1 ps, is 4.0 ps under the ECO
+stage's reading of +14.1 ps, into the same kind of SRAM write data pin as
+before, so the 2 ps that the ECO now adds kept it at the 10 ps for the chip
+with 0.1 ps to spare. ``make signoff`` was not run, since release 1.1's
+clock tree check fails on d7-11c, and the release runs of sign-off
+(``--release``) were not run on these layouts.

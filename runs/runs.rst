@@ -80,6 +80,9 @@ d7-gr              4f65993     routed, checks   +11.4     0         +17.0      7
 d7-12c             bbbcf7a     routed, checks   +1.8      0         +14.1      4         0      -           -        ``first_cluster.rst``
 d7-11c             bbbcf7a     routed, checks   +9.7      0         +13.0      2         0      -           -        ``first_cluster.rst``
 d7-grc             bbbcf7a     routed, checks   +10.8     0         +17.0      7         0      -           -        ``first_cluster.rst``
+d7-so-12           bbbcf7a     whole sign-off   +3.7      0         +10.1      4         0      10,736      64,378   ``first_cluster.rst``
+d7-so-12r          bbbcf7a     whole sign-off   +3.7      0         +10.1      4         0      10,736      64,378   ``first_cluster.rst``
+d7-so-gr           bbbcf7a     whole sign-off   +12.5     0         +14.1      7         0      11,263      67,532   ``first_cluster.rst``
 =================  ==========  ===============  ========  ========  =========  ========  =====  ==========  =======  ======================
 
 Synthesis slacks are the synthesis tool's estimate before repair; placement
@@ -137,5 +140,8 @@ trials rtl-1 to rtl-7 are listed in the record, not in this table.
 The d7 runs lay out the three releases from the RTL of ``e479fbf``: d7-11,
 d7-12 and d7-gr with the flow of ``4f65993``, and d7-11c, d7-12c and d7-grc
 with the clock tree and channel rules of ``bbbcf7a``, whose slacks are the
-ECO stage's. The trials of the staging rule (fc-1 to fc-12), run rtl-8 and the
-intermediate layouts d7-11b and d7-12b are listed in the record.
+ECO stage's. d7-so-12 is ``make eco-signoff`` on d7-12c, whose sign-off
+failed its record check alone, d7-so-12r the same sign-off with ``--record``,
+and d7-so-gr ``make grade-signoff`` on d7-grc. The trials of the staging rule
+(fc-1 to fc-12), run rtl-8, trial sk-1 and the intermediate layouts d7-11b
+and d7-12b are listed in the record.
