@@ -123,8 +123,11 @@ earlier aims (27 ps of spread, 12 ps of SRAM offset). The report with d7-11b's s
 count was overwritten by the next run.
 
 On d7-11, d7-12 and d7-gr, ``--only slack,rtl`` gave setup at SS of +14.9,
-+4.5 and +12.8 ps and hold at FF of +11.0, +11.7 and +14.1 ps, and the rtl
-check passed on all three (release 1.1's with its retimed entry, 873 s). The
++4.5 and +12.8 ps and hold at FF of +11.0, +11.7 and +14.1 ps. Every item
+of the rtl check passed on all three, release 1.1's with its retimed entry,
+whose check then failed only on the pending row of its earlier failure
+(``nothing fails under the pending row``); the row is gone. On d7-11c the
+check passed 7 of 7 items (766 s). The
 ECO stage now repairs hold to 14 ps (17 on the grade), and on d7-11 one
 endpoint stayed at +10.2 ps after its rounds. The project's own checks found
 three misses on the releases:
