@@ -172,7 +172,16 @@ flavour left out (scratch copy, not committed) and the clock tree check on
 its output: the slew miss went, but at FF the spread was 30.2 ps and the same
 three SRAM pins stood 15.7 to 18.3 ps from their branch. Those pins read
 about twice their SS offset at FF (+9.3 ps at SS for the worst), so an aim at
-SS alone does not hold them.
+SS alone does not hold them. Trial sk-2 ran the same stage a second time at
+FF on d7-11c's trimmed database (aims 29 and 14 ps, no mean cap; scratch
+copy): 8 swaps, two of them leaf buffers with about 90 north-row registers,
+made the check pass at FF (spread 28.8 ps), but at SS the spread grew to
+36.8 ps and 20 SRAM clock pins of the north row fell 16.0 to 24.0 ps behind
+their branch. A flavour swap moves a path about two to three times as far at
+SS as at FF, while the SRAM pins' lag at FF comes from their long clock wires,
+which scale far less between corners. So flavour swaps alone cannot balance
+both corners here; shorter wires to the SRAM clock pins (their gates and
+leaf buffers placed at the pins) are the likely remedy, and were not tried.
 
 On d7-11c the ECO split one net of the vertex lanes (``_007475_``) at the
 spine's west mouth, and both halves routed in no channel. On d7-12c and
