@@ -176,7 +176,7 @@ SS alone does not hold them. Trial sk-2 ran the same stage a second time at
 FF on d7-11c's trimmed database (aims 29 and 14 ps, no mean cap; scratch
 copy): 8 swaps, two of them leaf buffers with about 90 north-row registers,
 made the check pass at FF (spread 28.8 ps), but at SS the spread grew to
-36.8 ps and 20 SRAM clock pins of the north row fell 16.0 to 24.0 ps behind
+36.8 ps and 19 SRAM clock pins of the north row fell 16.0 to 24.0 ps behind
 their branch. A flavour swap moves a path about two to three times as far at
 SS as at FF, while the SRAM pins' lag at FF comes from their long clock wires,
 which scale far less between corners. So flavour swaps alone cannot balance
