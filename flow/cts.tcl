@@ -154,19 +154,18 @@ foreach clock {clk_core clk_ahb} {
         set loads [lmap iterm [$lower getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         set buffers [lmap iterm $loads { expr {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
         if {[llength $loads] <= 3 && [llength $buffers] == [llength $loads]} {
-            set kept [mean_arrival $registers]
             foreach iterm $loads { $iterm disconnect; $iterm connect $upper }
             set merged [mean_arrival $registers]
-            if {$merged < $kept - 0.05} {
+            if {$merged < $before - 0.05} {
                 odb::dbInst_destroy $branch
                 odb::dbNet_destroy $lower
                 set trunk [lrange $trunk 0 end-1]
                 puts [format "trunk %s: first branch with %d loads removed, mean late register arrival %.1f -> %.1f ps" \
-                    $clock [llength $loads] $kept $merged]
+                    $clock [llength $loads] $before $merged]
             } else {
                 foreach iterm $loads { $iterm disconnect; $iterm connect $lower }
                 puts [format "trunk %s: first branch with %d loads kept (%.1f ps without it, %.1f with it)" \
-                    $clock [llength $loads] $merged $kept]
+                    $clock [llength $loads] $merged $before]
             }
         }
     }

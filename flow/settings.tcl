@@ -153,12 +153,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC* SDFL*}
 # A 12 ps margin leaves about 10 ps at FF after routing (5 ps left 6), for the top level's
 # flat timing, which reads hold inside a block a few picoseconds worse.
 set hold_margin 12
-
-# The routed ECO repairs hold to 2 ps above that. Sign-off read release 1.2's worst hold
-# at FF, into a vertex bank's write data, 2.1 ps under the ECO's own reading (+9.996
+set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
+# The routed ECO repairs hold to 2 ps above that margin. Sign-off read release 1.2's worst
+# hold at FF, into a vertex bank's write data, 2.1 ps under the ECO's own reading (+9.996
 # against +12.1 ps, run make-signoff-3).
 set eco_hold_extra 2
-set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
 
 # Clock tree
 # Sinks more than 50 um from their clock gate, 20 or more on one side of it, get a copy
