@@ -1,6 +1,7 @@
 # Sign-off configuration of release 1.2: the counter snapshot with clear, a new layout of
 # release 1.2's RTL in release 1.1's outline and pins. The limits are the block's, unchanged.
-include = ["signoff/honeyeater_gpd.limits.toml", "signoff/honeyeater_gpd.power.toml"]
+include = ["signoff/honeyeater_gpd.limits.toml", "signoff/honeyeater_gpd.power.toml",
+           "signoff/honeyeater_gpd.retimed.toml"]
 name = "honeyeater_gpd-snapshot_clear"
 design = "build/eco/design.json"
 patience = 3
@@ -26,13 +27,6 @@ model = ["build/eco/src/tb/gpd_memory_log_pkg.sv", "build/eco/src/tb/models/fake
 [[macro]]
 name = "fakeram7_64x256"
 model = ["build/eco/src/tb/gpd_memory_log_pkg.sv", "build/eco/src/tb/models/fakeram7_64x256.sv"]
-
-[[retimed]]
-registers = ["u_extract.g_engine*.bank_first*", "u_extract.g_engine*.bank_good*", "u_extract.g_engine*.bank_limit*",
-             "u_extract.g_engine*.bank_multiple*", "u_extract.g_engine*.queue_count*", "u_extract.g_engine*.queue_read*",
-             "u_extract.g_engine*.queue_write*", "u_header.entry_broken*", "u_header.entry_overrun*",
-             "u_header.entry_waiting*", "u_header.segment_drop*", "u_header.segment_page_end*"]
-reason = "the RTL reader takes these unpacked arrays as memories and names each bit by word, where synthesis keeps the arrays' indices, so the check pairs them by structure alone; that failed for 651 of them on release 1.1's layout of run dense-11 after placement repair, whose netlist the equivalence checker proves equal to the RTL, and the check passed on the same layout with this entry (run rtl-8)"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
